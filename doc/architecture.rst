@@ -24,7 +24,7 @@ j = 0..7. For every byte position the block accumulates the syndromes
     S_j = sum over received frames i of a^(i*j) * d_i,   j = 0..7.
 
 Let E be the set of positions of a codeword that were not received intact,
-with k = |E| <= p. Because the whole codeword satisfies H d = 0, the
+with k = ``|E|`` <= p. Because the whole codeword satisfies H d = 0, the
 syndromes equal the sum over E, and the erased bytes solve
 
     V_E d_E = (S_0 .. S_(k-1)),   V_E[j][m] = a^(e_m * j),   e_0 < e_1 < ... < e_(k-1).
@@ -117,7 +117,7 @@ for. The ingress holds beat 0 of a frame until a packet with the frame's tag
 has reached the slices, so a prediction that turns out wrong costs time but
 never corrupts a syndrome.
 
-The ingress reports every frame to the frame manager on the sb_ port: a
+The ingress reports every frame to the frame manager on the ``sb_`` port: a
 start event when beat 0 is issued, an end event with the frame's status when
 its last beat is issued, and a request event when beat 0 waits for a tag
 that is not on its way. The frame manager answers each start and each
@@ -183,7 +183,7 @@ c = 0..7 with 1 to p positions in E, the frame manager loads the codeword's
 matrix into the slices, and then for each position of E in index order,
 except framing-error frames, for w = 0..63, it sends a drain command for
 word {c, w}. The slice reads the word and computes four recovered bytes in
-ceil(|E|/TERMS) cycles, one command a cycle, with the address and ce_in held
+ceil(``|E|``/TERMS) cycles, one command a cycle, with the address and ce_in held
 for every cycle of the word so that rd_out stays valid. The parameter TERMS
 (kfec_pkg, 4 to 8) sets the multipliers, TERMS for each lane. It is set
 after the first synthesis to bring the slice nearest 21,000 cells.
@@ -211,10 +211,10 @@ Partition interfaces
 Every partition port is registered inside its partition, so top paths run
 flop to flop along the spine. The four slices run in lock step: the top
 gives every slice the same pipeline depth on each path. Widths are in the
-module headers. The prefixes are ing_ (ingress lanes and beat control),
-coef_ (coefficients), sb_ (frame events to the frame manager), mtx_
-(matrix), drn_ (drain commands), rec_ (recovered lanes), gat_ (gathered
-words), cfg_ (configuration) and sts_ (counter events), plus clk, rst_n and
+module headers. The prefixes are ``ing_`` (ingress lanes and beat control),
+``coef_`` (coefficients), ``sb_`` (frame events to the frame manager), ``mtx_``
+(matrix), ``drn_`` (drain commands), ``rec_`` (recovered lanes), ``gat_`` (gathered
+words), ``cfg_`` (configuration) and ``sts_`` (counter events), plus clk, rst_n and
 the scan ports.
 
 Reset
@@ -229,7 +229,7 @@ have no reset.
 Slice ports
 ~~~~~~~~~~~
 
-ing_ (from the top ingress, one beat a cycle at most):
+``ing_`` (from the top ingress, one beat a cycle at most):
 
 * ing_valid: a beat of a frame; ing_word is its word position w.
 * ing_first: beat 0 of a frame. The slice moves its next-coefficient
@@ -238,7 +238,7 @@ ing_ (from the top ingress, one beat a cycle at most):
 * ing_erased: the beat is not accumulated; no macro is enabled for it.
 * ing_data[8l+7:8l]: the byte of lane l.
 
-coef_ (from the frame manager through the top):
+``coef_`` (from the frame manager through the top):
 
 * coef_valid loads coef_set, coef_first, coef_codeword and coef_value into
   the next-coefficient register. coef_value[8j+7:8j] is a^(i*j).
@@ -246,7 +246,7 @@ coef_ (from the frame manager through the top):
   the beat 0 that uses it, and never sends a new packet before that beat 0
   has reached the slice ports.
 
-mtx_ and drn_ (from the frame manager through the top, same depth on both
+``mtx_`` and ``drn_`` (from the frame manager through the top, same depth on both
 paths):
 
 * mtx_valid loads mtx_value into the next-matrix register. mtx_value
@@ -261,14 +261,14 @@ paths):
   command of its codeword, and at least eight cycles after the first
   command of the codeword before.
 
-rec_ (to the top): rec_valid is high once for each command with drn_last,
+``rec_`` (to the top): rec_valid is high once for each command with drn_last,
 at a fixed latency that is the same in every slice, and rec_data[8l+7:8l]
 is lane l's recovered byte.
 
 Frame manager ports
 ~~~~~~~~~~~~~~~~~~~
 
-sb_ (from the top ingress):
+``sb_`` (from the top ingress):
 
 * sb_start: beat 0 of the frame with tag (sb_group, sb_index) has been
   issued; sb_erased is its erased flag.
@@ -282,7 +282,7 @@ sb_ (from the top ingress):
   either; with sb_start it ends the frame that starts in the same cycle (a
   one-beat frame). Events arrive in the order the ingress made them.
 
-coef_ (to the top): one packet (coef_valid) for each sb_start and each
+``coef_`` (to the top): one packet (coef_valid) for each sb_start and each
 sb_request, in order. coef_tag_valid, coef_group and coef_index give the
 tag, and coef_discard marks a frame that is not accumulated. coef_set,
 coef_first, coef_codeword and coef_value go on to the slices.
@@ -306,21 +306,21 @@ of its last frame, so that the last write-backs have landed. A set becomes
 free 16 cycles after its last drain command, so that a new group never
 reads a macro that the drain still reads.
 
-gat_ (from the top): gat_valid with gat_data, four recovered lanes, slice s
+``gat_`` (from the top): gat_valid with gat_data, four recovered lanes, slice s
 at bits [32s+31:32s]. Words come back in the order of the drain commands
 with drn_last.
 
 cfg_n and cfg_p are the clk-domain copy of CONFIG, held by the top and
 changed only when a new copy arrives.
 
-sts_ pulses, one cycle per event, to the counters in the top:
+``sts_`` pulses, one cycle per event, to the counters in the top:
 sts_group_done (a set's drain finished), sts_recovered (last beat of a
 recovered frame sent), sts_unrecovered (a framing-error frame skipped by the
 drain), sts_uncorrectable (a codeword found uncorrectable), sts_crc_error
 (a recovered frame with crc_error), sts_discarded (a start event for a
 discarded frame).
 
-m_axis_ goes straight to the top's egress pins, m_axis_tvalid through the
+``m_axis_`` goes straight to the top's egress pins, m_axis_tvalid through the
 top's reset gate.
 
 Memories
@@ -384,3 +384,42 @@ through the top's own segment, then slices 0 to 3 and the frame manager,
 each of which has eight chains of its own. A lockup latch sits wherever a
 chain leaves one clock tree for another, at partition exits and between
 pclk and clk. Scan outputs are held low outside shift.
+
+Throughput figures
+------------------
+
+The testbench's sustained workload (n = 64, p = 8, a burst of 64
+consecutive erased frames, continuous ingress, egress always ready, at least
+three groups) prints two figures, both rounded down and both required to
+reach 1000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - ingress_words_per_kcycle
+     - 1000 times the accepted ingress beats over the cycles from the first
+       to the last accepted beat
+   * - egress_words_per_kcycle
+     - 1000 times the egress beats over the cycles in which an egress frame
+       was open, from its first beat to its last
+
+Sign-off levels
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Configuration
+     - Testbench
+   * - kfec
+     - signoff/kfec.toml
+     - the top testbench
+   * - kfec_slice
+     - signoff/kfec_slice.toml
+     - the top testbench, instance dut.u_slice0
+   * - kfec_fmgr
+     - signoff/kfec_fmgr.toml
+     - the top testbench, instance dut.u_fmgr

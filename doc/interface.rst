@@ -279,7 +279,7 @@ bytes 1020 to 1023, least significant byte first.
 With m_axis_tready always high, the last beat of a group's recovered frames
 leaves at most 600 + 64 * W cycles after the last beat of the group has been
 accepted, where W is the sum over the group's drained frames of
-ceil(|E| / TERMS) for their codeword. At TERMS = 8 a group with 64 erased
+ceil(``|E|`` / TERMS) for their codeword. At TERMS = 8 a group with 64 erased
 frames is recovered within 4,096 cycles plus that fixed latency.
 
 m_axis_tready may fall at any beat. The block then holds the beat. Recovered
