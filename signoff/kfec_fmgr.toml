@@ -1,0 +1,70 @@
+include = "signoff/kfec_fmgr.limits.toml"
+design = "designs/kfec_fmgr.json"
+
+[files]
+synth = "build/kfec_fmgr/1_synth.v"
+odb = "build/kfec_fmgr/6_final.odb"
+gds = "build/kfec_fmgr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/kfec_fmgr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/kfec_fmgr_shift.sdc"]
+
+# port budgets, as in the SDC
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# The kit's model ORs each write into the stored word. This one overwrites.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis, and scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is set before a test starts and held for its whole length"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches at the chain exits, where each chain leaves this partition's clock tree"
+
+# syndrome 0 takes every byte with the coefficient a^0
+[[allow]]
+what = "constant_output"
+names = ["coef_value[0]", "coef_value[1]", "coef_value[2]", "coef_value[3]", "coef_value[4]", "coef_value[5]", "coef_value[6]", "coef_value[7]"]
+reason = "coef_value[7:0] is a^(i*0), which is 1 for every frame"
+
+[power]
+workload = "test=workload"

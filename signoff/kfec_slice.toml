@@ -1,0 +1,56 @@
+include = "signoff/kfec_slice.limits.toml"
+design = "designs/kfec_slice.json"
+
+[files]
+synth = "build/kfec_slice/1_synth.v"
+odb = "build/kfec_slice/6_final.odb"
+gds = "build/kfec_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/kfec_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/kfec_slice_shift.sdc"]
+
+# port budgets, as in the SDC
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# The kit's model ORs each write into the stored word. This one overwrites.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis, and scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is set before a test starts and held for its whole length"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches at the chain exits, where each chain leaves this partition's clock tree"
+
+[power]
+workload = "test=workload"
