@@ -362,9 +362,16 @@ All registers are 32 bits wide, in the pclk domain, at word addresses.
      - groups whose drain has finished
 
 Counters are 32 bits, wrap at 2^32, live in the clk domain and are cleared
-by rst_n only. A counter counts an event in the clk cycle in which it
-happens; a read returns the value at the time the request reaches the clk
-domain.
+by rst_n only. A read returns the value at the time the request reaches the
+clk domain. The counting points are:
+
+* FRAMES_RECEIVED and FRAMES_ERASED count at the frame's last issued beat,
+  and leave out frames that are discarded;
+* FRAMING_ERRORS counts at the tlast beat, discarded frames included;
+* FRAMES_DISCARDED counts at beat 0 of a frame discarded by its codeword
+  field, and at the start of a frame discarded by the group rules;
+* the other counters count at the events named in the table, a few clk
+  cycles after them.
 
 Accesses
 ~~~~~~~~
@@ -374,6 +381,8 @@ states while the request crosses to the clk domain and the value crosses
 back: it completes within 16 pclk cycles of the access phase while clk runs
 and rst_n is high. A counter read issued while rst_n is asserted completes
 after rst_n is released and returns the counter's reset value or a later one.
+A counter read in progress when rst_n is asserted returns the value from
+before the reset or one from after it.
 
 A write to CONFIG takes the bytes whose strobe is set. The result must have
 1 <= p <= 8 and p < n <= 64; otherwise the write completes with apb_pslverr
@@ -383,7 +392,8 @@ used.
 
 A CONFIG write starts its transfer to the clk domain at once, or after the
 previous one has been acknowledged. STATUS.update_pending is high from the
-write until the clk domain has taken the value. When two writes meet on one
+write until the clk domain has taken the value, and likewise for the
+defaults after presetn. When two writes meet on one
 transfer, the clk domain takes the later value; no value is ever mixed.
 
 Resets
@@ -418,7 +428,9 @@ s_axis_tready and m_axis_tvalid are low from the assertion of rst_n until
 its synchronized release, and apb_pready is low from the assertion of
 presetn until its synchronized release, so no transfer is accepted while the
 logic behind a port is in reset. A transfer may start in the first cycle
-after a reset ends.
+after a reset pin rises. A beat offered then waits for s_axis_tready as
+described under Ingress, and an APB access then has up to three extra wait
+states while the release of presetn is synchronized.
 
 Scan
 ----
