@@ -65,7 +65,16 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=encode",
+      "+test=uncorrectable",
+      "+test=backpressure",
+      "+test=bubbles",
+      "+test=framing",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=fullrate"
     ]
   },
   "spec": "doc/architecture.rst",

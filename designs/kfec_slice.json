@@ -54,7 +54,16 @@
     ],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=encode",
+      "+test=uncorrectable",
+      "+test=backpressure",
+      "+test=bubbles",
+      "+test=framing",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=fullrate"
     ]
   },
   "spec": "doc/architecture.rst",

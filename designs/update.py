@@ -19,7 +19,18 @@ PARTITIONS = {"kfec_slice": "dut.u_slice0", "kfec_fmgr": "dut.u_fmgr"}
 TOP = "kfec"
 
 # run names of tb/kfec_tb.sv
-PLUSARGS = ["+test=workload"]
+PLUSARGS = [
+    "+test=workload",
+    "+test=encode",
+    "+test=uncorrectable",
+    "+test=backpressure",
+    "+test=bubbles",
+    "+test=framing",
+    "+test=resets",
+    "+test=reset_sweep",
+    "+test=registers",
+    "+test=fullrate",
+]
 
 
 def stems(folder):
