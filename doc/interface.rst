@@ -209,18 +209,22 @@ s_axis_tready is low:
   cannot issue a beat exactly two cycles after the one before it; longer
   gaps and continuous input are not delayed;
 * at beat 0 of a frame whose coefficients have not reached the column
-  slices. This happens only at beat 0 of the first frame after a reset,
-  after a framing error, after a discarded frame, at the start of a group
-  whose memory set is still being drained, and whenever the index is not the
-  one that follows the previous frame;
+  slices. This happens at the first frame after a reset, after a framing
+  error or a discarded frame, at the start of a group whose memory set is
+  still being drained, and whenever the index is not the one that follows
+  the previous frame. Where no coefficients are on hand at the end of the
+  previous frame, s_axis_tready falls before beat 0 is accepted, and the
+  block reads s_axis_tuser of the offered beat while it waits; where the
+  coefficients on hand turn out to be for another index, it falls after
+  beat 0;
 * while the internal buffer ahead of the scheduler is full.
 
 Framing and discarded frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the release of rst_n the block discards every beat up to and
-including the first beat with s_axis_tlast high. From then on frames are
-delimited by s_axis_tlast.
+including the first beat with s_axis_tlast high, and counts none of them.
+From then on frames are delimited by s_axis_tlast.
 
 A frame whose tlast is not on beat 63 has a framing error. Beats after beat
 63 are dropped. The frame is counted in FRAMING_ERRORS and its slot is
@@ -239,8 +243,8 @@ when, at its beat 0:
 * its group number equals that of the open group and its index is not above
   the index of the last accepted frame, or not below 8n.
 
-A frame whose group number differs from that of the open group closes the
-open group; slots that did not arrive are treated as erased. It then opens a
+A frame whose group number differs from that of the open group, and that is
+not discarded by its codeword field, closes the open group; slots that did not arrive are treated as erased. It then opens a
 new group if its index is 0 and is discarded otherwise. A frame whose index
 is above the next expected one leaves the slots between them erased.
 
@@ -278,7 +282,8 @@ bytes 1020 to 1023, least significant byte first.
 
 With m_axis_tready always high, the last beat of a group's recovered frames
 leaves at most 600 + 64 * W cycles after the last beat of the group has been
-accepted, where W is the sum over the group's drained frames of
+accepted (for a group closed by another group's frame, after beat 0 of that
+frame), where W is the sum over the group's drained frames of
 ceil(``|E|`` / TERMS) for their codeword. At TERMS = 8 a group with 64 erased
 frames is recovered within 4,096 cycles plus that fixed latency.
 
@@ -359,7 +364,7 @@ All registers are 32 bits wide, in the pclk domain, at word addresses.
      - GROUPS_COMPLETED
      - RO
      - 0
-     - groups whose drain has finished
+     - groups closed and drained, with or without frames to send
 
 Counters are 32 bits, wrap at 2^32, live in the clk domain and are cleared
 by rst_n only. A read returns the value at the time the request reaches the
@@ -384,8 +389,8 @@ after rst_n is released and returns the counter's reset value or a later one.
 A counter read in progress when rst_n is asserted returns the value from
 before the reset or one from after it.
 
-A write to CONFIG takes the bytes whose strobe is set. The result must have
-1 <= p <= 8 and p < n <= 64; otherwise the write completes with apb_pslverr
+A write to CONFIG takes the bytes whose strobe is set. Bits that read 0 are
+ignored. The result must have 1 <= p <= 8 and p < n <= 64; otherwise the write completes with apb_pslverr
 high and CONFIG is unchanged. apb_pslverr is also high for a write to a
 read-only register and for any access outside the map. apb_pprot is not
 used.
@@ -417,8 +422,9 @@ the block. Each must be held for its minimum length with its clock running.
    * - presetn alone
      - 4 pclk cycles
      - Returns CONFIG and STATUS to their reset values. The clk domain
-       receives the default configuration as if it had been written, so the
-       next group that opens uses it. Streams and counters are unaffected. An
+       receives the default configuration as if it had been written,
+       within 16 pclk and 16 clk cycles, so the next group that opens
+       after that uses it. Streams and counters are unaffected. An
        APB transfer in progress is abandoned.
    * - both
      - both lengths
