@@ -1,0 +1,297 @@
+source flow/common.tcl
+
+set level $::env(LEVEL)
+set start_db [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "build/$level/2_1_scan.odb"}]
+set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/$level/3_place.odb"}]
+
+# targets of the plan
+# starting utilization: cells over the core less macros, within a point
+set target_utilization(kfec_slice) 52.0
+set target_utilization(kfec_fmgr) 54.0
+set utilization_tolerance 1.0
+
+# edge of each port, by pattern; the first match wins
+set pin_sides(kfec_slice) {* bottom}
+set pin_sides(kfec_fmgr) {m_axis_* right * left}
+set pin_sides(kfec) {s_axis_* left m_axis_* right clk {bottom left} * bottom}
+
+# macro and partition orientations, by instance pattern
+set orientations(kfec_slice) {*g_bank?0?.* R180 *g_bank?1?.* MX}
+set orientations(kfec_fmgr) {*u_even* MX *u_odd* R0}
+set orientations(kfec) {u_slice0 R0 u_slice1 R0 u_slice2 MX u_slice3 MX u_fmgr R0}
+
+# highest signal layer
+set top_layer(kfec_slice) M6
+set top_layer(kfec_fmgr) M6
+set top_layer(kfec) M7
+
+set halo_um 1.0
+set maximum_channel_um 12.0
+
+set failures 0
+proc fail {message} {
+  puts "FAIL $message"
+  incr ::failures
+}
+proc pass {message} {
+  puts "pass $message"
+}
+
+proc core_utilization {block} {
+  set cell_area 0.0
+  set fixed_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+      set fixed_area [expr {$fixed_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  return [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy] - $fixed_area)}]
+}
+
+foreach path [list $start_db $placed_db] {
+  if {![file exists $path]} {
+    fail "missing database $path"
+    exit 1
+  }
+}
+
+# starting utilization
+set db [odb::dbDatabase_create]
+odb::read_db $db $start_db
+set block [[$db getChip] getBlock]
+if {[info exists target_utilization($level)]} {
+  set measured [core_utilization $block]
+  set message [format "starting utilization %.1f %% against %.1f %%" $measured $target_utilization($level)]
+  if {abs($measured - $target_utilization($level)) > $utilization_tolerance} {
+    fail $message
+  } else {
+    pass $message
+  }
+}
+odb::dbDatabase_destroy $db
+
+# the placed design
+set db [odb::dbDatabase_create]
+odb::read_db $db $placed_db
+set block [[$db getChip] getBlock]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# pin sides and layers
+set highest [[$db getTech] findLayer $top_layer($level)]
+set misplaced {}
+set too_high {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set expected {}
+  foreach {pattern sides} $pin_sides($level) {
+    if {[string match $pattern $name]} {
+      set expected $sides
+      break
+    }
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set side {}
+      if {[$box xMin] <= [$die xMin]} {
+        lappend side left
+      }
+      if {[$box xMax] >= [$die xMax]} {
+        lappend side right
+      }
+      if {[$box yMin] <= [$die yMin]} {
+        lappend side bottom
+      }
+      if {[$box yMax] >= [$die yMax]} {
+        lappend side top
+      }
+      set matched 0
+      foreach edge $side {
+        if {$edge in $expected} {
+          set matched 1
+        }
+      }
+      if {!$matched} {
+        lappend misplaced "$name ($side)"
+      }
+      if {[[$box getTechLayer] getRoutingLevel] > [$highest getRoutingLevel]} {
+        lappend too_high $name
+      }
+    }
+  }
+}
+if {[llength $misplaced] > 0} {
+  fail "[llength $misplaced] pins off their edge: [lrange $misplaced 0 9]"
+} else {
+  pass "every signal pin on its edge"
+}
+if {[llength $too_high] > 0} {
+  fail "[llength $too_high] pins above $top_layer($level): [lrange $too_high 0 9]"
+} else {
+  pass "every pin at or below $top_layer($level)"
+}
+
+# routing layer setting of the flow
+if {![info exists max_routing_layer($level)]} {
+  fail "flow/common.tcl sets no max_routing_layer for $level"
+} elseif {$max_routing_layer($level) ne $top_layer($level)} {
+  fail "flow routes $level up to $max_routing_layer($level), the plan allows $top_layer($level)"
+} else {
+  pass "flow routes $level up to $max_routing_layer($level)"
+}
+
+# macro orientation and keep-outs
+set blocks_found {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks_found $inst
+  }
+}
+if {[llength $blocks_found] == 0} {
+  fail "no macro or partition found"
+}
+foreach inst $blocks_found {
+  set name [string map {\\ {}} [$inst getName]]
+  set expected {}
+  foreach {pattern orient} $orientations($level) {
+    if {[string match $pattern $name]} {
+      set expected $orient
+      break
+    }
+  }
+  if {$expected eq ""} {
+    fail "no orientation target for $name"
+  } elseif {[$inst getOrient] ne $expected} {
+    fail "$name is [$inst getOrient], the plan wants $expected"
+  } else {
+    pass "$name $expected"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "$name is not fixed ([$inst getPlacementStatus])"
+  }
+}
+
+set halo [expr {round($halo_um * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $blocks_found {
+    set other [$macro getBBox]
+    if {[$box xMax] > [$other xMin] - $halo && [$box xMin] < [$other xMax] + $halo
+        && [$box yMax] > [$other yMin] - $halo && [$box yMin] < [$other yMax] + $halo} {
+      incr intruders
+      if {$intruders <= 5} {
+        puts "  [$inst getName] inside the keep-out of [$macro getName]"
+      }
+    }
+  }
+}
+if {$intruders > 0} {
+  fail "$intruders cells inside the $halo_um um keep-out of a macro or partition"
+} else {
+  pass "no cell inside a keep-out"
+}
+
+# channels between partitions at the top
+if {$level eq "kfec"} {
+  set widths {}
+  foreach a $blocks_found {
+    set nearest {}
+    foreach b $blocks_found {
+      set ba [$a getBBox]
+      set bb [$b getBBox]
+      set overlap_y [expr {min([$ba yMax], [$bb yMax]) - max([$ba yMin], [$bb yMin])}]
+      set gap_x [expr {[$bb xMin] - [$ba xMax]}]
+      if {$a ne $b && $overlap_y > 0 && $gap_x >= 0 && ($nearest eq "" || $gap_x < $nearest)} {
+        set nearest $gap_x
+      }
+    }
+    if {$nearest ne ""} {
+      lappend widths [expr {$nearest / double($dbu)}]
+    }
+  }
+  set widest [tcl::mathfunc::max {*}$widths]
+  if {$widest > $maximum_channel_um} {
+    fail [format "channel of %.2f um between partitions, over %.1f um" $widest $maximum_channel_um]
+  } else {
+    pass [format "widest channel between partitions %.2f um" $widest]
+  }
+}
+
+# scan flops
+# scan_en reaches the flops through the buffers that repair adds
+set enable_nets {}
+set port [$block findBTerm scan_en]
+if {$port ne "NULL"} {
+  set pending [list [$port getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $enable_nets $net]} {
+      continue
+    }
+    dict set enable_nets $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+set plain_flops {}
+set scan_flops 0
+set unstitched_enable 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr scan_flops
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable eq "NULL" || ![dict exists $enable_nets $enable]} {
+      incr unstitched_enable
+    }
+  } elseif {[string match DFF* $master] || [string match ASYNC_DFF* $master]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+# only the reset synchronizers keep plain flops
+set unexpected {}
+foreach name $plain_flops {
+  if {![string match *reset_sync* $name]} {
+    lappend unexpected $name
+  }
+}
+if {$scan_flops == 0} {
+  fail "no scan flop"
+} elseif {[llength $unexpected] > 0} {
+  fail "[llength $unexpected] flops without scan outside the reset synchronizers: [lrange $unexpected 0 4]"
+} else {
+  pass "$scan_flops scan flops, [llength $plain_flops] plain flops in reset synchronizers"
+}
+if {$unstitched_enable > 0} {
+  fail "$unstitched_enable scan flops whose SE is not on scan_en"
+} else {
+  pass "every scan enable on scan_en"
+}
+
+if {$failures > 0} {
+  puts "FLOORPLAN CHECK FAIL $level: $failures"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS $level"
