@@ -41,9 +41,7 @@ module kfec_slice (
   output logic [31:0]  rec_data
 );
 
-  // ------------------------------------------------------------------
   // reset: registered once, then used synchronously
-  // ------------------------------------------------------------------
   logic rst_n_q;
   logic rst;
 
@@ -53,9 +51,7 @@ module kfec_slice (
 
   assign rst = ~rst_n_q;
 
-  // ------------------------------------------------------------------
   // scan: chains are stitched by the flow
-  // ------------------------------------------------------------------
   assign scan_out = 8'd0 & {8{scan_en}};
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -63,9 +59,7 @@ module kfec_slice (
   assign scan_unused = ^scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // ------------------------------------------------------------------
   // port registers
-  // ------------------------------------------------------------------
   logic         ing_valid_q;
   logic         ing_first_q;
   logic         ing_erased_q;
@@ -120,9 +114,7 @@ module kfec_slice (
     drn_last_q <= drn_last;
   end
 
-  // ------------------------------------------------------------------
   // coefficients: next and current packet; beat 0 uses the next one
-  // ------------------------------------------------------------------
   logic next_coef_clk;
   logic current_coef_clk;
 
@@ -177,9 +169,7 @@ module kfec_slice (
   assign beat_accumulate = ing_valid_q & ~ing_erased_q;
   assign beat_addr = {beat_codeword, ing_word_q[5:1]};
 
-  // ------------------------------------------------------------------
   // the two memory sets
-  // ------------------------------------------------------------------
   logic [7:0]   drn_addr;
   logic [255:0] set_even [2];
   logic [255:0] set_odd [2];
@@ -205,9 +195,7 @@ module kfec_slice (
     );
   end
 
-  // ------------------------------------------------------------------
   // drain
-  // ------------------------------------------------------------------
   kfec_slice_drain u_drain (
     .clk       (clk),
     .rst       (rst),

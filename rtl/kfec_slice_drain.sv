@@ -1,15 +1,3 @@
-// Drain of a column slice: multiplies one matrix row by the syndrome word that
-// the command reads, TERMS terms a cycle for each of the four lanes, and
-// accumulates the term groups of one word.
-//
-// Stages, for a command in the slice's port registers (stage 0) in cycle c:
-//   stage 0  the read address goes to the macros of the command's set and bank
-//   edge c+1 stage 1: the macros read; the command's controls move on; a command
-//            with first moves the next matrix into the current one
-//   edge c+2 stage 2: the term group of the syndrome word and of the matrix row
-//   edge c+3 stage 3: the carry-less products of the term group, summed
-//   edge c+4 stage 4: the sum reduced modulo the field polynomial and added to
-//            the word's sum (rec_data); rec_valid for the command with last
 module kfec_slice_drain (
   input  logic         clk,
   input  logic         rst,
@@ -38,9 +26,7 @@ module kfec_slice_drain (
 
   import kfec_pkg::TERMS;
 
-  // ------------------------------------------------------------------
   // valid bits
-  // ------------------------------------------------------------------
   logic s1_valid;
   logic s2_valid;
   logic s2_last;
@@ -61,9 +47,7 @@ module kfec_slice_drain (
     end
   end
 
-  // ------------------------------------------------------------------
   // clock gates, open during reset
-  // ------------------------------------------------------------------
   logic next_clk;
   logic current_clk;
   logic s1_clk;
@@ -113,9 +97,7 @@ module kfec_slice_drain (
     .gated_clk   (s4_clk)
   );
 
-  // ------------------------------------------------------------------
   // matrix: M[m][j] at [64m+8j +: 8]
-  // ------------------------------------------------------------------
   logic [511:0] next_matrix;
   logic [511:0] current_matrix;
 
@@ -127,9 +109,7 @@ module kfec_slice_drain (
     current_matrix <= next_matrix;
   end
 
-  // ------------------------------------------------------------------
   // stage 1
-  // ------------------------------------------------------------------
   logic [3:0] s1_source;  // one-hot {set1 odd, set1 even, set0 odd, set0 even}
   logic [7:0] s1_row;     // one-hot row of the matrix
   logic       s1_term;
@@ -143,9 +123,7 @@ module kfec_slice_drain (
     s1_last <= drn_last;
   end
 
-  // ------------------------------------------------------------------
   // stage 2: the term group of the word and of the row
-  // ------------------------------------------------------------------
   logic [255:0] read_word;
   logic [63:0]  row;
   logic [32*TERMS-1:0]     term_syndromes;  // lane l, term t at [8*(TERMS*l+t) +: 8]
@@ -192,10 +170,8 @@ module kfec_slice_drain (
     s2_last <= s1_last;
   end
 
-  // ------------------------------------------------------------------
   // stage 3: carry-less products, summed over the terms (the reduction
   // modulo the field polynomial is linear, so it is done once on the sum)
-  // ------------------------------------------------------------------
   function automatic logic [14:0] clmul(input logic [7:0] a, input logic [7:0] b);
     logic [14:0] product;
     product = 15'd0;
@@ -236,9 +212,7 @@ module kfec_slice_drain (
     s3_last <= s2_last;
   end
 
-  // ------------------------------------------------------------------
   // stage 4: reduce, accumulate the term groups of the word
-  // ------------------------------------------------------------------
   logic [31:0] reduced;
 
   always_comb begin

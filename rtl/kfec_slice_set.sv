@@ -1,14 +1,3 @@
-// One memory set of a column slice: its accumulation loop and its four macros
-// (two banks, even and odd word, each a low and a high half).
-//
-// Loop, for a beat whose read address enters the bank at edge t:
-//   edge t    issue registers take the beat (data, coefficients, address)
-//   edge t+1  R1 = product ^ rd_out of the bank read at t (product alone when
-//             the frame is the first of its codeword)
-//   edge t+2  R2 = R1
-//   edge t+3  R2 is written back to the same address of the same bank
-// Each stage is clock-gated by its own input valid bit, so the loop drains by
-// itself whatever the set's role.
 module kfec_slice_set (
   input  logic         clk,
   input  logic         rst,
@@ -32,9 +21,7 @@ module kfec_slice_set (
   output logic [255:0] rd_odd
 );
 
-  // ------------------------------------------------------------------
   // valid bits (free-running clock, synchronous reset)
-  // ------------------------------------------------------------------
   logic iss_valid;
   logic r1_valid;
   logic r2_valid;
@@ -51,9 +38,7 @@ module kfec_slice_set (
     end
   end
 
-  // ------------------------------------------------------------------
   // clock gates, open during reset
-  // ------------------------------------------------------------------
   logic iss_clk;
   logic r1_clk;
   logic r2_clk;
@@ -79,9 +64,7 @@ module kfec_slice_set (
     .gated_clk   (r2_clk)
   );
 
-  // ------------------------------------------------------------------
   // issue stage
-  // ------------------------------------------------------------------
   logic [31:0]  iss_data;
   logic [63:0]  iss_coef;
   logic [7:0]   iss_addr;
@@ -112,9 +95,7 @@ module kfec_slice_set (
 
   assign read_kept = (rd_even & {256{iss_keep[0]}}) | (rd_odd & {256{iss_keep[1]}});
 
-  // ------------------------------------------------------------------
   // R1 and R2
-  // ------------------------------------------------------------------
   logic [255:0] r1_data;
   logic [7:0]   r1_addr;
   logic         r1_bank;
@@ -134,9 +115,7 @@ module kfec_slice_set (
     r2_bank <= r1_bank;
   end
 
-  // ------------------------------------------------------------------
   // macros: a bank writes back, or reads for a beat or the drain
-  // ------------------------------------------------------------------
   logic [1:0]   bank_write;
   logic [1:0]   bank_ce;
   logic [7:0]   bank_addr [2];
