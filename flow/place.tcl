@@ -72,7 +72,9 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # legalization
-detailed_placement
+# Global placement leaves a few cells of the top's spine regions up to
+# 28 um outside them, past the legalizer's default reach of 500 sites.
+detailed_placement -max_displacement {100 50}
 optimize_mirroring
 check_placement -verbose
 
