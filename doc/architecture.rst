@@ -128,7 +128,10 @@ request it sends the requested tag. A packet for a frame that must not be
 accumulated carries the discard flag, and the ingress then marks every beat
 of that frame as erased. The ingress counts the packets it is owed, and
 sends a request only when none is owed and the last packet that arrived
-does not carry the tag at its head.
+does not carry the tag at its head. When no packet is on hand at the end of
+a frame, the ingress drops s_axis_tready before beat 0, reads the tag of
+the beat that the source holds on the pins, and sends its request from
+there, so that the wait comes before the beat is accepted.
 
 The frame manager holds a packet back while it cannot be used: the first
 frame of a new group waits until the other memory set has been drained.
@@ -377,7 +380,9 @@ fresh copy, and s_axis_tready stays low until it has one, so rst_n alone
 never reverts the configuration behind the registers' back. Counter reads
 cross by a request and acknowledge handshake. Synchronizers are kfec_sync.
 No port accepts a transfer while its domain's synchronized reset is
-asserted: s_axis_tready, m_axis_tvalid and apb_pready are gated by it.
+asserted: s_axis_tready, m_axis_tvalid and apb_pready are gated by it. The
+two stream gates have synchronizers of their own beside their pins, because
+one synchronizer cannot reach both edges of the die in a cycle.
 
 Scan has eight chains at the top (scan_in[7:0], scan_out[7:0]). Chain k runs
 through the top's own segment, then slices 0 to 3 and the frame manager,

@@ -18,7 +18,7 @@ set scan_enable [$scan_enable_port getNet]
 # global placement, which replaces each connection to it. Tie repair before
 # that would give every flop a tie cell of its own.
 set tie_master [$db findMaster [lindex $tie_low 0]]
-set tie_cell [odb::dbInst_create $block $tie_master scan_tie_low]
+set tie_cell [odb::dbInst_create $block $tie_master scan_tie_low_cell]
 set scan_input [odb::dbNet_create $block scan_tie_low]
 [$tie_cell findITerm [lindex $tie_low 1]] connect $scan_input
 

@@ -39,6 +39,8 @@ module kfec (
 
   // resets
   logic clk_reset_n;
+  logic ingress_reset_n;
+  logic egress_reset_n;
   logic pclk_reset_n;
 
   kfec_reset_sync u_clk_reset_sync (
@@ -46,6 +48,24 @@ module kfec (
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (clk_reset_n)
+  );
+
+  // each stream gate has its own copy of the clk reset so that it can be
+  // placed beside its pins; a copy may release a cycle apart from
+  // u_clk_reset_sync, which is harmless because tready and the egress valid
+  // stay low for many cycles after any release
+  kfec_reset_sync u_ingress_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ingress_reset_n)
+  );
+
+  kfec_reset_sync u_egress_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (egress_reset_n)
   );
 
   kfec_reset_sync u_pclk_reset_sync (
@@ -134,6 +154,7 @@ module kfec (
   kfec_ingress u_ingress (
     .clk             (clk),
     .rst_n           (clk_reset_n),
+    .gate_rst_n      (ingress_reset_n),
     .test_mode       (test_mode),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tuser    (s_axis_tuser),
@@ -506,7 +527,7 @@ module kfec (
   );
 
   // egress valid gated by the synchronized reset
-  assign m_axis_tvalid = egress_valid && clk_reset_n;
+  assign m_axis_tvalid = egress_valid && egress_reset_n;
 
   // counters
   kfec_counters u_counters (

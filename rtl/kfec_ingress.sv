@@ -3,6 +3,7 @@ module kfec_ingress
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         gate_rst_n,
   input  logic         test_mode,
 
   // stream pins
@@ -66,18 +67,21 @@ module kfec_ingress
 
   // input registers
   logic         pin_valid;
+  logic         pin_held;
   logic [127:0] pin_data;
   logic [14:0]  pin_user;
   logic         pin_last;
 
   // tready gated by the synchronized reset
-  assign s_axis_tready = ready && rst_n;
+  assign s_axis_tready = ready && gate_rst_n;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pin_valid <= 1'b0;
+      pin_held <= 1'b0;
     end else begin
       pin_valid <= s_axis_tvalid && s_axis_tready;
+      pin_held <= s_axis_tvalid && !s_axis_tready;
     end
   end
 
@@ -217,11 +221,13 @@ module kfec_ingress
 
   // tready is registered and may still take one beat as it falls, and that
   // beat is counted against the three slots
+  logic boundary_hold_next;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= config_ready && (3'(queue_count_next) + 3'(ready)) <= 3'd2;
+      ready <= config_ready && (3'(queue_count_next) + 3'(ready)) <= 3'd2 && !boundary_hold_next;
     end
   end
 
@@ -265,6 +271,42 @@ module kfec_ingress
   assign coefficients_ready = !head_first || tag_match;
   assign discard_now = head_first ? landed_discard : frame_discard;
 
+  // wait at the frame boundary
+  logic accept_last;
+  logic landed_usable;
+  logic held_match;
+  logic boundary_hold;
+  logic boundary_release;
+  logic pipeline_empty;
+  logic boundary_request;
+
+  assign accept_last = s_axis_tvalid && s_axis_tready && s_axis_tlast;
+  assign landed_usable = landed && landed_tagged;
+  assign held_match = landed_usable && landed_group == pin_user[14:13]
+                      && landed_index == pin_user[8:0];
+
+  // with no beat on offer a landed prediction is trusted as at any other
+  // boundary, and a wrong one is caught at the queue head; a match counts
+  // only once no packet is owed, so a source that withdraws its beat cannot
+  // upset the owed count
+  assign boundary_release = (pin_held && codeword_mismatch)
+                            || (!owed && (pin_held ? held_match : landed_usable));
+  assign boundary_hold_next = accept_last ? !landed_usable : boundary_hold && !boundary_release;
+
+  // the request must follow the end event of every frame already accepted,
+  // because the frame manager applies group rules in stream order
+  assign pipeline_empty = !pin_valid && queue_count == 2'd0;
+  assign boundary_request = boundary_hold && pin_held && !codeword_mismatch && !held_match
+                            && !owed && pipeline_empty;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      boundary_hold <= 1'b0;
+    end else begin
+      boundary_hold <= boundary_hold_next;
+    end
+  end
+
   // bank scheduler
   logic issued_1;
   logic issued_2;
@@ -276,6 +318,7 @@ module kfec_ingress
   logic go;
   logic issue;
   logic start;
+  logic head_request;
   logic request;
   logic finish;
 
@@ -289,7 +332,8 @@ module kfec_ingress
   assign issue = go && head_issue;
   assign start = issue && head_first;
   assign finish = go && head_end;
-  assign request = head_valid && head_issue && head_first && !owed && !tag_match;
+  assign head_request = head_valid && head_issue && head_first && !owed && !tag_match;
+  assign request = head_request || boundary_request;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -370,8 +414,8 @@ module kfec_ingress
     beat_data <= head_data;
     event_status <= head_status;
     event_erased <= head_flagged;
-    event_group <= head_group;
-    event_index <= head_index;
+    event_group <= head_valid ? head_group : pin_user[14:13];
+    event_index <= head_valid ? head_index : pin_user[8:0];
   end
 
 endmodule

@@ -42,7 +42,7 @@ reason = "scan flops are swapped in and the chains stitched after synthesis, and
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset pin clears only its own kfec_reset_sync, which releases on its clock"
+reason = "each reset pin clears only kfec_reset_sync instances, which release on its clock: rst_n feeds the main, ingress and egress synchronizers of clk, presetn the one of pclk"
 
 [[crossing]]
 scheme = "other"
