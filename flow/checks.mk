@@ -39,6 +39,9 @@ check-faults: build/kfec_slice/3_place.odb
 	grep -q "inside the 1.0 um keep-out" build/check/floorplan_faulty.log
 
 # sign-off's constraint and tap checks on each placed level
+# The top's run reads every corner's view of the partitions.
+early-kfec: abstract
+
 $(addprefix early-,$(LEVELS)): early-%: build/%/3_place.odb
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/3_place.odb --out build/signoff/$*.early -j $(THREADS)
 

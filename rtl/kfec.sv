@@ -253,6 +253,10 @@ module kfec (
   logic [2:0]  coef_codeword;
   logic [63:0] coef_value;
 
+  // syndrome 0's coefficient is a^0 = 1 for every frame, so it is tied
+  // here rather than carried along the spine
+  assign coef_value[7:0] = 8'h01;
+
   kfec_coefficient_path u_coefficient_path (
     .clk              (clk),
     .rst_n            (clk_reset_n),
@@ -265,12 +269,12 @@ module kfec (
     .packet_set       (packet_set),
     .packet_first     (packet_first),
     .packet_codeword  (packet_codeword),
-    .packet_value     (packet_value),
+    .packet_value     (packet_value[63:8]),
     .coef_valid       (coef_valid),
     .coef_set         (coef_set),
     .coef_first       (coef_first),
     .coef_codeword    (coef_codeword),
-    .coef_value       (coef_value),
+    .coef_value       (coef_value[63:8]),
     .tag_arrived      (tag_arrived),
     .tag_valid        (tag_valid),
     .tag_discard      (tag_discard),

@@ -12,14 +12,14 @@ module kfec_coefficient_path (
   input  logic        packet_set,
   input  logic        packet_first,
   input  logic [2:0]  packet_codeword,
-  input  logic [63:0] packet_value,
+  input  logic [63:8] packet_value,
 
   // packets to every slice
   output logic        coef_valid,
   output logic        coef_set,
   output logic        coef_first,
   output logic [2:0]  coef_codeword,
-  output logic [63:0] coef_value,
+  output logic [63:8] coef_value,
 
   // tag copy towards the ingress
   output logic        tag_arrived,
@@ -29,7 +29,7 @@ module kfec_coefficient_path (
   output logic [8:0]  tag_index
 );
 
-  localparam int PACKET_WIDTH = 82;
+  localparam int PACKET_WIDTH = 74;
 
   logic                    reset_n;
   logic                    east_valid;
