@@ -14,6 +14,16 @@ sdc = ["flow/constraints/kfec_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/kfec_shift.sdc"]
 
+# Scan pins carry no functional path, but the functional SDC still gives
+# them the shift budget so that no input is left without a delay.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 # The kit's model ORs each write into the stored word. This one overwrites.
 [[macro]]
 name = "fakeram_256x128"
