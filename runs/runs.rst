@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder, at the commit
+named. Setup slack is at the SS corner in the functional mode, hold slack
+the worst of SS and FF in both modes, both with ideal clocks and
+parasitics estimated from placement. Routing columns stay empty until a
+level has been routed. Area is standard-cell area after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - first placement
+     - before 2f2bd91
+     - kfec_slice
+     - placement
+     - -141.5
+     - -4,358.8
+     - -7.5
+     -
+     -
+     - 3,272 after scan
+   * - first placement
+     - before 2f2bd91
+     - kfec
+     - placement
+     - -52.9
+     -
+     -
+     -
+     -
+     - 1,213 after synthesis
+   * - stream gates
+     - 24e8205 (private copy)
+     - kfec
+     - placement
+     - +90.6
+     - 0
+     - passes
+     -
+     -
+     -
+   * - trial netlist
+     - 9c7f521
+     - kfec_slice
+     - placement
+     - +118.2
+     - 0
+     - -1.3
+     -
+     -
+     - 3,272 after scan, 54.3% placed
+   * - trial netlist
+     - 9c7f521
+     - kfec_fmgr
+     - placement
+     - +75.6
+     - 0
+     - +0.8
+     -
+     -
+     - 4,018 after scan, 55.5% placed
+   * - trial netlist
+     - 9c7f521
+     - kfec
+     - placement
+     - +128.6
+     - 0
+     - +8.7
+     -
+     -
+     - 1,214 after synthesis
+
+Records
+-------
+
+.. toctree::
+
+   first_synthesis
+   first_placement
+   bench_first_pass
+   top_legalization
