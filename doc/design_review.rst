@@ -50,8 +50,9 @@ sign-off checks as signoff CHECK, and the project's scripts by their role.
      - Below TERMS = 8 a drained word takes two cycles. rd_out goes unknown
        once ce_in has been low for a cycle, and terms 4 to 7 read X.
      - The drain holds the address and ce_in for all cycles of a word.
-     - ``workload`` with eight erasures in one codeword, at the sized TERMS
-       and at TERMS = 4
+     - ``workload``, ``encode`` and ``uncorrectable`` on a copy of the RTL
+       built at TERMS = 4 (tests/run_terms.py), since the bench may not
+       override parameters
    * - DR-4
      - moderate
      - CRC-32 does not survive the GF(2^8) scaling of frames. All
@@ -85,7 +86,7 @@ sign-off checks as signoff CHECK, and the project's scripts by their role.
        slots was then framed in groups of 512.
      - After rst_n the clk side fetches a fresh copy of CONFIG and holds
        s_axis_tready low until the copy is in.
-     - ``reset_clk`` (rst_n alone in mid-traffic after programming, then
+     - ``resets`` (rst_n alone in mid-traffic after programming, then
        traffic and an APB access in the cycle right after release)
    * - DR-8
      - serious
@@ -95,7 +96,7 @@ sign-off checks as signoff CHECK, and the project's scripts by their role.
      - kfec_clock_gate stays open during a reset of its domain. The
        specified minimum reset length is enough for the synchronizer, the
        latch in the gate and the reset pipeline to clear.
-     - four-state simulation script, ``reset_clk`` and ``reset_apb`` at the
+     - four-state simulation script, ``resets`` and ``reset_sweep`` at the
        minimum length from a random state
    * - DR-9
      - serious
@@ -105,7 +106,7 @@ sign-off checks as signoff CHECK, and the project's scripts by their role.
      - tlast marks the end of each frame. Following a reset the ingress
        drops beats through the first tlast, and a frame with tlast off beat
        63 is a framing error (see R2-3).
-     - ``reset_clk`` (rst_n in mid-frame) and ``framing`` (short and long
+     - ``resets`` (rst_n in mid-frame) and ``framing`` (short and long
        frames), each with correct recovery afterwards
    * - DR-10
      - serious
@@ -133,7 +134,7 @@ sign-off checks as signoff CHECK, and the project's scripts by their role.
      - None in the logic. The specification promises full rate only from
        n = 10 at TERMS = 8 and from n = 17 at lower TERMS. Shorter
        codewords are legal at a reduced rate.
-     - ``minimum_n`` (smallest full-rate n, eight erasures in each codeword,
+     - ``fullrate`` (smallest full-rate n, eight erasures in each codeword,
        ingress rate measured)
    * - DR-13
      - minor
@@ -142,7 +143,7 @@ sign-off checks as signoff CHECK, and the project's scripts by their role.
        took a beat that the reset then discarded. apb_pready did the same.
      - The synchronized reset of each domain forces s_axis_tready,
        m_axis_tvalid and apb_pready low.
-     - ``reset_clk`` and ``reset_apb`` (reset asserted in each cycle of a
+     - ``resets`` and ``reset_sweep`` (reset asserted in each cycle of a
        transfer)
    * - DR-14
      - serious
@@ -207,7 +208,7 @@ sign-off checks as signoff CHECK, and the project's scripts by their role.
      - A group opens only at index 0, and all frames before the first index
        0 are discarded whole. The framer sends one filler frame after each
        reset.
-     - ``reset_clk`` (rst_n in mid-group, first group after release checked)
+     - ``resets`` (rst_n in mid-group, first group after release checked)
    * - R2-3
      - serious
      - A frame with a misplaced tlast is already in the syndromes when it is
@@ -235,7 +236,7 @@ sign-off checks as signoff CHECK, and the project's scripts by their role.
        alone it no longer matched the groups of the downstream frame buffer.
      - group[1:0] is added to s_axis_tuser, stored with the set when its
        group opens, and returned in m_axis_tuser.
-     - ``reset_clk`` (group number of each frame after rst_n alone),
+     - ``resets`` (group number of each frame after rst_n alone),
        ``backpressure``
    * - R2-6
      - serious
