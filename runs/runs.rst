@@ -84,7 +84,7 @@ level has been routed. Area is standard-cell area after placement.
 Records
 -------
 
-* First synthesis and the choice of TERMS (first_synthesis.rst)
-* First placement of each level (first_placement.rst)
-* First pass of the testbench on the whole RTL (bench_first_pass.rst)
-* Legalization of the top after the 2:1 outline (top_legalization.rst)
+* First synthesis and the choice of TERMS
+* First placement of each level
+* First pass of the testbench on the whole RTL
+* Legalization of the top after the 2:1 outline
