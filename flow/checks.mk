@@ -49,4 +49,4 @@ checks: $(addprefix check-stage-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVEL
 
 early: $(addprefix early-,$(LEVELS))
 
-ci: model-test function checks early
+ci: model-test function checks early four-state-rtl four-state-fault

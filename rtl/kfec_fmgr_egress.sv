@@ -377,10 +377,22 @@ module kfec_fmgr_egress (
     end
   end
 
+  // tuser and tlast are control outputs, so they take the reset and load
+  // only with a beat; tdata is qualified by tvalid
   always_ff @(posedge output_clk) begin
-    m_axis_tdata <= from_queue ? queue_data[queue_head] : fetch_data;
-    m_axis_tuser <= from_queue ? queue_user[queue_head] : fetch_user;
-    m_axis_tlast <= from_queue ? queue_last[queue_head] : fetch_last;
+    if (reset) begin
+      m_axis_tuser <= 15'd0;
+      m_axis_tlast <= 1'b0;
+    end else if (from_queue || fetch_valid) begin
+      m_axis_tuser <= from_queue ? queue_user[queue_head] : fetch_user;
+      m_axis_tlast <= from_queue ? queue_last[queue_head] : fetch_last;
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (from_queue || fetch_valid) begin
+      m_axis_tdata <= from_queue ? queue_data[queue_head] : fetch_data;
+    end
   end
 
   // a slot is free again once its last beat has left

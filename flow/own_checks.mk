@@ -1,0 +1,71 @@
+STA ?= sta
+OWN_DIR := build/own_checks
+FLAT_DIR := $(OWN_DIR)/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := ss tt ff
+OWN_TIMEOUT ?= 2h
+
+.PHONY: own-signoff four-state four-state-rtl four-state-fault flat-timing clock-report ir-sum
+
+own-signoff: four-state flat-timing clock-report ir-sum
+
+# four-state reset simulation, on the RTL, with one reset removed, and on
+# every netlist stage that all three levels have
+FOUR_STATE_STAGES := $(foreach stage,1_synth 6_final,$(if $(filter $(words $(LEVELS)),$(words $(wildcard $(foreach level,$(LEVELS),build/$(level)/$(stage).v)))),$(stage)))
+
+four-state: four-state-rtl four-state-fault $(addprefix four-state-,$(FOUR_STATE_STAGES))
+	@echo "four-state netlist runs: $(if $(FOUR_STATE_STAGES),$(FOUR_STATE_STAGES),none (no stage has all three netlists))"
+
+four-state-rtl:
+	$(PYTHON) tests/four_state/run_four_state.py
+
+four-state-fault:
+	$(PYTHON) tests/four_state/run_four_state.py --fault
+
+$(addprefix four-state-,1_synth 6_final): four-state-%:
+	$(PYTHON) tests/four_state/run_four_state.py --netlist $*
+
+# netlist and estimated parasitics of each level's latest database
+# Each of these sessions and of the sta sessions below runs on one thread, so
+# make -j4 stays within four.
+flat_stage = $(if $(wildcard build/$(1)/6_final.v),6_final,3_place)
+FLAT_ESTIMATES := $(foreach level,$(LEVELS),$(FLAT_DIR)/$(level)_$(call flat_stage,$(level)).spef)
+
+$(FLAT_DIR)/%.spef: flow/signoff_own/write_estimate.tcl $(COMMON)
+	mkdir -p $(FLAT_DIR)
+	LEVEL=$(patsubst %_3_place,%,$(patsubst %_6_final,%,$*)) STAGE=$(if $(filter %_6_final,$*),6_final,3_place) \
+	  timeout $(OWN_TIMEOUT) $(OPENROAD) -exit -no_init -no_splash -threads 1 -log $(FLAT_DIR)/estimate_$*.log flow/signoff_own/write_estimate.tcl
+
+$(foreach level,$(LEVELS),$(eval $(FLAT_DIR)/$(level)_3_place.spef: build/$(level)/3_place.odb))
+$(foreach level,$(LEVELS),$(eval $(FLAT_DIR)/$(level)_6_final.spef: build/$(level)/6_final.odb))
+
+# flat timing, one session per mode and corner
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner)))
+FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_$(mode)_$(corner).txt))
+.PHONY: $(FLAT_SESSIONS)
+
+$(FLAT_SESSIONS): flat-%: $(FLAT_ESTIMATES)
+	rm -f $(FLAT_DIR)/flat_$(subst -,_,$*).txt
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	  timeout $(OWN_TIMEOUT) $(STA) -no_init -no_splash -exit flow/signoff_own/flat_timing.tcl > $(FLAT_DIR)/session_$*.log 2>&1 \
+	  || { tail -5 $(FLAT_DIR)/session_$*.log; echo "FLAT TIMING FAIL: session $* stopped"; exit 1; }
+
+flat-timing: $(FLAT_SESSIONS)
+	@grep -h "^note:" $(FLAT_REPORTS) | sort -u
+	@grep -h "^flat timing\|^setup\|^hold\|^FLAT TIMING" $(FLAT_REPORTS)
+	@! grep -q "^FLAT TIMING FAIL" $(FLAT_REPORTS)
+
+# clock figures of the func sessions, then SLVT share, utilization and channels
+CLOCK_SESSIONS := $(addprefix flat-func-,$(FLAT_CORNERS))
+CLOCK_REPORTS := $(addprefix $(FLAT_DIR)/flat_func_,$(addsuffix .txt,$(FLAT_CORNERS)))
+
+clock-report: $(CLOCK_SESSIONS)
+	@grep -h "^flat timing\|^clk \|^CLOCK" $(CLOCK_REPORTS)
+	@rm -f $(OWN_DIR)/layout/layout_figures.txt
+	@$(OPENROAD_RUN) -log $(OWN_DIR)/layout_figures.log flow/signoff_own/layout_figures.tcl > /dev/null; \
+	  status=$$?; cat $(OWN_DIR)/layout/layout_figures.txt || exit 1; \
+	  ! grep -q "^CLOCK FAIL" $(CLOCK_REPORTS) && exit $$status
+
+# IR drop of the top and the worst partition added per rail
+ir-sum:
+	$(PYTHON) flow/signoff_own/ir_sum.py

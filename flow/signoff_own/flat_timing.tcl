@@ -1,0 +1,203 @@
+source flow/common.tcl
+suppress_msg 1212
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out_dir build/own_checks/flat
+set notes {}
+
+# libraries of the corner, with no partition abstract
+foreach lib [concat $std_libs($corner) $macro_lib] {
+  read_liberty $lib
+}
+
+# netlists
+# A level without a final netlist is timed from the netlist that
+# write_estimate.tcl took from its placed database.
+set levels {kfec_slice kfec_fmgr kfec}
+set final_levels 0
+foreach level $levels {
+  if {[file exists build/$level/6_final.v]} {
+    set netlist build/$level/6_final.v
+    set stage($level) 6_final
+    incr final_levels
+  } else {
+    set netlist $out_dir/${level}_3_place.v
+    set stage($level) 3_place
+    lappend notes "$level: no 6_final.v, timed from the placed netlist of 3_place.odb"
+  }
+  if {![file exists $netlist]} {
+    error "no netlist for $level at $netlist"
+  }
+  read_verilog $netlist
+}
+link_design kfec
+
+# parasitics
+# Sign-off extracts each level from its final layout. Until then, the
+# parasitics are estimated from the placement and the figures are marked.
+set extracted_levels 0
+foreach level $levels {
+  set spef build/signoff/$level/parasitics/[string toupper $corner].spef
+  if {$stage($level) eq "6_final" && [file exists $spef]} {
+    incr extracted_levels
+  } else {
+    set spef $out_dir/${level}_$stage($level).spef
+    lappend notes "$level: unextracted, parasitics estimated from the placement"
+  }
+  if {![file exists $spef]} {
+    error "no parasitics for $level at $spef"
+  }
+  if {$level eq "kfec"} {
+    read_spef $spef
+    continue
+  }
+  set instances [get_cells -filter "ref_name == $level" *]
+  if {[llength $instances] == 0} {
+    error "the top holds no instance of $level"
+  }
+  foreach instance $instances {
+    read_spef -path [get_full_name $instance] $spef
+  }
+}
+
+# constraints of the top
+set ::clock_tree_built [expr {$final_levels == [llength $levels]}]
+read_sdc flow/constraints/kfec_$mode.sdc
+
+# slack
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+
+# rising clock arrival, empty where no clock reaches the pin
+proc clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    return {}
+  }
+  return $arrival
+}
+
+# registers without a clock
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {[clock_arrival $pin] eq ""} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+
+# worst paths across partition boundaries
+set paths $out_dir/flat_${mode}_${corner}_paths.txt
+set boundary [get_pins -of_objects [get_cells -filter "ref_name == kfec_slice || ref_name == kfec_fmgr" *]]
+report_checks -path_delay max -through $boundary -group_path_count 10 -format end > $paths
+report_checks -path_delay min -through $boundary -group_path_count 10 -format end >> $paths
+report_checks -path_delay max -through $boundary -fields {fanout cap slew} -digits 1 >> $paths
+report_checks -path_delay min -through $boundary -fields {fanout cap slew} -digits 1 >> $paths
+
+# worst paths anywhere
+report_checks -path_delay max -group_path_count 10 -format end >> $paths
+report_checks -path_delay min -group_path_count 10 -format end >> $paths
+report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $paths
+report_checks -path_delay min -fields {fanout cap slew} -digits 1 >> $paths
+
+set channel [open $paths a]
+puts $channel "registers without a clock: [llength $unclocked]"
+puts $channel [join [lrange $unclocked 0 19] \n]
+close $channel
+
+# timing limits
+set timing_failures {}
+if {$corner eq "ss" && $setup_wns < 0} {
+  lappend timing_failures [format "setup %.1f ps" $setup_wns]
+}
+if {$corner in {ss ff} && $hold_wns < 0} {
+  lappend timing_failures [format "hold %.1f ps" $hold_wns]
+}
+if {[llength $unclocked] > 0} {
+  lappend timing_failures "[llength $unclocked] registers without a clock"
+}
+
+set figures {}
+lappend figures [format "setup wns %.1f ps, tns %.1f ps" $setup_wns $setup_tns]
+lappend figures [format "hold wns %.1f ps, tns %.1f ps" $hold_wns $hold_tns]
+if {[llength $timing_failures] > 0} {
+  lappend figures "FLAT TIMING FAIL $mode $corner: [join $timing_failures {, }]"
+} else {
+  lappend figures "FLAT TIMING PASS $mode $corner"
+}
+
+# clock insertion and skew
+# They are measured in func mode only. The tree is the same in shift mode,
+# but there OpenSTA stops the clock at every gate whose SE is held at 1.
+# Arrivals are late ones with the SDC's derates, and the skew is the spread
+# over all sinks, so both figures are on the safe side.
+if {$mode eq "func"} {
+  if {!$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    lappend notes "no clock tree yet: clk propagated through the untreed nets for the clock figures"
+  }
+
+  set sinks 0
+  set missed 0
+  set latest {}
+  set earliest {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} {
+      incr missed
+      continue
+    }
+    incr sinks
+    if {$latest eq "" || $arrival > [lindex $latest 0]} {
+      set latest [list $arrival [get_full_name $pin]]
+    }
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+      set earliest [list $arrival [get_full_name $pin]]
+    }
+  }
+  if {$sinks == 0} {
+    error "clk reaches no register"
+  }
+  set insertion [lindex $latest 0]
+  set skew [expr {$insertion - [lindex $earliest 0]}]
+
+  # clock limits
+  set insertion_limit 595.0
+  set skew_limit 100.0
+  set clock_failures {}
+  if {!$::clock_tree_built} {
+    lappend clock_failures "no clock tree"
+  }
+  if {$missed > 0} {
+    lappend clock_failures "$missed sinks not reached"
+  }
+  if {$insertion > $insertion_limit} {
+    lappend clock_failures [format "insertion %.1f ps over %.0f" $insertion $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    lappend clock_failures [format "skew %.1f ps over %.0f" $skew $skew_limit]
+  }
+
+  lappend figures [format "clk insertion %.1f ps at %s" {*}$latest]
+  lappend figures [format "clk earliest %.1f ps at %s" {*}$earliest]
+  lappend figures [format "clk skew %.1f ps over %d sinks" $skew $sinks]
+  if {[llength $clock_failures] > 0} {
+    lappend figures "CLOCK FAIL $corner: [join $clock_failures {, }]"
+  } else {
+    lappend figures "CLOCK PASS $corner"
+  }
+}
+
+# summary
+set summary [list "flat timing of kfec, mode $mode, corner $corner, final netlists $final_levels of 3, extracted levels $extracted_levels of 3"]
+foreach note $notes {
+  lappend summary "note: $note"
+}
+set summary [join [concat $summary $figures] \n]
+puts $summary
+
+set channel [open $out_dir/flat_${mode}_$corner.txt w]
+puts $channel $summary
+close $channel
