@@ -1,21 +1,50 @@
 Killinite-FEC physical design
 =============================
 
-The block is a 2:1 rectangle of about 464 x 232 um. Four column slices stand
-in two rows on either side of a horizontal spine, and the frame manager
-takes a strip of the full height along the east edge. The logic of the top
-is placed in the spine and in the plain channels between partitions. The
-outline is fixed at RTL freeze, after the first synthesis has set the
-channel width of the slices and the width of the frame manager.
+The block is a 2:1 rectangle of 482.112 x 241.056 um. Four column slices
+stand in two rows on either side of a horizontal spine, and the frame
+manager takes a strip of the full core height along the east edge. The
+logic of the top is placed in the spine and in the plain channels between
+partitions.
 
-No layout has been run yet. Figures marked (est.) are estimates from the
-cell counts of the architecture document and from the kit's LEF and Liberty
-files (macro LEF, technology LEF, track definitions and layer RC of the
-platform, RVT cells at the slow corner). The runs will replace them with
-measured figures.
+Sizes, positions, pins and grids are given as built by the flow at commit
+9c7f521, and the results of its first placement are in section First
+placement. The clock tree, routing and IR drop have not been run at any
+level, and the M8 and M9 grid of the top has not been checked. Their
+figures are estimates, marked (est.), from the kit's LEF and Liberty files
+and the layer RC of the platform, and they are not yet measured.
 
 Floorplan
 ---------
+
+Outline
+~~~~~~~
+
+The outline is fixed at 482.112 x 241.056 um for RTL freeze. Its width is
+the sum of the partitions, three plain channels and a 2 um margin east of
+the frame manager, which carries the egress routes to the east pins. Its
+height is half the width, and the spine takes what the two slice rows leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Parts (um)
+     - Total
+   * - west to east
+     - channel 10.727, slice 202.284, channel 10.727, slice 202.284,
+       channel 10.727, frame manager 43.362, margin 2.000
+     - 482.112 um
+   * - south to north
+     - margin 3.000, slice 88.020, spine 59.016, slice 88.020, margin 3.000
+     - 241.056 um
+
+The three channels share the 32.18 um that the partitions and the margin
+leave. Because a channel must be 10 to 12 um wide, the combined width of
+the two slices and the frame manager (447.93 um) can grow by 2.18 um or
+shrink by 3.82 um before the outline has to change. The spine is 59.016 um
+high against the 43.5 um that its routes need at 70% track demand
+(section Spine).
 
 Partitions
 ~~~~~~~~~~
@@ -32,42 +61,34 @@ Coordinates are in um from the lower-left corner of the block.
      - Orientation
    * - u_slice0
      - kfec_slice
-     - (10, 141)
-     - 196 x 88
+     - (10.727, 150.036)
+     - 202.284 x 88.020
      - R0
    * - u_slice1
      - kfec_slice
-     - (216, 141)
-     - 196 x 88
+     - (223.739, 150.036)
+     - 202.284 x 88.020
      - R0
    * - u_slice2
      - kfec_slice
-     - (10, 3)
-     - 196 x 88
+     - (10.727, 3.000)
+     - 202.284 x 88.020
      - MX
    * - u_slice3
      - kfec_slice
-     - (216, 3)
-     - 196 x 88
+     - (223.739, 3.000)
+     - 202.284 x 88.020
      - MX
    * - u_fmgr
      - kfec_fmgr
-     - (422, 0)
-     - 40 x 232
+     - (436.750, 0.270)
+     - 43.362 x 240.300
      - R0
 
-The spine spans y = 91 to 141 and reaches from the west edge of the block to
-the frame manager. The south row is mirrored about x, which makes the south
-edge of the slice abstract its spine-facing edge in both rows. From west to
-east the widths are 10 um (west channel), 196, 10, 196, 10, 40 and 2 um, 464
-um in all. The last 2 um carry the egress routes from the frame manager to
-the east pins. From south to north the heights are 3, 88, 50, 88 and 3 um,
-232 um in all. The plain channels between partitions are 10 um wide, below
-the 12 um limit.
-
-Because the outline must stay 2:1, a change of d in the combined width of
-the partitions at freeze changes the height by d/2. That difference goes to
-the spine, which needs at least 44 um (section Spine).
+The south row is mirrored about x, which turns the pin edge of every slice
+towards the spine. The spine spans y = 91.02 to 150.04 and reaches from the
+west edge of the block to the frame manager. The rows of the top stop 1 um
+short of every partition. The plain channels are 10.727 um wide, below the 12 um limit.
 
 Column slice
 ~~~~~~~~~~~~
@@ -83,12 +104,12 @@ um pitch.
 
 A slice places its eight macros side by side in four pairs. In each pair the
 even-bank and the odd-bank macro of one set and one lane pair turn their
-pins towards a shared 15 um channel. Because both macros put bit k at the
-same height, the bank select, XOR, R1 and R2 of that bit are placed in the
-channel directly between its two pins. The macros are flipped to bring their
-address, control and clock pins to the end nearest the spine. In slice
-coordinates (spine-facing edge at y = 0) the pair p, for p = 0 to 3, starts
-at x = 1.12 + 48.44p.
+pins towards a shared channel. Because both macros put bit k at the same
+height, the bank select, XOR, R1 and R2 of that bit are placed in the
+channel directly between its two pins. The macros are flipped to bring
+their address, control and clock pins to the end nearest the spine. In
+slice coordinates (spine-facing edge at y = 0) pair p starts at
+x = 50.558p.
 
 .. list-table::
    :header-rows: 1
@@ -100,39 +121,45 @@ at x = 1.12 + 48.44p.
      - Odd macro (right)
    * - 0
      - set 0, lanes 0 and 1
-     - x = 1.12, R180
-     - 17.84 to 32.84
-     - x = 32.84, MX
+     - x = 0, R180
+     - 16.720 to 33.838
+     - x = 33.838, MX
    * - 1
      - set 1, lanes 0 and 1
-     - x = 49.56, R180
-     - 66.28 to 81.28
-     - x = 81.28, MX
+     - x = 50.558, R180
+     - 67.278 to 84.396
+     - x = 84.396, MX
    * - 2
      - set 0, lanes 2 and 3
-     - x = 98.00, R180
-     - 114.72 to 129.72
-     - x = 129.72, MX
+     - x = 101.116, R180
+     - 117.836 to 134.954
+     - x = 134.954, MX
    * - 3
      - set 1, lanes 2 and 3
-     - x = 146.44, R180
-     - 163.16 to 178.16
-     - x = 178.16, MX
+     - x = 151.674, R180
+     - 168.394 to 185.512
+     - x = 185.512, MX
 
-All macros span y = 4 to 88. R180 puts the pins on the east edge and MX
-keeps them on the west edge, and both bring the control end to y = 4. The
-backs of neighbouring pairs abut. The product and drain logic of a lane pair
-spreads over the two channels of its pairs. The slice has no logic band of
-its own. All cells go into the channels and into a 4 um strip along the
-spine-facing edge, with a 1 um halo to the macros, and the strip takes the
-port registers next to the pins.
+All macros span y = 3.72 to 87.72, a height that puts their M4 pins on the
+48 nm track grid. R180 puts the pins on the east edge and MX keeps them on
+the west edge, and both bring the control end to the spine side. The backs
+of neighbouring pairs abut, the first macro touches the west edge and the
+last one ends 0.052 um short of the east edge. The product and drain logic
+of a lane pair spreads over the two channels of its pairs. The slice has no
+logic band of its own. All cells go into the channels and into a strip of
+nine full-width rows along the spine-facing edge, with a 1 um halo to the
+macros. A channel row is 15.066 um (279 sites) long between the halos and
+has a tap cell at each end.
 
-The width follows from the macros: 8 x 16.72 + 4 x 15 = 193.76 um, which
-leaves 2.24 um for the two outer edges in a 196 um slice. The height is the
-macro height plus the strip, 84 + 4 = 88 um.
-
-Utilization is counted as the standard-cell area divided by the core area
-without the macros.
+The height is the macro height plus a 4 um strip, rounded up to whole rows,
+which gives 88.02 um (326 rows). The core stands one row inside the north
+and south edges (section Power grid) and is 87.48 um high. The channel
+width w follows from the cell area A after scan flop replacement, with the
+tap cells counted as cells (eight per core row). Each um of channel adds
+4 x 87.48 = 349.92 um2 of free area, and the strip under the macros adds
+8 x 16.72 x 3.48 = 465.5 um2, which gives w = (A / 0.52 - 465.5) / 349.92.
+Utilization is the standard-cell area divided by the core area less the
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -140,44 +167,46 @@ without the macros.
    * - Quantity
      - Value
      - Derivation
-   * - core area
-     - 17,248 um2
-     - 196 x 88
-   * - macro area
-     - 11,236 um2
-     - 8 x 16.72 x 84
-   * - free area
-     - 6,012 um2
-     - core less macros
-   * - cell area for 52%
-     - 3,126 um2
-     - 0.52 x 6,012
-   * - cell area (est.)
-     - 2,890 um2, 48%
-     - 3,000 scan flops (SDFHx1, 0.365 um2) and 18,000 logic cells at an
-       average of 0.10 um2 (NAND2xp5 0.058, AND2x2 0.087, XOR2xp5 0.131)
-   * - density in the rows at 52% (est.)
-     - 63%
-     - 3,126 um2 over 4,977 um2 of rows (four channels of 13 x 88, strip
-       of 3 x 133.76)
-
-A 15 um channel holds rows 13 um long between its halos, with a tap cell at
-each end. No cell is then more than 30 um from a tap.
-
-The channel width w follows from the cell area A of the first synthesis.
-Each um of channel adds 4 x 88 = 352 um2 of free area, and the strips and
-edges add 732 um2, which gives w = (A / 0.52 - 732) / 352. An area of 2,890
-um2 (est.) gives w = 13.7 um and a slice 191 um wide. An area of 3,450 um2
-gives w = 16.8 um and a slice 203 um wide.
+   * - cell area after scan
+     - 3,272.2 um2
+     - netlist of commit 9c7f521, each flop counted as its scan twin
+   * - planned area A
+     - 3,347.8 um2
+     - plus 2,592 taps of 0.029 um2
+   * - free area for 52%
+     - 6,438.0 um2
+     - A / 0.52
+   * - channel
+     - 17.068 um
+     - (6,438.0 - 465.5) / 349.92
+   * - channel as built
+     - 17.118 um
+     - rounded up to 317 sites of 0.054 um
+   * - width
+     - 202.284 um
+     - 8 x 16.72 + 4 x 17.118 = 202.232, rounded up to 3,746 sites
+   * - free area as built
+     - 6,460.0 um2
+     - 202.284 x 87.48 less 11,235.8 um2 of macros
+   * - utilization as built
+     - 51.8%
+     - 3,272.2 um2 of cells and 2,582 taps (75.3 um2)
 
 Frame manager
 ~~~~~~~~~~~~~
 
-The frame manager is a 40 x 232 um strip. Its two macros stand against the
-east edge, macro A (even words) at the north end in MX and macro B (odd
-words) at the south end in R0. Both face west with their control ends
-towards the middle. The logic fills the 23.28 um beside the macros and the
-middle band from y = 84 to 148.
+The frame manager is a strip of 43.362 x 240.300 um, as tall as the core of
+the top. Its two macros stand against the east edge, macro A (even words,
+u_even) at the north end in MX and macro B (odd words, u_odd) at the south
+end in R0. Both face west and turn their control ends towards the middle.
+In frame manager coordinates, macro A is placed at (26.642, 156.024) and
+macro B at (26.642, 0.288), which puts their M4 pins on the 48 nm track
+grid. The logic fills the 25.64 um west of the macro halos and the middle
+band from y = 84.29 to 156.02.
+
+The core is 239.76 um high (888 rows). The width W follows from the cell
+area A after scan, with three taps per core row counted as cells, as
+W = (A / 0.54 + 2 x 1,404.48) / 239.76.
 
 .. list-table::
    :header-rows: 1
@@ -185,23 +214,27 @@ middle band from y = 84 to 148.
    * - Quantity
      - Value
      - Derivation
-   * - core area
-     - 9,280 um2
-     - 40 x 232
-   * - free area
-     - 6,471 um2
-     - less 2 x 1,404.5
-   * - cell area for 54%
-     - 3,494 um2
-     - 0.54 x 6,471, or 0.175 um2 for each of 20,000 cells
-   * - cell area (est.)
-     - 3,240 um2, 50%
-     - 4,700 scan flops (erasure maps, solver rows, matrix and egress
-       registers) and 15,300 logic cells at 0.10 um2
-
-In the frame manager coordinates, macro A is placed at (23.28, 148) and
-macro B at (23.28, 0). The first synthesis fixes the width as
-(A / 0.54 + 2,809) / 232, which gives 38 um for the estimate.
+   * - cell area after scan
+     - 4,015.3 um2
+     - netlist of commit 9c7f521, each flop counted as its scan twin
+   * - planned area A
+     - 4,093.0 um2
+     - plus 2,664 taps of 0.029 um2
+   * - free area for 54%
+     - 7,579.6 um2
+     - A / 0.54
+   * - width
+     - 43.329 um
+     - (7,579.6 + 2,809.0) / 239.76
+   * - width as built
+     - 43.362 um
+     - rounded up to 803 sites
+   * - free area as built
+     - 7,587.5 um2
+     - 43.362 x 239.76 less 2,809.0 um2 of macros
+   * - utilization as built
+     - 53.8%
+     - 4,015.3 um2 of cells and 2,222 taps (64.8 um2)
 
 Spine
 ~~~~~
@@ -212,7 +245,8 @@ between the two slice columns. There the matrix, coefficients and drain
 commands pass westwards to u_slice0 and u_slice2, and the ingress lanes
 eastwards to u_slice1 and u_slice3. One copy of each bundle runs along the
 spine and feeds all slices that use it. The widths come from the port lists
-of kfec_slice and kfec_fmgr.
+of kfec_slice and kfec_fmgr. The top drives coef_value[7:0] of every slice
+with the constant a^0 = 1, so that byte does not run along the spine.
 
 .. list-table::
    :header-rows: 1
@@ -223,9 +257,9 @@ of kfec_slice and kfec_fmgr.
    * - mtx_valid, mtx_value
      - frame manager to west slices
      - 513
-   * - ``coef_`` to the slices
+   * - ``coef_`` to the slices, less coef_value[7:0]
      - frame manager to west slices
-     - 70
+     - 62
    * - coefficient tags (coef_tag_valid, coef_discard, coef_group,
        coef_index)
      - frame manager to ingress
@@ -253,11 +287,11 @@ of kfec_slice and kfec_fmgr.
      - 4
    * - total
      -
-     - 814
+     - 806
 
 The technology LEF and the track definitions of the platform give M4 a
-48 nm pitch and M6 a 64 nm pitch. The capacity of a 50 um spine is derived
-below.
+48 nm pitch and M6 a 64 nm pitch. The capacity of the 59.016 um spine is
+derived below.
 
 .. list-table::
    :header-rows: 1
@@ -266,40 +300,54 @@ below.
      - Tracks
      - Derivation
    * - M4
-     - 1,041
-     - 50 / 0.048
+     - 1,229
+     - 59.016 / 0.048
    * - M6
-     - 781
-     - 50 / 0.064
+     - 922
+     - 59.016 / 0.064
    * - M6 less the top's supply straps
-     - 726
+     - 856
      - 12 tracks in every 10.8 um
    * - usable by the global router
-     - 1,325
+     - 1,563
      - 75% of M4 and M6, the platform's layer adjustment
    * - demand
-     - 61%
-     - 814 / 1,325
+     - 52%
+     - 806 / 1,563
 
-A spine of 25 um would offer 663 usable tracks, less than the demand. At
-70% demand the spine needs 814 / 0.70 / 26.5 = 44 um, since 1 um of spine
-offers 26.5 usable tracks. The 12,000 cells of the top take about
-1,800 um2 (est.), under 10% of the spine, and do not limit its height.
-
-The ingress logic sits at the west end beside the ingress pins. The register
-block sits above the channel between u_slice2 and u_slice3, which brings the
-APB and scan pins up from the south edge.
+One um of spine offers 26.5 usable tracks, so 70% demand needs a spine of
+at least 806 / 0.70 / 26.5 = 43.5 um. The top's own cells and taps take
+1,950 um2 after placement, 5.7% of the core area outside the partitions,
+and do not limit the spine.
 
 The count above holds only if each bundle passes along the spine once. The
 last top register stage of the coefficient path, the matrix broadcast and
-the drain commands is therefore placed at the east end of the spine, beside
-the frame manager, and the first stage of the gather likewise. The stages of
-the ingress distribution are placed at the west end. The floorplan script
-binds these stages to regions at the two ends. A last matrix stage placed
-between the columns would send the matrix back over the east column and put
-1,026 matrix routes alone on that stretch. From the east end, the longest
-route of a bundle is about 440 um, which fits in one cycle (section Timing
-budgets).
+the drain commands is therefore kept at the east end of the spine, beside
+the frame manager, and the first stage of the gather likewise. The stages
+of the ingress distribution are kept at the west end. A last matrix stage
+placed between the columns would send the matrix back over the east column
+and put 1,026 matrix routes alone on that stretch. From the east end, the
+longest route of a bundle is about 440 um, which fits in one cycle (section
+Partition ports and the spine).
+
+The floorplan binds the units that hold these stages (u_coefficient_path,
+u_matrix_broadcast and u_gather at the east end, u_distribution at the west
+end) to two regions of 30 x 57.02 um inside the spine. The east region spans
+x = 405.75 to 435.75 and the west region x = 1 to 31, both from y = 92.02 to
+149.04.
+
+Note that scan flop replacement creates every scan flop outside the region
+of the flop that it replaces. At the first placement the regions held 1,491
+and 280 of the 2,963 and 555 instances bound at floorplan, all of them
+gates, inverters and clock gates, and no stage flop was placed inside a
+region. The flops of u_matrix_broadcast were placed between x = 377.7 and
+434.3, those of u_coefficient_path between x = 399.5 and 434.3, and those
+of u_distribution between x = 0.9 and 121.3. Without a global route the
+effect on the demand of the spine is not known.
+
+At the first placement the ingress logic lies mostly in the western part of
+the spine, and the register block in the channel between u_slice2 and
+u_slice3, beside the APB and scan pins.
 
 Pins
 ~~~~
@@ -307,6 +355,7 @@ Pins
 Pins sit on alternate tracks of their layer, which is a pitch of 0.096 um
 on M4 and M5 and 0.128 um on M6 and M7. Pins on the east and west edges use
 horizontal layers, and pins on the north and south edges vertical ones.
+Spans are given between pin centres, in the coordinates of the level.
 
 .. list-table::
    :header-rows: 1
@@ -316,67 +365,228 @@ horizontal layers, and pins on the north and south edges vertical ones.
      - Interface
      - Pins
      - Layers
-     - Span
+     - Span (um)
    * - kfec
      - west
      - ``s_axis_*``
      - 146
-     - M4, M6
-     - within the spine, y = 91 to 141
+     - M4
+     - y = 113.53 to 127.45, within the spine
    * - kfec
      - east
      - ``m_axis_*``
      - 146
      - M4, M6
-     - y = 84 to 148, level with the frame manager's egress pins
+     - y = 112.85 to 126.88, level with the frame manager's egress pins
    * - kfec
      - south
      - ``apb_*``, ``scan_*``, test_mode, pclk, presetn, rst_n
      - 109
-     - M5, M7
-     - x = 206 to 216, on the channel between u_slice2 and u_slice3, 60%
-       of the slots
+     - M5
+     - x = 213.08 to 223.64, on the channel between u_slice2 and u_slice3
    * - kfec
      - south
      - clk
      - 1
      - M7
-     - x = 5, in the west channel
+     - x = 5.392, in the west channel
    * - kfec_slice
      - south (spine-facing)
-     - all ports, clk at x = 98
-     - 694
+     - all ports except clk and rst_n
+     - 692
      - M5
-     - about 67 um of the 196 um edge, each bus near the channels that use
-       it
+     - x = 15.90 to 186.01, in four windows over the channels
+   * - kfec_slice
+     - south (spine-facing)
+     - clk, rst_n
+     - 2
+     - M5
+     - x = 101.05 and 101.15
    * - kfec_fmgr
      - west
-     - all ports except ``m_axis_*``, clk at y = 116
+     - all ports except ``m_axis_*``
      - 796
      - M4, M6
-     - y = 81 to 151, 62% of the slots
+     - y = 72.92 to 154.19, clk at 121.12
    * - kfec_fmgr
      - east
      - ``m_axis_*``
      - 146
      - M4, M6
-     - y = 84 to 148
+     - y = 113.72 to 126.59
 
-The frame manager's west pins extend 10 um beyond the spine on each side.
-The routes to them turn in the 10 um channel at x = 412 to 422, which offers
-208 M5 and 156 M7 tracks.
+The pin placer put none of the south pins of the top on M7, so they take
+109 of the 111 alternate M5 tracks over the middle channel. Their escape
+has not been routed yet.
 
-Clock tree
+The slice splits its ports between its two lane pairs. Lanes 0 and 1 and
+half of each shared bus use the windows over channels 0 and 1, and lanes 2
+and 3 with the other half use channels 2 and 3. Within each half the pins go
+in interface order. Each window is 15% longer than its pins need on
+alternate tracks, to leave room for the M5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Pins
+     - Window (um)
+   * - 0
+     - 177
+     - x = 15.51 to 35.05
+   * - 1
+     - 177
+     - x = 66.07 to 85.61
+   * - 2
+     - 169
+     - x = 117.07 to 135.72
+   * - 3
+     - 169
+     - x = 167.62 to 186.28
+
+The frame manager places one window for each interface on its west edge,
+sized so that the pins take 62% of the free slots of M4 and M6. From north
+to south they are ``coef_``, mtx_valid and one half of mtx_value, clk and
+rst_n at the middle, the other half of mtx_value, then ``drn_``, ``gat_``,
+``sb_``, ``cfg_``, ``sts_``, test_mode and ``scan_*``. In the coordinates
+of the top the west pins span y = 73.19 to 154.46, which puts 157 of them
+south of the spine and 31 north of it. Their routes turn in the east channel
+(x = 426.02 to 436.75), which offers 223 M5 and 167 M7 tracks.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal and clock routes
+     - Supply
+     - Blocked for the level above
+   * - kfec_slice, kfec_fmgr
+     - M1 to M6
+     - M1, M2, M5, M6
+     - M1 to M6
+   * - kfec
+     - M1 to M7
+     - M1, M2, M5, M6 in the spine and channels, M7 to M9 over the block
+     -
+
+Over the partitions the top has M7 alone for signals, and it carries the few
+routes that cross a slice from north to south.
+
+Power grid
 ----------
 
-clk enters at the southwest corner, runs north through the west channel on
-M7 to the middle of the spine, and then east along the spine on M6. One tap
-reaches the clock pin of each partition at the centre of the edge that faces
-the spine. Tap delays are matched to the longest, which is that of the frame
-manager, at 116 + 417 = 533 um of trunk. The registers of the top are
-balanced to the same mean arrival as the partition registers. Macro clock
-pins are leaves of the register tree. Each presents 25 fF, as much as about
-55 register clock pins (SDFHx1, 0.45 fF), and is driven by a separate leaf
+The grid is built by the floorplan step of each level. At every level the
+core stands one row (0.27 um) inside the die at the north and south edges,
+because the grid generator drops every via of a rail that crosses the die
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width, spacing and pitch (um)
+     - Where
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018, followpins on the 0.27 um rows
+     - every level
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12 wide, VDD and VSS 0.072 apart, a pair every 5.4
+     - partitions, spine and channels
+     - joins the rails to M6 and lands on the macros' M4 stripes
+   * - M6
+     - horizontal
+     - 0.288 wide, 0.096 apart, a pair every 5.4 in the partitions and
+       every 10.8 at the top
+     - partitions (as supply pins), spine and channels
+     - carries current from M7 to M5
+   * - M7
+     - vertical
+     - 0.576 wide, 4.824 apart, a pair every 10.8
+     - top, over everything to the die edge
+     - joined to the partitions' M6 at every crossing
+   * - M8, M9
+     - horizontal, vertical
+     - 2.0 wide, 23.0 apart, a pair every 50 (starting value)
+     - top, to the die edge
+     - bump connection, M9 as the supply pins
+
+Vias join M1 to M2, M2 to M5 and M5 to M6 at every level, M4 to M5 over the
+macros, and M6 to M7, M7 to M8 and M8 to M9 at the top. The V6 arrays (M6
+to M7, at the top and over the partitions) use a cut pitch of 78 nm,
+because the grid generator's default arrays place cuts 34 nm apart where the
+rules ask for 45 nm. The V8 arrays (M8 to M9) use a cut pitch of 114 nm,
+because the default arrays fail the layout check.
+
+Since the macro supply pins are M4 stripes across the full macro width, any
+M5 strap over a macro connects to all of them. A 16.72 um macro always lies
+under at least three whole straps of each rail. A strap that crosses a macro
+edge gets no via to that macro, which happens to two VDD straps in the slice
+(x = 16.632 and 151.632, 218 vias in all).
+
+After placement every level passes the grid connectivity check for VDD and
+VSS. No DRC and no IR analysis has been run on any grid, and the M8 and M9
+straps have not been checked against the bumps.
+
+Static drop (est.)
+~~~~~~~~~~~~~~~~~~
+
+The static drop limit of 3% per rail is shared as 2.5% at the top and 0.5%
+in each partition, because the drops of the two levels add. At the typical
+supply of 0.7 V these are 17.5 mV and 3.5 mV. Each SRAM is taken as 4 mW.
+Bumps of one rail are spaced 50 um or less, and sign-off feeds each bump at
+several points spread over its pad on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - SRAM power density over a slice
+     - 1.80 W/mm2
+     - 8 x 4 mW over 202.284 x 88.02 um
+   * - SRAM power density over the frame manager
+     - 0.77 W/mm2
+     - 2 x 4 mW over 43.362 x 240.3 um
+   * - SRAM current of the block
+     - 194 mA
+     - 34 x 4 mW at 0.7 V
+   * - bumps of one rail over the block
+     - about 46
+     - 482.112 x 241.056 um over 50 x 50 um
+   * - SRAM current of one bump over a slice
+     - 6.4 mA
+     - 50 x 50 um at 1.80 W/mm2 and 0.7 V
+   * - resistance from a bump to a partition's M6
+     - below 2.7 ohm (est.)
+     - 17.5 mV / 6.4 mA, less the share of the logic current
+
+The logic current comes from the power check on the workload, and the
+widths of M7 to M9 are confirmed by the first IR run. Sign-off checks the
+drop of each level against its share, and the IR sum script adds the top
+drop and the worst partition drop of each rail and compares the sum with 3%.
+
+Clock tree (est.)
+-----------------
+
+The tree has not been built. clk enters at the southwest corner
+(x = 5.392 on M7), runs north through the west channel to the middle of the
+spine (y = 120.5), and then east along the spine on M6. One tap reaches the
+clock pin of each partition at the centre of the edge that faces the spine,
+x = 111.78 and 324.79 for the slices and y = 121.39 for the frame manager.
+Tap delays are matched to the longest, which is that of the frame manager,
+at 120.5 + 431.4 = 552 um of trunk. The registers of the top are balanced to
+the same mean arrival as the partition registers. Macro clock pins are
+leaves of the register tree. Each presents 25 fF, as much as about 55
+register clock pins (SDFHx1, 0.45 fF), and is driven by a separate leaf
 buffer. pclk has a small local tree in the register block and is not
 balanced against clk.
 
@@ -389,9 +599,9 @@ balanced against clk.
      - Basis of the estimate
    * - clk pin to partition clock pin
      - 300 ps
-     - 272 ps (est.)
-     - BUFx12f every 105 um on double-width M7 and M6, 533 um (309 ps at
-       minimum width)
+     - 282 ps (est.)
+     - BUFx12f every 105 um on double-width M7 and M6, 0.51 ps/um over
+       552 um (320 ps at minimum width)
    * - partition clock pin to register
      - 270 ps
      - 229 ps (est.)
@@ -407,14 +617,18 @@ balanced against clk.
      -
    * - insertion delay
      - 570 ps of the 595 ps limit
-     - 501 ps (est.)
+     - 511 ps (est.)
      - sum of the first two rows
    * - skew across the hierarchy
      - 90 ps of the 100 ps limit
      -
      - sum of the two skew rows
 
-Because the trunk would take about 309 ps at minimum width, it is routed at
+As built, the farthest slice register lies about 171 um from the clock pin
+(83 um along the edge and 88 um up channel 0 or 3), not 160 um. The 270 ps
+budget leaves 41 ps above the estimate for the longer wire.
+
+Because the trunk would take about 320 ps at minimum width, it is routed at
 double width and double spacing. The estimates take the layer RC of the
 platform (M6 11.9 ohm/um and 0.176 fF/um, M7 12.5 ohm/um and 0.147 fF/um at
 minimum width) and the slow-corner tables of BUFx12f and ICGx2. The slowest
@@ -425,85 +639,6 @@ Inside the partitions the tree uses strong buffers and M5 and M6 wire, and
 the top trunk and taps use M5 to M7. Sign-off measures latency and skew at
 each level separately, and the flat timing script measures them across the
 hierarchy.
-
-Power grid
-----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Direction
-     - Width and pitch
-     - Where
-     - Role
-   * - M1, M2
-     - horizontal
-     - followpins on the 0.27 um rows
-     - partitions and top
-     - cell rails
-   * - M5
-     - vertical
-     - 0.12 um, a VDD and VSS pair every 5.4 um
-     - partitions, spine and channels
-     - joins the rails to M6 and lands on the macros' M4 stripes
-   * - M6
-     - horizontal
-     - 0.288 um, a pair every 5.4 um in partitions and every 10.8 um in
-       the spine
-     - partitions (as supply pins), spine and channels
-     - carries current from M7 to M5
-   * - M7
-     - vertical
-     - 0.576 um, a pair every 10.8 um (starting value)
-     - top, over everything
-     - joined to the partitions' M6 at every crossing
-   * - M8, M9
-     - horizontal, vertical
-     - 2.0 um (the maximum width of the layer), under the bump rows and
-       columns of each rail (starting value)
-     - top
-     - bump connection
-
-Since the macro supply pins are M4 stripes across the full macro width, any
-M5 strap over a macro connects to all of them. A 16.72 um macro is crossed
-by at least three straps of each rail. Bumps of one rail are spaced 50 um or
-less, and sign-off feeds each bump at several points spread over its pad on
-M9.
-
-The static drop limit of 3% per rail is shared as 2.5% at the top and 0.5%
-in each partition, because the drops of the two levels add. At the typical
-supply of 0.7 V these are 17.5 mV and 3.5 mV. Each SRAM is taken as 4 mW.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Quantity
-     - Value
-     - Derivation
-   * - SRAM power density over a slice
-     - 1.86 W/mm2
-     - 8 x 4 mW over 196 x 88 um
-   * - SRAM power density over the frame manager
-     - 0.86 W/mm2
-     - 2 x 4 mW over 40 x 232 um
-   * - SRAM current of the block
-     - 194 mA
-     - 34 x 4 mW at 0.7 V
-   * - bumps of one rail over the block
-     - about 43
-     - 464 x 232 um over 50 x 50 um
-   * - SRAM current of one bump over a slice
-     - 6.6 mA
-     - 50 x 50 um at 1.86 W/mm2 and 0.7 V
-   * - resistance from a bump to a partition's M6
-     - below 2.6 ohm (est.)
-     - 17.5 mV / 6.6 mA, less the share of the logic current
-
-The logic current comes from the power check on the workload, and the
-widths of M7 to M9 are confirmed by the first IR run. Sign-off checks the
-drop of each level against its share, and the IR sum script adds the top
-drop and the worst partition drop of each rail and compares the sum with 3%.
 
 Timing budgets
 --------------
@@ -518,9 +653,9 @@ Accumulation loop
 ~~~~~~~~~~~~~~~~~
 
 The single-cycle step of the loop runs from the macro clock through rd_out,
-the bank select and the XOR to R1. In the estimate the first-frame select is
-folded into the bank select (both enables low for a first frame), and the
-path holds two gates.
+the bank select and the XOR to R1. The worst such path of the first
+placement is given below, timed on the placed slice with the flow's
+constraints and derates and with ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -528,37 +663,45 @@ path holds two gates.
    * - Step
      - Delay
    * - clk to rd_out, with the 10% derate
-     - 240 ps
-   * - rd_out to the gates in the channel (under 10 um)
-     - 3 ps (est.)
+     - 239.8 ps
    * - bank select, AO22x1
-     - 57 ps (est.)
-   * - XOR with the product, XOR2x1
-     - 49 ps (est.)
+     - 44.8 ps
+   * - buffer added by placement repair, BUFx2
+     - 49.9 ps
+   * - XOR with the product, five XNOR2x2 levels
+     - 286.0 ps
+   * - wire to R1
+     - 0.1 ps
    * - R1 setup, SDFHx1
-     - 40 ps (est.)
-   * - 5% OCV on the gates and wires
-     - 6 ps (est.)
+     - 40.7 ps
    * - setup uncertainty
-     - 25 ps
-   * - skew inside the partition
-     - 50 ps
+     - 25.0 ps
    * - total
-     - 470 ps (est.)
-   * - slack at 980 ps and at 943 ps
-     - 510 ps and 473 ps (est.)
+     - 686.3 ps
+   * - slack at 980 ps
+     - 293.7 ps
+
+In the placed netlist the read data passes five XNOR2 levels on its way to
+R1. The 50 ps of skew inside the partition is not in the ideal-clock
+figure, and with it the slack is 243.7 ps at 980 ps and 206.7 ps at 943 ps.
 
 Partition ports and the spine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All partition ports are registered inside their partition. Each partition is
-constrained with 75% of the period outside its ports, which leaves a port
-path inside a partition 220 ps after the uncertainty. A path from one
-partition to another then has 980 - 2 x 220 - 25 - 40 = 475 ps for the route
-between them (456 ps at 943 ps). The longest such route runs from the frame
-manager to the far end of u_slice0 and u_slice2, about 440 um. Repeated M6
-wire with BUFx6f every 100 um takes 0.64 ps/um at SS, and the route about
-280 ps (est.).
+All partition ports are registered inside their partition (the architecture
+document, section Partition interfaces), and each meets a spine register of
+the top 200 to 400 um away. Each partition is constrained with 60% of the
+period outside its spine ports. That leaves 367 ps inside after the setup
+uncertainty (352 ps at 943 ps) for the pin buffer and the port register.
+The top's 588 ps (566 ps at 943 ps) covers the clock to output of the spine
+register, the repeated wire, setup and 40 ps of tree mismatch. The longest
+route runs from the east end of the spine to the far end of u_slice0 and
+u_slice2, about 440 um. Repeated M6 wire with BUFx6f every 100 um takes
+0.64 ps/um at SS, and the route about 280 ps (est.).
+
+The egress outputs of the frame manager are constrained with 65% of the
+period outside, because the top's reset gate, port buffer and short wire
+take 15% of the period before the 50% outside the east pins.
 
 Block ports
 ~~~~~~~~~~~
@@ -606,37 +749,125 @@ partition. The base revision keeps the margins below so that the ECO fits.
    * - Margin
      - Base revision
      - What the ECO needs
+     - At first placement
    * - setup slack at SS
      - at least 40 ps at each level
      - 37 ps on internal paths (980 - 943), 22 ps on ingress ports (60% of
        37) and 19 ps on egress ports (50% of 37)
+     - +118.2, +75.6 and +128.6 ps with ideal clocks
    * - SLVT cells
      - at most 20% at each level
      - 25% if every touched instance becomes SLVT, under the 28% limit
+     - 1.9%, 3.1% and 1.8%
    * - free placement area
      - at least 5% of each partition
      - room to upsize or buffer 5% of the instances
+     - 45.7% and 44.5% of the free area
 
-Hold checks do not change with the period.
+The last column gives the slice, the frame manager and the top in that
+order (the partitions only for free area). Hold checks do not change with
+the period.
 
-Routing layers
---------------
+First placement
+---------------
+
+The figures below come from the first placement of every level at commit
+9c7f521, run from a clean build. They use ideal clocks and wires estimated
+from placement. The macros have a typical view only and the top is timed
+with the partitions' abstracts, so the timing figures are estimates until
+the clock tree is built and the levels are routed.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Signal and clock routes
-     - Supply
-     - Blocked for the level above
-   * - kfec_slice, kfec_fmgr
-     - M1 to M6
-     - M1, M2, M5, M6
-     - M1 to M6
+     - Planned cells
+     - After synthesis
+     - Flops
+     - Clock gates
+     - SLVT after synthesis
+     - After placement
+   * - kfec_slice
+     - 21,000
+     - 21,644
+     - 3,518
+     - 14
+     - 8.2%
+     - 22,844
+   * - kfec_fmgr
+     - 20,000
+     - 24,849
+     - 5,601
+     - 6
+     - 9.4%
+     - 25,158
    * - kfec
-     - M1 to M7
-     - M1, M2, M5, M6 in the spine and channels, M7 to M9 over the block
-     -
+     - 12,000
+     - 7,697
+     - 3,021
+     - 24
+     - 4.2%
+     - 9,863
 
-Over the partitions the top has M7 alone for signals, and it carries the few
-routes that cross a slice from north to south.
+The counts after placement leave out the tap cells and include the port
+buffers and the buffers of electrical repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Target utilization
+     - After scan
+     - After placement
+   * - kfec_slice
+     - 52%
+     - 51.8%
+     - 54.3%
+   * - kfec_fmgr
+     - 54%
+     - 53.8%
+     - 55.5%
+   * - kfec
+     -
+     - 4.9%
+     - 5.7%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup WNS at SS, func
+     - Setup at SS, shift
+     - Hold at SS
+     - Hold at FF
+     - SLVT after placement
+   * - kfec_slice
+     - +118.2 ps
+     - +1,501.5 ps
+     - +10.7 ps
+     - -1.3 ps (TNS -46.6 ps)
+     - 428 of 22,844 (1.9%)
+   * - kfec_fmgr
+     - +75.6 ps
+     - +2,013.1 ps
+     - +10.8 ps
+     - +0.8 ps
+     - 792 of 25,158 (3.1%)
+   * - kfec
+     - +128.6 ps
+     - +3,893.4 ps
+     - +23.4 ps
+     - +8.7 ps
+     - 174 of 9,863 (1.8%)
+
+The worst setup path of the slice runs from the issue data through the
+product logic into R1. In the frame manager it lies in the solver
+(solve_set to table_value), and at the top it runs from the egress reset
+synchronizer to m_axis_tvalid. The slice misses hold at FF in the
+functional mode at the macros' write-data pins, which R2 drives directly.
+These paths are left to hold repair after the clock tree.
+
+The scan chains are not stitched yet, so all scan inputs of a level share
+one tie-low net. The slew and capacitance report of placement is therefore
+not meaningful for those nets, and scan shift timing through the chains has
+not been measured.
