@@ -46,6 +46,7 @@ foreach flop $flops {
     lappend nets $pin [[$flop findITerm $pin] getNet]
   }
   set module [$flop getModule]
+  set group [$flop getGroup]
   set location [$flop getLocation]
   set orientation [$flop getOrient]
   set status [$flop getPlacementStatus]
@@ -56,6 +57,10 @@ foreach flop $flops {
     if {$net ne "NULL"} {
       [$scan_flop findITerm $pin] connect $net
     }
+  }
+  # the twin keeps the flop's placement region
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
   }
   [$scan_flop findITerm SE] connect $scan_enable
   [$scan_flop findITerm SI] connect $scan_input
