@@ -9,9 +9,9 @@ model-test:
 	$(PYTHON) -m unittest discover -s model
 	$(PYTHON) tests/test_fakeram_model.py
 
-# lock, design, testbench and mutants of the top
+# lock, design, testbench, mutants and coverage of the top
 function:
-	$(SIGNOFF) run signoff/kfec.toml --only lock,design,bench,mutants --out build/signoff/kfec.function -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/kfec.toml --only lock,design,bench,mutants,coverage --out build/signoff/kfec.function -j $(SIGNOFF_JOBS)
 
 # constraints, unconstrained endpoints, macros and supplies of a placed level
 $(addprefix check-stage-,$(LEVELS)): check-stage-%: build/%/3_place.odb flow/check_stage.tcl
