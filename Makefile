@@ -57,3 +57,4 @@ report-kfec: $(foreach block,kfec_slice kfec_fmgr,$(foreach corner,$(CORNERS),bu
 -include flow/pnr.mk
 -include flow/checks.mk
 -include flow/own_checks.mk
+-include flow/scan.mk

@@ -45,6 +45,11 @@ estimate_parasitics -placement
 # The model carries any source latency into its arcs, and the top adds its
 # own.
 set_clock_latency -source 0 [all_clocks]
+
+# With scan_en held at 0 the AND at each chain exit is constant and the view
+# would have no arc to scan_out, so the top could not time the chain from
+# one partition to the next.
+unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name ${level}_$corner -cell_name $level $abstract_dir/${level}_$corner.lib
 
 # Every layer up to M6 carries rails, straps or via stacks, so the abstract

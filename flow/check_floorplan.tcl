@@ -28,6 +28,13 @@ set top_layer(kfec) M7
 set halo_um 1.0
 set maximum_channel_um 12.0
 
+# scan chains, balanced within a few flops, and the partitions in chain order
+set scan_chains 8
+set chain_spread 4
+set partition_order(kfec_slice) {}
+set partition_order(kfec_fmgr) {}
+set partition_order(kfec) {u_slice0 u_slice1 u_slice2 u_slice3 u_fmgr}
+
 set failures 0
 proc fail {message} {
   puts "FAIL $message"
@@ -288,6 +295,203 @@ if {$unstitched_enable > 0} {
   fail "$unstitched_enable scan flops whose SE is not on scan_en"
 } else {
   pass "every scan enable on scan_en"
+}
+
+# scan chains
+# Each chain is traced back from its scan_out port through the buffers that
+# repair added and, at the top, across the partitions.
+proc scan_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return [list pin $driver]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {open {}}
+}
+
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [[$driver getInst] findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return none
+}
+
+set chain_lengths {}
+set chain_problems {}
+set lockup_latches {}
+array set on_chain {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+  set port [$block findBTerm "scan_out\[$k\]"]
+  if {$port eq "NULL"} {
+    lappend chain_problems "no port scan_out\[$k\]"
+    continue
+  }
+
+  # gate on scan_en
+  lassign [scan_source [$port getNet]] kind item
+  if {$kind ne "pin" || ![string match AND2* [[[$item getInst] getMaster] getName]]} {
+    lappend chain_problems "scan_out\[$k\] is not gated by scan_en"
+    continue
+  }
+  set chain_net NULL
+  set gated 0
+  foreach iterm [[$item getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[dict exists $enable_nets [$iterm getNet]]} {
+      set gated 1
+    } else {
+      set chain_net [$iterm getNet]
+    }
+  }
+  if {!$gated || $chain_net eq "NULL"} {
+    lappend chain_problems "scan_out\[$k\] is not gated by scan_en"
+    continue
+  }
+
+  # partitions, from the last
+  set partitions_passed {}
+  lassign [scan_source $chain_net] kind item
+  while {$kind eq "pin" && [[[$item getInst] getMaster] isBlock]} {
+    set partition [$item getInst]
+    if {[[$item getMTerm] getName] ne "scan_out\[$k\]"} {
+      lappend chain_problems "chain $k leaves [$partition getName] by [[$item getMTerm] getName]"
+      break
+    }
+    set partitions_passed [linsert $partitions_passed 0 [$partition getName]]
+    lassign [scan_source [[$partition findITerm "scan_in\[$k\]"] getNet]] kind item
+  }
+  if {$partitions_passed ne $partition_order($level)} {
+    lappend chain_problems "chain $k passes the partitions {$partitions_passed}, the plan wants {$partition_order($level)}"
+  }
+
+  # own flops and lockup latches, from the exit back to scan_in
+  set length 0
+  set clock {}
+  set after_latch 0
+  while {1} {
+    if {$kind eq "port"} {
+      if {$item ne "scan_in\[$k\]"} {
+        lappend chain_problems "chain $k starts at $item"
+      }
+      break
+    }
+    if {$kind ne "pin"} {
+      lappend chain_problems "chain $k is open after $length flops"
+      break
+    }
+    set inst [$item getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^D[HL]Lx} $master]} {
+      if {![string match *lockup* [$inst getName]]} {
+        lappend chain_problems "latch [$inst getName] on chain $k lacks lockup in its name"
+      }
+      lappend lockup_latches [$inst getName]
+      set clock [clock_root [$inst findITerm CLK]]
+      set after_latch 1
+      lassign [scan_source [[$inst findITerm D] getNet]] kind item
+      continue
+    }
+    if {![string match SDFH* $master]} {
+      lappend chain_problems "chain $k runs through [$inst getName] ($master)"
+      break
+    }
+    set name [$inst getName]
+    if {[info exists on_chain($name)]} {
+      lappend chain_problems "$name is on chain $on_chain($name) and chain $k"
+      break
+    }
+    set on_chain($name) $k
+    if {$length == 0 && !$after_latch} {
+      lappend chain_problems "chain $k leaves from $name without a lockup latch"
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    if {$after_latch} {
+      if {$root ne $clock} {
+        lappend chain_problems "lockup latch behind $name is on $clock, the flop on $root"
+      }
+      if {[string match *first_stage_reg* $name]} {
+        lappend chain_problems "synchronizer first stage $name feeds a lockup latch"
+      }
+    } elseif {$length > 0 && $root ne $clock} {
+      lappend chain_problems "chain $k passes from $root to $clock at $name without a lockup latch"
+    }
+    set clock $root
+    set after_latch 0
+    incr length
+    lassign [scan_source [[$inst findITerm SI] getNet]] kind item
+  }
+  lappend chain_lengths $length
+}
+
+set stray_latches {}
+foreach inst [$block getInsts] {
+  if {[regexp {^D[HL]Lx} [[$inst getMaster] getName]] && [lsearch -exact $lockup_latches [$inst getName]] < 0} {
+    lappend stray_latches [$inst getName]
+  }
+}
+if {[llength $stray_latches] > 0} {
+  lappend chain_problems "[llength $stray_latches] latches off the chains: [lrange $stray_latches 0 4]"
+}
+if {[array size on_chain] != $scan_flops} {
+  lappend chain_problems "[expr {$scan_flops - [array size on_chain]}] scan flops on no chain"
+}
+if {[$block findNet scan_tie_low] ne "NULL" || [$block findInst scan_tie_low_cell] ne "NULL"} {
+  lappend chain_problems "scan_tie_low is still in the design"
+}
+if {[llength $chain_lengths] > 0} {
+  set shortest [tcl::mathfunc::min {*}$chain_lengths]
+  set longest [tcl::mathfunc::max {*}$chain_lengths]
+  if {$longest - $shortest > $chain_spread} {
+    lappend chain_problems "chain lengths $shortest to $longest differ by more than $chain_spread"
+  }
+}
+if {[llength $chain_problems] > 0} {
+  foreach problem [lrange $chain_problems 0 9] {
+    puts "  $problem"
+  }
+  fail "[llength $chain_problems] scan chain faults"
+} else {
+  pass "$scan_chains chains from scan_in to scan_out, $shortest to $longest flops, lockup latches [lsort $lockup_latches]"
 }
 
 if {$failures > 0} {

@@ -63,6 +63,9 @@ set lower_bound [expr {$padded_area / $row_area}]
 set density [expr {$lower_bound + 0.2 * (1 - $lower_bound)}]
 global_placement -timing_driven -routability_driven -density $density -pad_left $cell_padding -pad_right $cell_padding
 
+# scan chains
+source flow/scan_stitch.tcl
+
 # electrical repair
 # repair_design leaves nets under case analysis alone, but test_mode and
 # scan_en reach every clock gate and scan flop and need buffers for shift.

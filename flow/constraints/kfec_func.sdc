@@ -63,10 +63,12 @@ set_output_delay {*}$pclk_outside -max 4500 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 
 # scan, south edge
-# scan_en is 0 in this mode, so no scan flop selects its SI pin and these
-# budgets time nothing; the shift mode times the chains.
+# scan_en is 0 in this mode, so no scan flop selects its SI pin. The SDFH
+# view still checks setup at SI, so the scan inputs are held at 0 as well;
+# the shift mode times the chains.
 set_input_delay {*}$clk_outside -max 4500 [get_ports scan_in*]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_in*]
+set_case_analysis 0 [get_ports scan_in*]
 
 # Both reset pins are asserted asynchronously and reach only their
 # kfec_reset_sync. Bound the path to one clk period and drop its hold check.
