@@ -81,6 +81,17 @@ level has been routed. Area is standard-cell area after placement.
      -
      - 1,214 after synthesis
 
+   * - scan stitched
+     - 75a6c91
+     - kfec_slice / kfec_fmgr / kfec
+     - placement
+     - +113.4 / +35.5 / +117.6
+     - 0
+     - passes at SS
+     -
+     -
+     -
+
 Records
 -------
 
@@ -88,3 +99,4 @@ Records
 * First placement of each level
 * First pass of the testbench on the whole RTL
 * Legalization of the top after the 2:1 outline
+* Scan chains at every level
