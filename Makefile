@@ -58,3 +58,5 @@ report-kfec: $(foreach block,kfec_slice kfec_fmgr,$(foreach corner,$(CORNERS),bu
 -include flow/checks.mk
 -include flow/own_checks.mk
 -include flow/scan.mk
+-include flow/backend.mk
+-include flow/signoff.mk

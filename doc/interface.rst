@@ -149,7 +149,7 @@ Ports
      - out
      - 8
      - clk
-     - scan chain outputs, 0 while scan_en is low
+     - scan chain outputs, 0 while test_mode is low
 
 Both streams follow AXI4-Stream: a beat is transferred at a rising clk edge
 at which tvalid and tready are both high. Every input is sampled at the
@@ -443,5 +443,6 @@ Scan
 
 With test_mode high, the clock gates are open, each reset synchronizer
 passes its reset pin straight through, and scan_en selects shift. Eight scan
-chains run from scan_in[k] to scan_out[k]. scan_out is 0 while scan_en is
-low, so it carries no functional path.
+chains run from scan_in[k] to scan_out[k]. scan_out is 0 while test_mode
+is low, so it carries no functional path, and no path runs from scan_en to
+scan_out.

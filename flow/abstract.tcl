@@ -11,7 +11,14 @@ if {![info exists std_libs($corner)]} {
   utl::error FLW 31 "flow/common.tcl gives no cell libraries for the corner $corner"
 }
 
-read_db $out_dir/3_place.odb
+# The routed partition replaces the placed one once it exists. Its views
+# then carry the built tree and extracted wires.
+set routed [file exists $out_dir/6_final.odb]
+if {$routed} {
+  read_db $out_dir/6_final.odb
+} else {
+  read_db $out_dir/3_place.odb
+}
 foreach lib $std_libs($corner) {
   read_liberty $lib
 }
@@ -37,19 +44,26 @@ while {[gets $source line] >= 0} {
 }
 close $source
 close $copy
+set clock_tree_built $routed
 read_sdc $abstract_dir/${level}_$corner.sdc
 
 source $rc_script
-estimate_parasitics -placement
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # The model carries any source latency into its arcs, and the top adds its
 # own.
 set_clock_latency -source 0 [all_clocks]
 
-# With scan_en held at 0 the AND at each chain exit is constant and the view
-# would have no arc to scan_out, so the top could not time the chain from
-# one partition to the next.
-unset_case_analysis [get_ports scan_en]
+# With test_mode held at 0 the AND at each chain exit is constant, and with
+# scan_en at 0 no scan flop takes scan_in: the view would have no arc to
+# scan_out or from scan_in, and the top could not time the chain from one
+# partition to the next. Both are left free in the view.
+unset_case_analysis [get_ports {scan_en test_mode}]
 write_timing_model -library_name ${level}_$corner -cell_name $level $abstract_dir/${level}_$corner.lib
 
 # Every layer up to M6 carries rails, straps or via stacks, so the abstract

@@ -238,18 +238,22 @@ if {$level eq "kfec"} {
 }
 
 # scan flops
-# scan_en reaches the flops through the buffers that repair adds
-set enable_nets {}
-set port [$block findBTerm scan_en]
-if {$port ne "NULL"} {
+# A port reaches its loads through the buffers that repair adds: the nets
+# of a port and of the buffers behind it.
+proc port_nets {block name} {
+  set nets {}
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    return $nets
+  }
   set pending [list [$port getNet]]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    if {[dict exists $enable_nets $net]} {
+    if {[dict exists $nets $net]} {
       continue
     }
-    dict set enable_nets $net 1
+    dict set nets $net 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
@@ -261,7 +265,10 @@ if {$port ne "NULL"} {
       }
     }
   }
+  return $nets
 }
+set enable_nets [port_nets $block scan_en]
+set test_nets [port_nets $block test_mode]
 set plain_flops {}
 set scan_flops 0
 set unstitched_enable 0
@@ -365,10 +372,10 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     continue
   }
 
-  # gate on scan_en
+  # gate on test_mode
   lassign [scan_source [$port getNet]] kind item
   if {$kind ne "pin" || ![string match AND2* [[[$item getInst] getMaster] getName]]} {
-    lappend chain_problems "scan_out\[$k\] is not gated by scan_en"
+    lappend chain_problems "scan_out\[$k\] is not gated by test_mode"
     continue
   }
   set chain_net NULL
@@ -377,14 +384,14 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    if {[dict exists $enable_nets [$iterm getNet]]} {
+    if {[dict exists $test_nets [$iterm getNet]]} {
       set gated 1
     } else {
       set chain_net [$iterm getNet]
     }
   }
   if {!$gated || $chain_net eq "NULL"} {
-    lappend chain_problems "scan_out\[$k\] is not gated by scan_en"
+    lappend chain_problems "scan_out\[$k\] is not gated by test_mode"
     continue
   }
 

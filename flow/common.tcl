@@ -1,7 +1,9 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set kit_lib_dir $platform_dir/lib/NLDM
 set lib_dir build/lib
-set threads 4
+# Thread count, fixed so that runs repeat exactly: 4 through placement,
+# the backend's own count (Makefile) from the clock tree on.
+set threads [expr {[info exists ::env(KFEC_THREADS)] ? $::env(KFEC_THREADS) : 4}]
 
 # cell flavours
 # The first flavour gives the flops, tie cells and clock buffers.
@@ -107,3 +109,100 @@ set min_routing_layer M2
 set max_routing_layer(kfec_slice) M6
 set max_routing_layer(kfec_fmgr) M6
 set max_routing_layer(kfec) M7
+
+# pin keep-outs at the straps
+# The pin placer keeps pins off the straps' own tracks but not clear of the
+# wide-metal spacing beside them: frame manager pins on M6 next to its
+# 0.288 um straps left 26 spacing markers after detailed routing. Every
+# strap of the given layers that reaches an edge is kept clear by the
+# margin, as -exclude arguments for place_pins.
+proc strap_exclusions {layers margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set reach [expr {round(1.0 * $dbu)}]
+  array set spans {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [lsearch -exact $layers [[$box getTechLayer] getName]] < 0} {
+          continue
+        }
+        # a strap runs along its length to an edge across it
+        if {[$box getDX] > [$box getDY]} {
+          if {[$box xMin] - [$die xMin] < $reach} {
+            lappend spans(left) [list [$box yMin] [$box yMax]]
+          }
+          if {[$die xMax] - [$box xMax] < $reach} {
+            lappend spans(right) [list [$box yMin] [$box yMax]]
+          }
+        } else {
+          if {[$box yMin] - [$die yMin] < $reach} {
+            lappend spans(bottom) [list [$box xMin] [$box xMax]]
+          }
+          if {[$die yMax] - [$box yMax] < $reach} {
+            lappend spans(top) [list [$box xMin] [$box xMax]]
+          }
+        }
+      }
+    }
+  }
+  set arguments {}
+  foreach edge [array names spans] {
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans($edge)] {
+      lassign $span low high
+      set low [expr {double($low) / $dbu - $margin}]
+      set high [expr {double($high) / $dbu + $margin}]
+      if {[llength $merged] > 0 && $low <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+      } else {
+        lappend merged [list $low $high]
+      }
+    }
+    foreach span $merged {
+      lappend arguments -exclude [format "%s:%.3f-%.3f" $edge {*}$span]
+    }
+  }
+  return $arguments
+}
+
+# region members for new cells
+# Clock, hold and repair buffers join no group, and the legalizer keeps
+# cells without a group out of the top's spine regions: a leaf buffer of a
+# spine stage's gated clock found no site within reach. Each new cell whose
+# centre lies in a region joins that region's group ahead of legalization.
+proc adopt_region_cells {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    return 0
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    foreach box $boxes {
+      lassign $box group x_low y_low x_high y_high
+      if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  return $adopted
+}

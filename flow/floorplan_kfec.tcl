@@ -185,7 +185,8 @@ set m7_pitch 0.064
 set clk_x [expr {round($channel / 2 / $m7_pitch) * $m7_pitch + 0.016}]
 place_pin -pin_name clk -layer M7 -location [list $clk_x 0] -pin_size {0.032 0.256} -force_to_die_boundary
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# Pins keep clear of the straps that reach the edges (flow/common.tcl).
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks {*}[strap_exclusions {M5 M6 M7} 0.2]
 
 # report
 set report [open $report_dir/floorplan.rpt w]

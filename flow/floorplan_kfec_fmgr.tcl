@@ -120,10 +120,12 @@ source flow/pdn_$level.tcl
 # leaves on the east edge between the macros, both on M4 and M6. Each
 # interface gets its own window, north to south, sized so that its pins
 # take 62% of the free slots, plus 1 um so that a short window always
-# clears the M6 straps. clk and rst_n sit at the middle.
+# clears the M6 straps. The keep-outs beside the M6 straps (strap pairs of
+# 0.672 um and 0.2 um each side, every 5.4 um) take a fifth of the edge,
+# so the windows are a quarter longer. clk and rst_n sit at the middle.
 set middle [expr {$height / 2}]
 set slots_per_um [expr {1 / 0.096 + 1 / 0.128}]
-set pin_length [expr {1 / (0.62 * $slots_per_um)}]
+set pin_length [expr {1 / (0.62 * 0.8 * $slots_per_um)}]
 
 set north_pins {}
 foreach pattern {coef_* mtx_valid} {
@@ -160,7 +162,7 @@ set egress [lmap port [get_ports m_axis_*] {get_full_name $port}]
 set egress_span [expr {[llength $egress] * $pin_length}]
 set_io_pin_constraint -region right:[expr {$middle - $egress_span / 2}]-[expr {$middle + $egress_span / 2}] -pin_names $egress
 
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}[strap_exclusions M6 0.2]
 
 # report
 set core_area [expr {$width * $core_height}]

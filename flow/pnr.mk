@@ -24,7 +24,7 @@ build/%/2_floorplan.odb: build/%/1_synth.v flow/floorplan_%.tcl flow/pdn_%.tcl $
 build/kfec/2_floorplan.odb: $(foreach level,$(PARTITIONS),build/$(level)/abstract/$(level).lef build/$(level)/abstract/$(level)_ss.lib)
 
 # placement
-build/%/3_place.odb: build/%/2_1_scan.odb flow/place.tcl flow/picture.py flow/constraints/%_func.sdc $(COMMON)
+build/%/3_place.odb: build/%/2_1_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/picture.py flow/constraints/%_func.sdc $(COMMON)
 	mkdir -p build/$*/logs build/$*/reports
 	LEVEL=$* timeout $(PNR_TIMEOUT) $(OPENROAD_RUN) -log build/$*/logs/3_place.log flow/place.tcl
 	$(PYTHON) flow/picture.py $@ build/$*/reports/place.png

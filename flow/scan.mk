@@ -1,6 +1,7 @@
 SCAN_SHIFT_TIMEOUT ?= 30m
 
 .PHONY: scan-shift scan-shift-fault $(addprefix scan-shift-,$(LEVELS))
+.PHONY: scan-shift-final scan-shift-final-fault $(addprefix scan-shift-final-,$(LEVELS))
 
 scan-shift: $(addprefix scan-shift-,$(LEVELS)) scan-shift-fault
 
@@ -23,3 +24,17 @@ scan-shift-fault: build/kfec_slice/3_place.v tests/scan_shift/scan_shift.py test
 	rm -f build/scan/shift/kfec_slice_fault/simulation.log
 	! timeout $(SCAN_SHIFT_TIMEOUT) $(PYTHON) tests/scan_shift/scan_shift.py kfec_slice --skip-flop
 	grep -q "SCAN SHIFT FAIL: 1 of 8 chains" build/scan/shift/kfec_slice_fault/simulation.log
+
+# the same on the final netlists after routing
+scan-shift-final: $(addprefix scan-shift-final-,$(LEVELS)) scan-shift-final-fault
+
+scan-shift-final-kfec_slice: build/kfec_slice/6_final.v
+scan-shift-final-kfec_fmgr: build/kfec_fmgr/6_final.v
+scan-shift-final-kfec: build/kfec/6_final.v build/kfec_slice/6_final.v build/kfec_fmgr/6_final.v
+$(addprefix scan-shift-final-,$(LEVELS)): scan-shift-final-%: tests/scan_shift/scan_shift.py tests/scan_shift/scan_shift_tb.sv
+	timeout $(SCAN_SHIFT_TIMEOUT) $(PYTHON) tests/scan_shift/scan_shift.py $* --stage 6_final
+
+scan-shift-final-fault: build/kfec_slice/6_final.v tests/scan_shift/scan_shift.py tests/scan_shift/scan_shift_tb.sv
+	rm -f build/scan/shift/kfec_slice_6_final_fault/simulation.log
+	! timeout $(SCAN_SHIFT_TIMEOUT) $(PYTHON) tests/scan_shift/scan_shift.py kfec_slice --stage 6_final --skip-flop
+	grep -q "SCAN SHIFT FAIL: 1 of 8 chains" build/scan/shift/kfec_slice_6_final_fault/simulation.log

@@ -195,7 +195,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
   lappend segments($k) [list $main_clock [concat [lrange $flops [expr {$nearest + 1}] end] [lrange $flops 0 $nearest]]]
 }
 
-set scan_enable [[$block findBTerm scan_en] getNet]
+set test_enable [[$block findBTerm test_mode] getNet]
 set lines {}
 set tie_cells {}
 for {set k 0} {$k < $chain_count} {incr k} {
@@ -320,12 +320,13 @@ for {set k 0} {$k < $chain_count} {incr k} {
     }
   }
 
-  # scan_out low outside shift
-  # The gate takes scan_en at its pin, ahead of the tree to the scan flops,
-  # to keep the path from scan_en to scan_out short.
+  # scan_out low outside test mode
+  # The gate takes test_mode, which is static for a whole test, so that no
+  # path runs from scan_en to scan_out. With scan_en, that path from input
+  # to output took both shift budgets (6 ns and 4.5 ns) in the 10 ns period.
   set gate [odb::dbInst_create $block $gate_master scan_out_gate_$k]
   [$gate findITerm A] connect $previous
-  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm B] connect $test_enable
   if {$exit_load eq "NULL"} {
     $driver disconnect
     [$gate findITerm Y] connect $exit_net

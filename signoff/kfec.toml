@@ -42,10 +42,10 @@ gds = "build/kfec_fmgr/6_final.gds"
 lib = { slow = "build/kfec_fmgr/abstract/kfec_fmgr_ss.lib", typical = "build/kfec_fmgr/abstract/kfec_fmgr_tt.lib", fast = "build/kfec_fmgr/abstract/kfec_fmgr_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after synthesis, and scan_out is tied low in the RTL"
+reason = "scan flops are swapped in and the chains stitched after synthesis, and scan_out is tied low in the RTL; the stitched scan_out is gated by test_mode"
 
 # resets
 [[crossing]]

@@ -45,10 +45,10 @@ name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after synthesis, and scan_out is tied low in the RTL"
+reason = "scan flops are swapped in and the chains stitched after synthesis, and scan_out is tied low in the RTL; the stitched scan_out is gated by test_mode"
 
 [[crossing]]
 scheme = "static"

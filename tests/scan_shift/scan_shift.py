@@ -57,9 +57,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(PARTITIONS))
     parser.add_argument("--skip-flop", action="store_true", help="break one chain in the copy of the netlist")
+    parser.add_argument("--stage", default="3_place", choices=["3_place", "6_final"],
+                        help="netlist stage: the placed netlist or the final one after routing")
     args = parser.parse_args()
 
-    work = Path("build") / "scan" / "shift" / (args.level + ("_fault" if args.skip_flop else ""))
+    suffix = ("" if args.stage == "3_place" else "_" + args.stage) + ("_fault" if args.skip_flop else "")
+    work = Path("build") / "scan" / "shift" / (args.level + suffix)
     work.mkdir(parents=True, exist_ok=True)
 
     lengths = chain_lengths(args.level)
@@ -72,13 +75,13 @@ def main():
     # their function, so the simulated copy names the RVT model instead.
     netlists = []
     for level in [args.level] + sorted(set(PARTITIONS[args.level])):
-        source = Path("build") / level / "3_place.v"
+        source = Path("build") / level / f"{args.stage}.v"
         if not source.exists():
             sys.exit(f"scan_shift: {source} is missing")
         text = re.sub(r"(_ASAP7_75t_)(SL|L)\b", r"\1R", source.read_text())
         if args.skip_flop and level == args.level:
             text = skip_one_flop(text)
-        copy = work / source.name.replace("3_place", level)
+        copy = work / f"{level}.v"
         copy.write_text(text)
         netlists.append(str(copy))
 
@@ -99,7 +102,7 @@ def main():
     for line in result.stdout.splitlines():
         if line.startswith(("chain", "SCAN SHIFT", "ERROR")):
             print(line)
-    print(f"scan_shift: {args.level} compiled in {compiled - start:.0f} s, simulated in {finished - compiled:.0f} s")
+    print(f"scan_shift: {args.level} {args.stage} compiled in {compiled - start:.0f} s, simulated in {finished - compiled:.0f} s")
 
     if result.returncode != 0 or "SCAN SHIFT PASS" not in result.stdout:
         sys.exit(1)

@@ -1,0 +1,96 @@
+KLAYOUT ?= klayout
+
+# The clock tree, routing and views run with a thread count of their own,
+# fixed so that they repeat exactly; two partitions side by side fill the
+# machine's 15 cores.
+BACKEND_THREADS := 7
+BACKEND_RUN = env KFEC_THREADS=$(BACKEND_THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(BACKEND_THREADS)
+VIEW_CORNERS := ss tt ff
+STAGE_SCRIPTS := flow/stage_summary.tcl $(COMMON)
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: cts route final views
+.PRECIOUS: build/%/4_cts.odb build/%/5_route.odb build/%/6_final.odb build/%/6_final.def build/%/6_final.v
+.PHONY: $(foreach stage,cts route final,$(addprefix $(stage)-,$(LEVELS))) $(addprefix views-,$(PARTITIONS))
+
+cts: $(addprefix cts-,$(PARTITIONS))
+route: $(addprefix route-,$(PARTITIONS))
+final: $(addprefix final-,$(PARTITIONS))
+views: $(addprefix views-,$(PARTITIONS))
+
+$(foreach level,$(LEVELS),$(eval cts-$(level): build/$(level)/4_cts.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): build/$(level)/5_route.odb))
+$(foreach level,$(LEVELS),$(eval final-$(level): build/$(level)/6_final.gds))
+
+# clock tree and repair at both corners
+build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/constraints/%_func.sdc $(STAGE_SCRIPTS)
+	mkdir -p build/$*/logs build/$*/reports
+	LEVEL=$* timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/4_cts.log flow/cts.tcl
+
+# global and detailed route
+build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl $(STAGE_SCRIPTS)
+	mkdir -p build/$*/logs build/$*/reports
+	LEVEL=$* timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_route.log flow/route.tcl
+
+# filler, final database, DEF and netlist
+build/%/6_final.odb: build/%/5_route.odb flow/final.tcl $(STAGE_SCRIPTS)
+	mkdir -p build/$*/logs build/$*/reports
+	LEVEL=$* timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/6_final.log flow/final.tcl
+build/%/6_final.def build/%/6_final.v: build/%/6_final.odb
+	test -f $@
+
+# GDS
+# KLayout finds the LEF files of its technology file relative to the DEF,
+# so the file is written next to the DEF. fakeram_256x128 has no layout in
+# the kit and stays an empty cell.
+# The top's stream adds the partitions' abstracts and merges their GDS.
+STREAM_LEFS_kfec := $(foreach level,$(PARTITIONS),build/$(level)/abstract/$(level).lef)
+STREAM_GDS_kfec := $(foreach level,$(PARTITIONS),build/$(level)/6_final.gds)
+build/kfec/6_final.gds: $(STREAM_LEFS_kfec) $(STREAM_GDS_kfec)
+
+build/%/6_final.gds: build/%/6_final.def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output build/$*/klayout.lyt \
+	  --lef-files $(STREAM_LEFS) $(abspath $(STREAM_LEFS_$*)) \
+	  --reference-dir build/$*
+	GDS_ALLOW_EMPTY='fakeram_256x128' timeout $(PNR_TIMEOUT) $(KLAYOUT) -zz \
+	  -rd design_name=$* \
+	  -rd in_def=build/$*/6_final.def \
+	  -rd in_files="$(STREAM_GDS) $(STREAM_GDS_$*)" \
+	  -rd seal_file= \
+	  -rd out_file=build/$*/6_final.partial.gds \
+	  -rd tech_file=build/$*/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$*/logs/6_gds.log 2>&1 \
+	  || (tail -20 build/$*/logs/6_gds.log; exit 1)
+	mv build/$*/6_final.partial.gds $@
+
+# The partitions' abstracts for the top follow the routed partition once it
+# exists.
+$(foreach level,$(PARTITIONS),$(if $(wildcard build/$(level)/6_final.odb),\
+  $(foreach corner,$(ABSTRACT_CORNERS),$(eval build/$(level)/abstract/$(level)_$(corner).lib: build/$(level)/6_final.odb))))
+
+# hand-off views, one session a corner
+define view_rules
+build/$(1)/views/$(1)_$(2).lib: build/$(1)/6_final.odb flow/views.tcl flow/constraints/$(1)_func.sdc $(COMMON)
+	mkdir -p build/$(1)/logs build/$(1)/views
+	LEVEL=$(1) CORNER=$(2) timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$(1)/logs/views_$(2).log flow/views.tcl
+build/$(1)/views/$(1)_$(2).spef: build/$(1)/views/$(1)_$(2).lib
+	test -f $$@
+endef
+$(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
+$(foreach level,$(PARTITIONS),$(eval build/$(level)/views/$(level).lef: build/$(level)/views/$(level)_ss.lib))
+
+$(foreach level,$(PARTITIONS),$(foreach mode,$(MODES),\
+  $(eval build/$(level)/views/$(level)_$(mode).sdc: flow/constraints/$(level)_$(mode).sdc ; mkdir -p $$(@D) && cp $$< $$@)))
+
+$(foreach level,$(PARTITIONS),$(eval views-$(level): \
+  $(foreach corner,$(VIEW_CORNERS),build/$(level)/views/$(level)_$(corner).lib build/$(level)/views/$(level)_$(corner).spef) \
+  $(foreach mode,$(MODES),build/$(level)/views/$(level)_$(mode).sdc) \
+  build/$(level)/views/$(level).lef build/$(level)/6_final.v build/$(level)/6_final.gds))

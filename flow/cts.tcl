@@ -1,0 +1,323 @@
+source flow/common.tcl
+source flow/stage_summary.tcl
+set_thread_count $threads
+
+set level $::env(LEVEL)
+set out_dir build/$level
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# Both corners share the session, so that repair sees setup and hold at
+# each. The macro has one view, read into both.
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat $std_libs($corner) $macro_lib] {
+    read_liberty -corner $corner $lib
+  }
+  foreach block $blocks($level) {
+    read_liberty -corner $corner $block_lib($block,$corner)
+  }
+}
+read_db $out_dir/3_place.odb
+read_sdc flow/constraints/${level}_func.sdc
+source $rc_script
+set_dont_use $dont_use
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# macro clock pins
+# Left on the net, the SRAMs would get a macro tree of their own, clocked
+# well ahead of the registers. Their pins are taken off here and hung on the
+# register tree once it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $macros [[$inst getMaster] getName]] >= 0} {
+    set pin [$inst findITerm clk]
+    lappend macro_clocks $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+
+# clock tree
+# The platform estimates clock wire at 51 ohm/um, three times M5, which is
+# where the tree is routed.
+# Clock buffers are LVT. In RVT the slice's tree took 390 ps from its pin
+# to the registers, which left too little of the 595 ps insertion cap for
+# the top's trunk from the southwest corner.
+set_wire_rc -clock -layer M5
+set clock_suffix $vt_suffix(LVT)
+clock_tree_synthesis \
+  -root_buf BUFx24_ASAP7_75t_$clock_suffix \
+  -buf_list [list BUFx12f_ASAP7_75t_$clock_suffix BUFx16f_ASAP7_75t_$clock_suffix] \
+  -sink_clustering_enable \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 60 \
+  -repair_clock_nets
+adopt_region_cells
+detailed_placement
+
+# macros on the register tree
+proc leaf_buffers {net} {
+  set leaves {}
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isInputSignal] || ![regexp {^BUFx} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set below [leaf_buffers $output]
+    if {[llength $below] == 0} {
+      lappend leaves $inst
+    } else {
+      lappend leaves {*}$below
+    }
+  }
+  return $leaves
+}
+
+# Each macro gets a leaf buffer of its own, fed from the net that feeds the
+# nearest register leaf, so that its pin sits at the depth of the registers.
+set count 0
+foreach {pin net} $macro_clocks {
+  lassign [$pin getAvgXY] found x y
+  set nearest ""
+  set best inf
+  foreach leaf [leaf_buffers $net] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 41 "no leaf buffer on the tree of [$net getName]"
+  }
+  $pin connect [[$nearest findITerm A] getNet]
+  set buffer [sta::sta_to_db_inst [insert_buffer \
+    -buffer_cell [[$nearest getMaster] getName] \
+    -load_pins [get_pins [[$pin getInst] getName]/clk] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name macro_clock_buffer_$count \
+    -net_name macro_clock_$count]]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  incr count
+}
+adopt_region_cells
+detailed_placement
+
+# The constraints read again with the tree in place propagate the clock and
+# move the port budgets to the mean register arrival.
+estimate_parasitics -placement
+set clock_tree_built 1
+read_sdc flow/constraints/${level}_func.sdc
+
+# branch balance
+# The tree builder pads the ungated registers with delay buffers to meet
+# the gated branches, and misses by up to a buffer either way. Every branch
+# (the registers behind one clock gate, or the ungated ones) is brought to
+# within 10 ps of the mean register arrival at the slow corner. A branch
+# that is late loses a delay buffer that feeds it alone, or else gets a
+# stronger gate. One that is early gets a buffer in front of its gate.
+proc branch_of {pin} {
+  set net [[lindex [sta::sta_to_db_pin $pin] 0] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ungated
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ungated
+    }
+    set net [$input getNet]
+  }
+}
+
+proc branch_offsets {branch_pins} {
+  set total 0.0
+  set count 0
+  foreach branch [dict keys $branch_pins] {
+    set sum 0.0
+    foreach pin [dict get $branch_pins $branch] {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    set size [llength [dict get $branch_pins $branch]]
+    dict set means $branch [expr {$sum / $size}]
+    set total [expr {$total + $sum}]
+    incr count $size
+  }
+  set mean [expr {$total / $count}]
+  return [dict map {branch value} $means {expr {$value - $mean}}]
+}
+
+proc reaches_gate {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {[regexp {^BUFx} $master] && [reaches_gate [[$inst findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the delay buffer above a branch that feeds this branch alone
+proc exclusive_delay_buffer {branch_pins branch} {
+  if {$branch ne "ungated"} {
+    set driver [[[$branch findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set output [[$inst findITerm Y] getNet]
+    if {[string match delaybuf* [$inst getName]] && [llength [$output getITerms]] == 2} {
+      return $inst
+    }
+    return ""
+  }
+  set pin [lindex [dict get $branch_pins $branch] 0]
+  set net [[lindex [sta::sta_to_db_pin $pin] 0] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[reaches_gate [[$inst findITerm Y] getNet]]} {
+      return ""
+    }
+    if {[string match delaybuf* [$inst getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc remove_clock_buffer {inst} {
+  set name [$inst getName]
+  remove_buffers $name
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    utl::error FLW 42 "clock buffer $name was not removed"
+  }
+}
+
+# Each candidate is tried in place and timed again. Parasitics are estimated
+# after every change, since timing on stale ones stops with EST-0104.
+proc best_master {inst masters branch_pins branch} {
+  set best ""
+  set best_offset inf
+  foreach master $masters {
+    replace_cell [$inst getName] [$master getName]
+    estimate_parasitics -placement
+    set offset [dict get [branch_offsets $branch_pins] $branch]
+    if {abs($offset) < abs($best_offset)} {
+      set best $master
+      set best_offset $offset
+    }
+  }
+  replace_cell [$inst getName] [$best getName]
+  estimate_parasitics -placement
+  return $best_offset
+}
+
+set branch_pins {}
+foreach pin [all_registers -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[lsearch -exact $macros $master] < 0} {
+    dict lappend branch_pins [branch_of $pin] $pin
+  }
+}
+
+set tolerance 10.0
+set delay_cells {}
+foreach size {2 4 6f 12f 24} {
+  lappend delay_cells [$db findMaster BUFx${size}_ASAP7_75t_$clock_suffix]
+}
+set gate_cells {}
+foreach size {1 2 3 4} {
+  lappend gate_cells [$db findMaster ICGx${size}_ASAP7_75t_$primary_suffix]
+}
+set added 0
+foreach pass {1 2} {
+  foreach branch [dict keys $branch_pins] {
+    set offset [dict get [branch_offsets $branch_pins] $branch]
+    if {$offset > $tolerance} {
+      set buffer [exclusive_delay_buffer $branch_pins $branch]
+      if {$buffer ne ""} {
+        remove_clock_buffer $buffer
+        estimate_parasitics -placement
+        set offset [dict get [branch_offsets $branch_pins] $branch]
+      }
+    }
+    if {$offset > $tolerance && $branch ne "ungated"} {
+      set offset [best_master $branch $gate_cells $branch_pins $branch]
+    }
+    if {$offset < -$tolerance && $branch ne "ungated"} {
+      lassign [[$branch findITerm CLK] getAvgXY] found x y
+      set buffer [sta::sta_to_db_inst [insert_buffer \
+        -buffer_cell [[lindex $delay_cells 0] getName] \
+        -load_pins [get_pins [$branch getName]/CLK] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_balance_buffer_$added \
+        -net_name clock_balance_$added]]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      incr added
+      best_master $buffer $delay_cells $branch_pins $branch
+    }
+  }
+}
+adopt_region_cells
+detailed_placement
+estimate_parasitics -placement
+
+set report [open $report_dir/cts_branches.rpt w]
+dict for {branch offset} [branch_offsets $branch_pins] {
+  set name [expr {$branch eq "ungated" ? $branch : [$branch getName]}]
+  puts $report [format "%-50s %5d registers, %+6.1f ps from the mean" $name [llength [dict get $branch_pins $branch]] $offset]
+}
+close $report
+stage_summary cts_before_repair $report_dir/cts_summary_before_repair.rpt
+
+# timing repair at both corners
+# Every input port needs close to 100 ps of hold at the slow corner, since
+# its delay counts from the early arrival at the mean register while the port
+# register takes the late one. The two shorter delay cells of the kit,
+# barred for synthesis, are freed for hold repair alone. The longer ones
+# overshoot and break setup on the same ports.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+set_dont_use $dont_use
+adopt_region_cells
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100
+adopt_region_cells
+detailed_placement
+check_placement -verbose
+
+write_db $out_dir/4_cts.odb
+
+# reports
+estimate_parasitics -placement
+stage_summary cts $report_dir/cts_summary.rpt
+stage_timing $report_dir/cts_timing.rpt

@@ -1,0 +1,43 @@
+source flow/common.tcl
+source flow/stage_summary.tcl
+set_thread_count $threads
+
+set level $::env(LEVEL)
+set out_dir build/$level
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+read_db $out_dir/5_route.odb
+
+# filler
+# Decap goes in first, widest first, and plain filler closes the gaps. The
+# placer needs the cells of every flavour, since a gap takes the implant of
+# its neighbours.
+set fillers {}
+foreach vt $vt_flavours {
+  foreach size {10 6 4 2 1} {
+    lappend fillers DECAPx${size}_ASAP7_75t_$vt_suffix($vt)
+  }
+  lappend fillers FILLER_ASAP7_75t_$vt_suffix($vt) FILLERxp5_ASAP7_75t_$vt_suffix($vt)
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+
+# netlist without the physical-only cells
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[lsearch -exact {CORE_SPACER CORE_WELLTAP} [$master getType]] >= 0} {
+    lappend physical [$master getName]
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] $out_dir/6_final.v
+
+set report [open $report_dir/final_summary.rpt w]
+puts $report [format "utilization %.1f %%" [expr {100 * [utilization [ord::get_db_block]]}]]
+puts $report [join [flavour_shares [ord::get_db_block]] \n]
+close $report

@@ -1,0 +1,89 @@
+source flow/common.tcl
+source flow/stage_summary.tcl
+set_thread_count $threads
+
+set level $::env(LEVEL)
+set out_dir build/$level
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat $std_libs($corner) $macro_lib] {
+    read_liberty -corner $corner $lib
+  }
+  foreach block $blocks($level) {
+    read_liberty -corner $corner $block_lib($block,$corner)
+  }
+}
+read_db $out_dir/4_cts.odb
+set clock_tree_built 1
+read_sdc flow/constraints/${level}_func.sdc
+source $rc_script
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+
+# routing layers
+# Clock nets stay on M5 and above, where the tree was estimated.
+set top_layer $max_routing_layer($level)
+set_routing_layers -signal $min_routing_layer-$top_layer -clock M5-$top_layer
+
+# The platform's 25% reduction of every layer is left out. The slice's
+# 3.5 um strip along its spine-facing edge holds every port register, the
+# hold cells of the inputs and the pins, and with the reduction the global
+# router overflowed there by about 900. The detailed router then works to
+# the real track count.
+set_global_routing_layer_adjustment $min_routing_layer-$top_layer 0.0
+
+# global route
+pin_access
+tee -file $report_dir/route_global.rpt [list global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose]
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+stage_timing $report_dir/route_global_timing.rpt
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+set_dont_use $dont_use
+adopt_region_cells
+detailed_placement
+
+# The hold cells of the repair crowd the slice's strip again, and the
+# incremental router gives up there (GRT-0232). A full global route is run
+# in its place and may leave some overflow, which the detailed router clears.
+if {[catch {global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt}]} {
+  tee -file $report_dir/route_global_repair.rpt \
+    [list global_route -congestion_report_file $report_dir/route_congestion_repair.rpt -allow_congestion -verbose]
+}
+check_placement -verbose
+
+# detailed route
+# Markers left after 20 passes have not cleared in later ones, so the router
+# stops there and the report shows them.
+detailed_route \
+  -output_drc $report_dir/route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -droute_end_iter 20 \
+  -verbose 1
+
+# ASAP7 carries no antenna rules, so this finds nothing unless the
+# technology LEF gains them.
+check_antennas -report_file $report_dir/route_antenna.rpt
+
+# The router's patches are lost on extraction, so the database and DEF are
+# written first.
+write_db $out_dir/5_route.odb
+write_def $out_dir/5_route.def
+
+# reports on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/5_route.spef
+}
+stage_summary route $report_dir/route_summary.rpt
+stage_timing $report_dir/route_timing.rpt
