@@ -14,6 +14,9 @@ if {![info exists std_libs($corner)]} {
 foreach lib [concat $std_libs($corner) $macro_lib] {
   read_liberty $lib
 }
+foreach block $blocks($level) {
+  read_liberty $block_lib($block,$corner)
+}
 read_db $out_dir/6_final.odb
 
 # constraints without boundary drivers

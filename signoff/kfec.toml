@@ -1,4 +1,4 @@
-include = "signoff/kfec.limits.toml"
+include = ["signoff/kfec.limits.toml", "signoff/kfec_power.toml"]
 design = "designs/kfec.json"
 
 [files]
