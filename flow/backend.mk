@@ -16,21 +16,24 @@ STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 
 .PHONY: cts route final views
 .PRECIOUS: build/%/4_cts.odb build/%/5_route.odb build/%/6_final.odb build/%/6_final.def build/%/6_final.v
-.PHONY: $(foreach stage,cts route final,$(addprefix $(stage)-,$(LEVELS))) $(addprefix views-,$(PARTITIONS))
+.PHONY: $(foreach stage,cts route final,$(addprefix $(stage)-,$(LEVELS))) $(addprefix views-,$(LEVELS))
 
 cts: $(addprefix cts-,$(PARTITIONS))
 route: $(addprefix route-,$(PARTITIONS))
 final: $(addprefix final-,$(PARTITIONS))
-views: $(addprefix views-,$(PARTITIONS))
+views: $(addprefix views-,$(LEVELS))
 
 $(foreach level,$(LEVELS),$(eval cts-$(level): build/$(level)/4_cts.odb))
 $(foreach level,$(LEVELS),$(eval route-$(level): build/$(level)/5_route.odb))
 $(foreach level,$(LEVELS),$(eval final-$(level): build/$(level)/6_final.gds))
 
 # clock tree and repair at both corners
-build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/constraints/%_func.sdc $(STAGE_SCRIPTS)
+build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/cts_trunk.tcl flow/constraints/%_func.sdc $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
 	LEVEL=$* timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/4_cts.log flow/cts.tcl
+
+# The top's tree and repair read every corner's view of the partitions.
+build/kfec/4_cts.odb: $(foreach block,$(PARTITIONS),$(foreach corner,$(ABSTRACT_CORNERS),build/$(block)/abstract/$(block)_$(corner).lib))
 
 # global and detailed route
 build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl $(STAGE_SCRIPTS)
@@ -84,13 +87,19 @@ build/$(1)/views/$(1)_$(2).lib: build/$(1)/6_final.odb flow/views.tcl flow/const
 build/$(1)/views/$(1)_$(2).spef: build/$(1)/views/$(1)_$(2).lib
 	test -f $$@
 endef
-$(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
-$(foreach level,$(PARTITIONS),$(eval build/$(level)/views/$(level).lef: build/$(level)/views/$(level)_ss.lib))
+$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
+$(foreach level,$(LEVELS),$(eval build/$(level)/views/$(level).lef: build/$(level)/views/$(level)_ss.lib))
+$(foreach corner,$(VIEW_CORNERS),$(eval build/kfec/views/kfec_$(corner).lib: $(foreach block,$(PARTITIONS),build/$(block)/abstract/$(block)_$(corner).lib)))
 
-$(foreach level,$(PARTITIONS),$(foreach mode,$(MODES),\
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),\
   $(eval build/$(level)/views/$(level)_$(mode).sdc: flow/constraints/$(level)_$(mode).sdc ; mkdir -p $$(@D) && cp $$< $$@)))
 
-$(foreach level,$(PARTITIONS),$(eval views-$(level): \
+$(foreach level,$(LEVELS),$(eval views-$(level): \
   $(foreach corner,$(VIEW_CORNERS),build/$(level)/views/$(level)_$(corner).lib build/$(level)/views/$(level)_$(corner).spef) \
   $(foreach mode,$(MODES),build/$(level)/views/$(level)_$(mode).sdc) \
   build/$(level)/views/$(level).lef build/$(level)/6_final.v build/$(level)/6_final.gds))
+
+# the top's bump feed points for sign-off's IR check (committed)
+.PHONY: bumps
+bumps: build/kfec/2_floorplan.odb
+	$(OPENROAD_RUN) -log build/kfec/logs/bumps.log flow/bumps.tcl

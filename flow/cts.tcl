@@ -32,10 +32,16 @@ set dbu [$block getDbUnitsPerMicron]
 # well ahead of the registers. Their pins are taken off here and hung on the
 # register tree once it stands.
 set macro_clocks {}
+set partition_clocks {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $macros [[$inst getMaster] getName]] >= 0} {
     set pin [$inst findITerm clk]
     lappend macro_clocks $pin [$pin getNet]
+    $pin disconnect
+  }
+  if {[lsearch -exact $blocks($level) [[$inst getMaster] getName]] >= 0} {
+    set pin [$inst findITerm clk]
+    lappend partition_clocks $pin [$pin getNet]
     $pin disconnect
   }
 }
@@ -242,7 +248,7 @@ proc best_master {inst masters branch_pins branch} {
 set branch_pins {}
 foreach pin [all_registers -clock_pins] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {[lsearch -exact $macros $master] < 0} {
+  if {[lsearch -exact [concat $macros $blocks($level)] $master] < 0} {
     dict lappend branch_pins [branch_of $pin] $pin
   }
 }
@@ -295,6 +301,12 @@ dict for {branch offset} [branch_offsets $branch_pins] {
   puts $report [format "%-50s %5d registers, %+6.1f ps from the mean" $name [llength [dict get $branch_pins $branch]] $offset]
 }
 close $report
+
+# the top's trunk to the partitions' clock pins
+if {[llength $partition_clocks] > 0} {
+  source flow/cts_trunk.tcl
+}
+estimate_parasitics -placement
 stage_summary cts_before_repair $report_dir/cts_summary_before_repair.rpt
 
 # timing repair at both corners

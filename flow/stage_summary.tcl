@@ -44,11 +44,18 @@ proc flavour_shares {block} {
 # arrival over the corners is the slow one.
 proc clock_arrivals {} {
   set lines {}
-  foreach kind {registers macros} {
+  foreach kind {registers macros partitions} {
     set values {}
     foreach pin [all_registers -clock_pins] {
-      set is_macro [expr {[lsearch -exact $::macros [get_property [get_cells -of_objects $pin] ref_name]] >= 0}]
-      if {$is_macro == ($kind eq "macros")} {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[lsearch -exact $::macros $master] >= 0} {
+        set pin_kind macros
+      } elseif {[lsearch -exact $::blocks($::level) $master] >= 0} {
+        set pin_kind partitions
+      } else {
+        set pin_kind registers
+      }
+      if {$pin_kind eq $kind} {
         lappend values [get_property $pin arrival_max_rise]
       }
     }

@@ -34,13 +34,16 @@ foreach level $levels {
 link_design kfec
 
 # parasitics
-# Sign-off extracts each level from its final layout. Until then, the
-# parasitics are estimated from the placement and the figures are marked.
+# Sign-off's extraction of each level's final layout is used where it
+# exists, else the flow's own; a placed level is estimated and marked.
 set extracted_levels 0
 foreach level $levels {
   set spef build/signoff/$level/parasitics/[string toupper $corner].spef
   if {$stage($level) eq "6_final" && [file exists $spef]} {
     incr extracted_levels
+  } elseif {$stage($level) eq "6_final"} {
+    set spef $out_dir/${level}_$stage($level).spef
+    lappend notes "$level: no sign-off parasitics, extracted by the flow from 6_final.odb"
   } else {
     set spef $out_dir/${level}_$stage($level).spef
     lappend notes "$level: unextracted, parasitics estimated from the placement"

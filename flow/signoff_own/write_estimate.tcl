@@ -14,9 +14,16 @@ foreach block $blocks($level) {
 }
 read_db build/$level/$stage.odb
 
-# parasitics from the placement
+# parasitics
+# The final database is extracted, a placed one estimated from placement.
 source $rc_script
-estimate_parasitics -placement -spef_file $out_dir/${level}_$stage.spef
+if {$stage eq "6_final"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/${level}_$stage.spef
+} else {
+  estimate_parasitics -placement -spef_file $out_dir/${level}_$stage.spef
+}
 
 # netlist without taps and fill
 set physical {}
