@@ -4,21 +4,21 @@ set_thread_count $threads
 set level $::env(LEVEL)
 set corner $::env(CORNER)
 set out_dir build/$level
-set abstract_dir $out_dir/abstract
+# The placed database gives the views for the top's floorplan and placement,
+# the one with the clock tree those for the top's own tree and routing.
+set source_stage 3_place
+if {[info exists ::env(ABSTRACT_SOURCE)]} {
+  set source_stage $::env(ABSTRACT_SOURCE)
+}
+set clocked [expr {$source_stage eq "4_cts"}]
+set abstract_dir $out_dir/[expr {$clocked ? "timing" : "abstract"}]
 file mkdir $abstract_dir
 
 if {![info exists std_libs($corner)]} {
   utl::error FLW 31 "flow/common.tcl gives no cell libraries for the corner $corner"
 }
 
-# The routed partition replaces the placed one once it exists. Its views
-# then carry the built tree and extracted wires.
-set routed [file exists $out_dir/6_final.odb]
-if {$routed} {
-  read_db $out_dir/6_final.odb
-} else {
-  read_db $out_dir/3_place.odb
-}
+read_db $out_dir/$source_stage.odb
 foreach lib $std_libs($corner) {
   read_liberty $lib
 }
@@ -44,16 +44,11 @@ while {[gets $source line] >= 0} {
 }
 close $source
 close $copy
-set clock_tree_built $routed
+set clock_tree_built $clocked
 read_sdc $abstract_dir/${level}_$corner.sdc
 
 source $rc_script
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
+estimate_parasitics -placement
 
 # The model carries any source latency into its arcs, and the top adds its
 # own.
@@ -68,6 +63,6 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $abstract_di
 
 # Every layer up to M6 carries rails, straps or via stacks, so the abstract
 # blocks M1 to M6 over the whole partition.
-if {$corner eq "ss"} {
+if {$corner eq "ss" && !$clocked} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
 }

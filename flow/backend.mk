@@ -15,7 +15,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: cts route final views
-.PRECIOUS: build/%/4_cts.odb build/%/5_route.odb build/%/6_final.odb build/%/6_final.def build/%/6_final.v
+.PRECIOUS: build/%/4_cts.odb build/%/5_route.odb build/%/5_1_eco.odb build/%/6_final.odb build/%/6_final.def build/%/6_final.v
 .PHONY: $(foreach stage,cts route final,$(addprefix $(stage)-,$(LEVELS))) $(addprefix views-,$(LEVELS))
 
 cts: $(addprefix cts-,$(PARTITIONS))
@@ -30,18 +30,26 @@ $(foreach level,$(LEVELS),$(eval final-$(level): build/$(level)/6_final.gds))
 # clock tree and repair at both corners
 build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/cts_trunk.tcl flow/constraints/%_func.sdc $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
-	LEVEL=$* timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/4_cts.log flow/cts.tcl
+	LEVEL=$* BLOCK_VIEWS=clocked timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/4_cts.log flow/cts.tcl
 
-# The top's tree and repair read every corner's view of the partitions.
-build/kfec/4_cts.odb: $(foreach block,$(PARTITIONS),$(foreach corner,$(ABSTRACT_CORNERS),build/$(block)/abstract/$(block)_$(corner).lib))
+# The top's tree and routing read the partitions' views with their clock
+# trees, its repair after routing and its views the routed ones.
+build/kfec/4_cts.odb: $(foreach block,$(PARTITIONS),$(foreach corner,$(ABSTRACT_CORNERS),build/$(block)/timing/$(block)_$(corner).lib))
+build/kfec/5_1_eco.odb: $(foreach block,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),build/$(block)/views/$(block)_$(corner).lib))
 
 # global and detailed route
 build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
-	LEVEL=$* timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_route.log flow/route.tcl
+	LEVEL=$* BLOCK_VIEWS=clocked timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_route.log flow/route.tcl
+
+# timing repair on the extracted routed database, with the changed nets
+# routed again
+build/%/5_1_eco.odb: build/%/5_route.odb flow/eco.tcl $(STAGE_SCRIPTS)
+	mkdir -p build/$*/logs build/$*/reports
+	LEVEL=$* BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_1_eco.log flow/eco.tcl
 
 # filler, final database, DEF and netlist
-build/%/6_final.odb: build/%/5_route.odb flow/final.tcl $(STAGE_SCRIPTS)
+build/%/6_final.odb: build/%/5_1_eco.odb flow/final.tcl $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
 	LEVEL=$* timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/6_final.log flow/final.tcl
 build/%/6_final.def build/%/6_final.v: build/%/6_final.odb
@@ -74,22 +82,26 @@ build/%/6_final.gds: build/%/6_final.def
 	  || (tail -20 build/$*/logs/6_gds.log; exit 1)
 	mv build/$*/6_final.partial.gds $@
 
-# The partitions' abstracts for the top follow the routed partition once it
-# exists.
-$(foreach level,$(PARTITIONS),$(if $(wildcard build/$(level)/6_final.odb),\
-  $(foreach corner,$(ABSTRACT_CORNERS),$(eval build/$(level)/abstract/$(level)_$(corner).lib: build/$(level)/6_final.odb))))
+# The partitions' views with their clock trees, for the top's tree and
+# routing, one session a corner as for the placed ones.
+define timing_rules
+build/$(1)/timing/$(1)_$(2).lib: build/$(1)/4_cts.odb flow/abstract.tcl flow/constraints/$(1)_func.sdc $(COMMON)
+	mkdir -p build/$(1)/logs
+	LEVEL=$(1) CORNER=$(2) ABSTRACT_SOURCE=4_cts timeout $(PNR_TIMEOUT) $(OPENROAD_RUN) -log build/$(1)/logs/timing_$(2).log flow/abstract.tcl
+endef
+$(foreach level,$(PARTITIONS),$(foreach corner,$(ABSTRACT_CORNERS),$(eval $(call timing_rules,$(level),$(corner)))))
 
 # hand-off views, one session a corner
 define view_rules
 build/$(1)/views/$(1)_$(2).lib: build/$(1)/6_final.odb flow/views.tcl flow/constraints/$(1)_func.sdc $(COMMON)
 	mkdir -p build/$(1)/logs build/$(1)/views
-	LEVEL=$(1) CORNER=$(2) timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$(1)/logs/views_$(2).log flow/views.tcl
+	LEVEL=$(1) CORNER=$(2) BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$(1)/logs/views_$(2).log flow/views.tcl
 build/$(1)/views/$(1)_$(2).spef: build/$(1)/views/$(1)_$(2).lib
 	test -f $$@
 endef
 $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
 $(foreach level,$(LEVELS),$(eval build/$(level)/views/$(level).lef: build/$(level)/views/$(level)_ss.lib))
-$(foreach corner,$(VIEW_CORNERS),$(eval build/kfec/views/kfec_$(corner).lib: $(foreach block,$(PARTITIONS),build/$(block)/abstract/$(block)_$(corner).lib)))
+$(foreach corner,$(VIEW_CORNERS),$(eval build/kfec/views/kfec_$(corner).lib: $(foreach block,$(PARTITIONS),build/$(block)/views/$(block)_$(corner).lib)))
 
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),\
   $(eval build/$(level)/views/$(level)_$(mode).sdc: flow/constraints/$(level)_$(mode).sdc ; mkdir -p $$(@D) && cp $$< $$@)))

@@ -43,7 +43,7 @@ check-faults: build/kfec_slice/3_place.odb
 early-kfec: abstract
 
 $(addprefix early-,$(LEVELS)): early-%: build/%/3_place.odb
-	$(SIGNOFF) run signoff/$*.toml --early build/$*/3_place.odb --out build/signoff/$*.early -j $(THREADS)
+	$(SIGNOFF) run signoff/$*.toml --early build/$*/3_place.odb --out build/signoff/$*.early -j $(THREADS) $(if $(filter kfec,$*),-D views=abstract)
 
 checks: $(addprefix check-stage-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS)) check-faults
 

@@ -73,10 +73,19 @@ set site asap7sc7p5t
 set blocks(kfec_slice) {}
 set blocks(kfec_fmgr) {}
 set blocks(kfec) {kfec_slice kfec_fmgr}
+# The top reads the partitions' placed views for its floorplan and
+# placement, the views with their clock trees (BLOCK_VIEWS=clocked) for its
+# own tree and routing, and the routed views (BLOCK_VIEWS=routed) from its
+# repair after routing on.
+set block_views placed
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  set block_views $::env(BLOCK_VIEWS)
+}
+array set block_view_dir {placed abstract clocked timing routed views}
 foreach block {kfec_slice kfec_fmgr} {
   set block_lef($block) build/$block/abstract/$block.lef
   foreach corner {ss tt ff} {
-    set block_lib($block,$corner) build/$block/abstract/${block}_$corner.lib
+    set block_lib($block,$corner) build/$block/$block_view_dir($block_views)/${block}_$corner.lib
   }
 }
 

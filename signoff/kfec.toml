@@ -1,6 +1,11 @@
 include = ["signoff/kfec.limits.toml", "signoff/kfec_power.toml"]
 design = "designs/kfec.json"
 
+# The partitions' timing views: the routed ones for sign-off, the placed
+# ones for --early in CI (-D views=abstract).
+[vars]
+views = "views"
+
 [files]
 synth = "build/kfec/1_synth.v"
 odb = "build/kfec/6_final.odb"
@@ -33,13 +38,13 @@ model = ["sim/fakeram_256x128.v"]
 name = "kfec_slice"
 lef = "build/kfec_slice/abstract/kfec_slice.lef"
 gds = "build/kfec_slice/6_final.gds"
-lib = { slow = "build/kfec_slice/abstract/kfec_slice_ss.lib", typical = "build/kfec_slice/abstract/kfec_slice_tt.lib", fast = "build/kfec_slice/abstract/kfec_slice_ff.lib" }
+lib = { slow = "build/kfec_slice/$views/kfec_slice_ss.lib", typical = "build/kfec_slice/$views/kfec_slice_tt.lib", fast = "build/kfec_slice/$views/kfec_slice_ff.lib" }
 
 [[macro]]
 name = "kfec_fmgr"
 lef = "build/kfec_fmgr/abstract/kfec_fmgr.lef"
 gds = "build/kfec_fmgr/6_final.gds"
-lib = { slow = "build/kfec_fmgr/abstract/kfec_fmgr_ss.lib", typical = "build/kfec_fmgr/abstract/kfec_fmgr_tt.lib", fast = "build/kfec_fmgr/abstract/kfec_fmgr_ff.lib" }
+lib = { slow = "build/kfec_fmgr/$views/kfec_fmgr_ss.lib", typical = "build/kfec_fmgr/$views/kfec_fmgr_tt.lib", fast = "build/kfec_fmgr/$views/kfec_fmgr_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

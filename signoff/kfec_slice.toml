@@ -18,7 +18,7 @@ sdc = ["flow/constraints/kfec_slice_shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_pct = [0.0, 60.0]
+input_pct = [10.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0

@@ -40,9 +40,13 @@ set outside [at_mean_arrival clk]
 # top 200 to 400 um away. The top's side (clock to output, the repeated wire,
 # setup and 40 ps of tree mismatch, about 400 ps at SS) gets 60% of the
 # period, and the slice keeps 40% for its pin buffer and port register.
+# An input changes no sooner than 10% of the period after the edge, since
+# the spine register's clock to output and the repeated wire take longer
+# than that at FF. With 0, hold repair put 5,457 buffers into the slice,
+# most of them in the pin strip, and global routing overflowed there.
 set inputs [get_ports {rst_n scan_in* ing_* coef_* mtx_* drn_*}]
 set outputs [get_ports {scan_out* rec_*}]
 set_input_delay {*}$outside -max [expr {0.6 * $clk_period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min [expr {0.1 * $clk_period}] $inputs
 set_output_delay {*}$outside -max [expr {0.6 * $clk_period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
