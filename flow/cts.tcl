@@ -321,6 +321,15 @@ repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 set_dont_use $dont_use
 adopt_region_cells
 detailed_placement
+
+# Hold cells on long scan links left slews up to 1 ns at SI pins of the
+# top, so slew and capacitance are repaired again before the last setup pass.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+adopt_region_cells
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
 adopt_region_cells

@@ -199,8 +199,9 @@ set padded 0
 foreach {pin insertion} $partition_pins {
   set pin_name [[$pin getInst] getName]/clk
   set tries 0
+  # Pads stand at the tap's end outside the partition, not on its edge.
   while {[dict get $offsets $pin] < -$tolerance && $tries < 12} {
-    lassign [um_point $pin] x y
+    lassign [landing_point $pin] x y
     set buffer [sta::sta_to_db_inst [insert_buffer \
       -buffer_cell [[lindex $pad_masters end] getName] \
       -load_pins [get_pins $pin_name] \

@@ -47,54 +47,137 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set_dont_use $dont_use
+# repair_design cannot build trees from the incremental global routes of a
+# database read from file (RSZ-0074), so it works on placement estimates.
+# The scan inputs are held at 0 in this mode too, and the top's run from
+# its south pins to the first flops had 1 ns of slew, so case analysis is
+# lifted for this repair and the constraints read again after it.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
+repair_design -slew_margin 5 -cap_margin 5
+read_sdc flow/constraints/${level}_func.sdc
+
+# shift-mode hold
+# The flow times the functional mode, where scan_en is held at 0, so its
+# paths to the SE pins got no hold repair: sign-off found the frame
+# manager's short by 29 ps at SS in shift mode. The shift constraints are
+# read over the functional ones for one hold pass, then the functional ones
+# again. test_mode is left free in that pass, because OpenSTA passes no
+# clock edge through a clock gate whose SE is held at 1.
+unset_case_analysis [get_ports scan_en]
+read_sdc flow/constraints/${level}_shift.sdc
+unset_case_analysis [get_ports test_mode]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+set_dont_use $dont_use
+read_sdc flow/constraints/${level}_func.sdc
+
+# clock pin slew
+# Lockup latches stand at the chain exits, away from the leaf buffer of
+# their last flop, and their clock pins showed up to 82 ps of slew at TT
+# against sign-off's 60. A clock pin over 60 ps at SS on the extracted
+# wires gets a buffer of its own beside it.
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/5_route.spef
+}
+set clock_pads 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] <= 60.0} {
+    continue
+  }
+  set db_pin [lindex [sta::sta_to_db_pin $pin] 0]
+  lassign [$db_pin getAvgXY] found x y
+  set buffer [sta::sta_to_db_inst [insert_buffer \
+    -buffer_cell BUFx4_ASAP7_75t_$vt_suffix(LVT) \
+    -load_pins $pin \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name clock_pin_buffer_$clock_pads \
+    -net_name clock_pin_$clock_pads]]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  incr clock_pads
+}
 
 # changed cells
-# Only new and resized cells may move: every other cell is locked while the
-# legalizer runs.
+# A cell swapped to another Vt keeps its footprint, so it stays in place,
+# but its pin shapes can differ (an INVx1 swapped to SLVT left two nets open
+# at the frame manager), so its nets are routed again. Only new and resized
+# cells may move: every other cell is locked while the legalizer runs.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} name
+  return $name
+}
 set changed {}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq $master} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+    continue
+  }
+  lappend changed $inst
+  if {![dict exists $before $name] || [footprint [lindex [dict get $before $name] 0]] ne [footprint $master]} {
+    lappend moved $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-adopt_region_cells
-detailed_placement
+
+set rerouted {}
+if {[llength $moved] > 0} {
+  adopt_region_cells
+  detailed_placement
+  check_placement -verbose
+}
+
+# The wires of every net on a changed cell are taken up and routed again.
+if {[llength $changed] > 0} {
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
+        continue
+      }
+      dict set rerouted [$net getName] 1
+      # A clock net routed again keeps default spacing: with the tree's
+      # double spacing, the frame manager's rerouted clock nets left 70
+      # spacing markers at cell pins on M1 and M2.
+      $net setNonDefaultRule NULL
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  global_route -end_incremental -allow_congestion
+
+  # The router can stop on a pin without an access point (DRT-1231) on a
+  # net that was not touched. Every signal wire is then taken up and the
+  # design routed again from its guides.
+  set route_arguments [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1]
+  if {[catch {detailed_route {*}$route_arguments} message]} {
+    utl::warn FLW 81 "detailed_route stopped ($message); routing every signal net again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_arguments
+  }
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
   }
 }
-check_placement -verbose
-
-# The wires of every net on a changed cell are taken up and routed again.
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
-      continue
-    }
-    dict set rerouted [$net getName] 1
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-global_route -end_incremental -allow_congestion
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose 1
 global_connect
 
 write_db $out_dir/5_1_eco.odb
 
 set report [open $report_dir/eco_changes.rpt w]
-puts $report "[llength $changed] cells new or resized of [llength [$block getInsts]], [dict size $rerouted] nets routed again"
+puts $report "[llength $changed] cells changed of [llength [$block getInsts]], [llength $moved] new or resized, $clock_pads clock pin buffers, [dict size $rerouted] nets routed again"
 foreach inst $changed {
   set name [$inst getName]
   set old [expr {[dict exists $before $name] ? [lindex [dict get $before $name] 0] : "new"}]

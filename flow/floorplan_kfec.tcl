@@ -84,18 +84,27 @@ source $platform_dir/openRoad/make_tracks.tcl
 # The south row is mirrored about x, so every slice turns its pin edge to
 # the spine between the rows. The frame manager spans the core height on
 # the east edge.
+#
+# Each partition's pins must land on the top's tracks, or the router finds
+# no access point for some of them (DRT-0073 on four slice clock pins and a
+# frame manager input). The slices' M5 pins need x on the 48 nm pitch, the
+# frame manager's M4 and M6 pins y on 192 nm, the common multiple of the
+# 48 and 64 nm pitches.
 set row_margin 3.0
 set south_y $row_margin
 set north_y [expr {$height - $row_margin - $slice_height}]
-set west_x $channel
-set east_x [expr {2 * $channel + $slice_width}]
+set m5_pitch 0.048
+set m4_m6_pitch 0.192
+set west_x [expr {floor($channel / $m5_pitch + 1e-9) * $m5_pitch}]
+set east_x [expr {floor((2 * $channel + $slice_width) / $m5_pitch + 1e-9) * $m5_pitch}]
 set fmgr_x [expr {$width - $east_margin - $fmgr_width}]
+set fmgr_y [expr {floor($core_low / $m4_m6_pitch + 1e-9) * $m4_m6_pitch}]
 foreach {name x y orient} [list \
   u_slice0 $west_x $north_y R0 \
   u_slice1 $east_x $north_y R0 \
   u_slice2 $west_x $south_y MX \
   u_slice3 $east_x $south_y MX \
-  u_fmgr $fmgr_x $core_low R0] {
+  u_fmgr $fmgr_x $fmgr_y R0] {
   set inst $partition($name)
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
