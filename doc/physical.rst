@@ -7,12 +7,11 @@ manager takes a strip of the full core height along the east edge. The
 logic of the top is placed in the spine and in the plain channels between
 partitions.
 
-Sizes, positions, pins and grids are given as built by the flow at commit
-9c7f521, and the results of its first placement are in section First
-placement. The clock tree, routing and IR drop have not been run at any
-level, and the M8 and M9 grid of the top has not been checked. Their
-figures are estimates, marked (est.), from the kit's LEF and Liberty files
-and the layer RC of the platform, and they are not yet measured.
+Sizes, positions, pins and grids are given as built by the flow of the
+first routed pass (runs/first_route.rst), and the results of the first
+placement are in section First placement. Figures marked (est.) are
+estimates from the kit's LEF and Liberty files and the layer RC of the
+platform.
 
 Floorplan
 ---------
@@ -32,17 +31,19 @@ height is half the width, and the spine takes what the two slice rows leave.
      - Parts (um)
      - Total
    * - west to east
-     - channel 10.727, slice 202.284, channel 10.727, slice 202.284,
-       channel 10.727, frame manager 43.362, margin 2.000
+     - channel 10.656, slice 202.284, channel 10.644, slice 202.284,
+       channel 10.720, frame manager 43.524, margin 2.000
      - 482.112 um
    * - south to north
      - margin 3.000, slice 88.020, spine 59.016, slice 88.020, margin 3.000
      - 241.056 um
 
-The three channels share the 32.18 um that the partitions and the margin
-leave. Because a channel must be 10 to 12 um wide, the combined width of
-the two slices and the frame manager (447.93 um) can grow by 2.18 um or
-shrink by 3.82 um before the outline has to change. The spine is 59.016 um
+The three channels share the 32.02 um that the partitions and the margin
+leave. Each is 10.673 um before the partitions are moved onto the top's
+routing tracks (section Partitions). Because a channel must be 10 to 12 um
+wide, the combined width of the two slices and the frame manager
+(448.092 um) can grow by 2.02 um or shrink by 3.98 um before the outline
+has to change. The spine is 59.016 um
 high against the 43.5 um that its routes need at 70% track demand
 (section Spine).
 
@@ -61,34 +62,41 @@ Coordinates are in um from the lower-left corner of the block.
      - Orientation
    * - u_slice0
      - kfec_slice
-     - (10.727, 150.036)
+     - (10.656, 150.036)
      - 202.284 x 88.020
      - R0
    * - u_slice1
      - kfec_slice
-     - (223.739, 150.036)
+     - (223.584, 150.036)
      - 202.284 x 88.020
      - R0
    * - u_slice2
      - kfec_slice
-     - (10.727, 3.000)
+     - (10.656, 3.000)
      - 202.284 x 88.020
      - MX
    * - u_slice3
      - kfec_slice
-     - (223.739, 3.000)
+     - (223.584, 3.000)
      - 202.284 x 88.020
      - MX
    * - u_fmgr
      - kfec_fmgr
-     - (436.750, 0.270)
-     - 43.362 x 240.300
+     - (436.588, 0.192)
+     - 43.524 x 240.300
      - R0
 
 The south row is mirrored about x, which turns the pin edge of every slice
 towards the spine. The spine spans y = 91.02 to 150.04 and reaches from the
 west edge of the block to the frame manager. The rows of the top stop 1 um
-short of every partition. The plain channels are 10.727 um wide, below the 12 um limit.
+short of every partition. The plain channels are 10.644 to 10.720 um wide,
+below the 12 um limit.
+
+Every partition stands on the top's routing tracks, so that its pins lie on
+them. The slices' pins are on M5, and their x is a multiple of the 48 nm M5
+pitch. The frame manager's pins are on M4 and M6, and its y is a multiple
+of 192 nm, the common multiple of the 48 nm and 64 nm pitches. Off the
+tracks, the router found no access point for some pins.
 
 Column slice
 ~~~~~~~~~~~~
@@ -377,19 +385,19 @@ Spans are given between pin centres, in the coordinates of the level.
      - ``m_axis_*``
      - 146
      - M4, M6
-     - y = 112.85 to 126.88, level with the frame manager's egress pins
+     - y = 111.95 to 128.41, level with the frame manager's egress pins
    * - kfec
      - south
      - ``apb_*``, ``scan_*``, test_mode, pclk, presetn, rst_n
      - 109
-     - M5
-     - x = 213.08 to 223.64, on the channel between u_slice2 and u_slice3
+     - M5, M7
+     - x = 212.96 to 222.88, on the channel between u_slice2 and u_slice3
    * - kfec
      - south
      - clk
      - 1
      - M7
-     - x = 5.392, in the west channel
+     - x = 5.328, in the west channel
    * - kfec_slice
      - south (spine-facing)
      - all ports except clk and rst_n
@@ -401,23 +409,26 @@ Spans are given between pin centres, in the coordinates of the level.
      - clk, rst_n
      - 2
      - M5
-     - x = 101.05 and 101.15
+     - x = 101.052 and 101.148
    * - kfec_fmgr
      - west
      - all ports except ``m_axis_*``
      - 796
      - M4, M6
-     - y = 72.92 to 154.19, clk at 121.12
+     - y = 63.82 to 161.72, clk at 121.12
    * - kfec_fmgr
      - east
      - ``m_axis_*``
      - 146
      - M4, M6
-     - y = 113.72 to 126.59
+     - y = 112.09 to 128.22
 
-The pin placer put none of the south pins of the top on M7, so they take
-109 of the 111 alternate M5 tracks over the middle channel. Their escape
-has not been routed yet.
+Pins keep 0.2 um clear of every strap that reaches their edge, because the
+pin placer keeps them off a strap's own tracks but not out of its
+wide-metal spacing. At the frame manager's west edge the M6 straps (pairs
+of 0.288 um every 5.4 um) take about a fifth of the edge this way. At the
+top's south edge the M5 and M7 straps take their share, and the pin placer
+now uses M7 for some of the south pins.
 
 The slice splits its ports between its two lane pairs. Lanes 0 and 1 and
 half of each shared bus use the windows over channels 0 and 1, and lanes 2
@@ -445,13 +456,14 @@ alternate tracks, to leave room for the M5 straps.
      - x = 167.62 to 186.28
 
 The frame manager places one window for each interface on its west edge,
-sized so that the pins take 62% of the free slots of M4 and M6. From north
+sized so that the pins take 62% of the slots of M4 and M6 that the strap
+keep-outs leave. From north
 to south they are ``coef_``, mtx_valid and one half of mtx_value, clk and
 rst_n at the middle, the other half of mtx_value, then ``drn_``, ``gat_``,
 ``sb_``, ``cfg_``, ``sts_``, test_mode and ``scan_*``. In the coordinates
-of the top the west pins span y = 73.19 to 154.46, which puts 157 of them
-south of the spine and 31 north of it. Their routes turn in the east channel
-(x = 426.02 to 436.75), which offers 223 M5 and 167 M7 tracks.
+of the top the west pins span y = 64.02 to 161.92, so that some of them
+lie south of the spine and some north of it. Their routes turn in the east channel
+(x = 425.868 to 436.588).
 
 Routing layers
 --------------

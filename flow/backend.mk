@@ -32,10 +32,10 @@ build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/cts_trunk.tcl flow/cons
 	mkdir -p build/$*/logs build/$*/reports
 	LEVEL=$* BLOCK_VIEWS=clocked timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/4_cts.log flow/cts.tcl
 
-# The top's tree and routing read the partitions' views with their clock
-# trees, its repair after routing and its views the routed ones.
+# The top's tree, routing and repair read the partitions' views with their
+# clock trees, its own views the routed ones. The repair does not wait for
+# the partitions' routing; sign-off times the top with the routed views.
 build/kfec/4_cts.odb: $(foreach block,$(PARTITIONS),$(foreach corner,$(ABSTRACT_CORNERS),build/$(block)/timing/$(block)_$(corner).lib))
-build/kfec/5_1_eco.odb: $(foreach block,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),build/$(block)/views/$(block)_$(corner).lib))
 
 # global and detailed route
 build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl $(STAGE_SCRIPTS)
@@ -46,7 +46,7 @@ build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl $(STAGE_SCRIPTS)
 # routed again
 build/%/5_1_eco.odb: build/%/5_route.odb flow/eco.tcl $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
-	LEVEL=$* BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_1_eco.log flow/eco.tcl
+	LEVEL=$* BLOCK_VIEWS=clocked timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_1_eco.log flow/eco.tcl
 
 # filler, final database, DEF and netlist
 build/%/6_final.odb: build/%/5_1_eco.odb flow/final.tcl $(STAGE_SCRIPTS)

@@ -75,8 +75,8 @@ set blocks(kfec_fmgr) {}
 set blocks(kfec) {kfec_slice kfec_fmgr}
 # The top reads the partitions' placed views for its floorplan and
 # placement, the views with their clock trees (BLOCK_VIEWS=clocked) for its
-# own tree and routing, and the routed views (BLOCK_VIEWS=routed) from its
-# repair after routing on.
+# own tree, routing and repair, and the routed views (BLOCK_VIEWS=routed)
+# for its hand-off views.
 set block_views placed
 if {[info exists ::env(BLOCK_VIEWS)]} {
   set block_views $::env(BLOCK_VIEWS)

@@ -26,7 +26,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 6.0]
+input_ns = [0.098, 6.0]
 output_ns = [0.0, 4.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0

@@ -74,8 +74,8 @@ set_case_analysis 0 [get_ports scan_in*]
 # at 0 in this mode. Sign-off's equivalence check of each partition, with
 # scan_en and test_mode at 0, proves it equal to the RTL's constant. The
 # partitions' views keep the arc from the clock for the shift mode, so the
-# links from one partition's scan_out to the next are cut here.
-set_false_path -through [get_pins {u_slice*/scan_out* u_fmgr/scan_out*}]
+# value is stated here.
+set_case_analysis 0 [get_pins {u_slice*/scan_out* u_fmgr/scan_out*}]
 
 # Both reset pins are asserted asynchronously and reach only their
 # kfec_reset_sync. Bound the path to one clk period and drop its hold check.

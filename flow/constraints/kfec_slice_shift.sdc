@@ -38,6 +38,8 @@ set outside [at_mean_arrival clk]
 set inputs [get_ports {rst_n scan_en scan_in* ing_* coef_* mtx_* drn_*}]
 set outputs [get_ports {scan_out* rec_*}]
 set_input_delay {*}$outside -max 6000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# As in the functional mode, an input changes no sooner than 98 ps after
+# the edge (the top's register and repeated wire).
+set_input_delay {*}$outside -min 98 $inputs
 set_output_delay {*}$outside -max 4500 $outputs
 set_output_delay {*}$outside -min 0 $outputs

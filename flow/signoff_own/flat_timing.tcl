@@ -147,6 +147,10 @@ if {$mode eq "func"} {
   set latest {}
   set earliest {}
   foreach pin [all_registers -clock clk -clock_pins] {
+    # clock gates are branch points of the tree, not its sinks
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
     set arrival [clock_arrival $pin]
     if {$arrival eq ""} {
       incr missed
