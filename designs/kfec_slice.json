@@ -63,7 +63,8 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=registers",
-      "+test=fullrate"
+      "+test=fullrate",
+      "+test=turnover"
     ]
   },
   "spec": "doc/architecture.rst",

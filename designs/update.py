@@ -30,6 +30,7 @@ PLUSARGS = [
     "+test=reset_sweep",
     "+test=registers",
     "+test=fullrate",
+    "+test=turnover",
 ]
 
 

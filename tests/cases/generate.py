@@ -596,7 +596,51 @@ def fullrate():
     return case
 
 
-RUNS = (workload, encode, uncorrectable, backpressure, bubbles, framing, resets, reset_sweep, registers, fullrate)
+def turnover():
+    case = Case("turnover", 111)
+    case.filler()
+    case.bounded = True
+
+    # slow solves in both sets
+    # framing errors fill E, so every codeword takes a full solve while W and the latency bound stay small
+    case.config(10, 8)
+    drained = {0: 2, 1: 5, 3: 0, 4: 7, 5: 1, 6: 4, 7: 6}
+    erased = {8 * position + codeword for codeword, position in drained.items()}
+    lengths = {}
+    for codeword in range(8):
+        for position in range(8):
+            index = 8 * position + codeword
+            if index not in erased:
+                lengths[index] = 65 + codeword if position == 3 else 1 + (7 * index) % 63
+    for number in range(2):
+        paced = case.define_set(10, 8)
+        case.group(number, paced, erased=erased, lengths=lengths)
+    case.check()
+
+    # discards between groups
+    # index 0 of the next group takes the predicted packet. it is intact and codeword 0 has erasures behind it,
+    # so a wrong set or first flag shows in the recovered frames
+    case.config(10, 4)
+    turns = ((2, [(1, 80)]), (3, [(3, 5)]), (0, [(3, 3)]), (1, [(1, 9), (0, 79)]), (2, [(2, 1)]))
+    for number, discards in turns:
+        dataset = case.define_set(10, 4)
+        for group, index in discards:
+            case.frame(group, index, dataset, number=0)
+        erased = case.random_erasures(dataset, 0, 3, codewords=range(1, 8)) | {8, 40}
+        case.group(number, dataset, erased=erased)
+
+    # a late frame of the group before, with the index that comes next, closes the group and is discarded
+    last = case.define_set(10, 4)
+    case.group(3, last, erased=case.random_erasures(last, 1, 3), stop=76)
+    case.frame(3, 70, last)
+    case.frame(2, 76, last)
+    case.check()
+    case.end()
+    return case
+
+
+RUNS = (workload, encode, uncorrectable, backpressure, bubbles, framing, resets, reset_sweep, registers, fullrate,
+        turnover)
 
 
 def main():

@@ -52,7 +52,7 @@ estimate.
 - Specification, interface, design review table and reference model.
 - Full RTL at size: four slices with eight macros each, the frame manager
   with two, the top with its spine, registers and crossings.
-- Testbench: ten runs, all passing on the RTL, with mutants in CI; a run at
+- Testbench: eleven runs, all passing on the RTL, with mutants in CI; a run at
   TERMS = 4 on a copy of the RTL (tests/run_terms.py).
 - Constraints for func and shift at every level, sign-off configurations,
   and `signoff run --early` passing at every level.
