@@ -38,13 +38,13 @@ build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/cts_trunk.tcl flow/cons
 build/kfec/4_cts.odb: $(foreach block,$(PARTITIONS),$(foreach corner,$(ABSTRACT_CORNERS),build/$(block)/timing/$(block)_$(corner).lib))
 
 # global and detailed route
-build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl $(STAGE_SCRIPTS)
+build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
 	LEVEL=$* BLOCK_VIEWS=clocked timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_route.log flow/route.tcl
 
 # timing repair on the extracted routed database, with the changed nets
 # routed again
-build/%/5_1_eco.odb: build/%/5_route.odb flow/eco.tcl $(STAGE_SCRIPTS)
+build/%/5_1_eco.odb: build/%/5_route.odb flow/eco.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
 	LEVEL=$* BLOCK_VIEWS=clocked timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_1_eco.log flow/eco.tcl
 

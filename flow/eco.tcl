@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
 # (slews near 270 ps) cost the frame manager 30 ps at SS. Sizing and
 # buffering on the extracted wires takes that back; hold is repaired after
 # it with the kit's two shorter delay cells.
+source flow/port_buffers.tcl
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]

@@ -48,13 +48,18 @@ foreach name {u_slice0 u_slice1 u_slice2 u_slice3 u_fmgr} {
 
 # outline
 # The outline is the 2:1 rectangle fixed at RTL freeze. The frame manager
-# fills the core height on the east side, 2 um short of the edge to carry
-# the egress routes to the pins. West of it stand the slice columns, with
+# fills the core height on the east side, 3.8 um short of the edge to carry
+# the egress buffers and routes to the pins. West of it stand the slice columns, with
 # plain channels before, between and after them that take what the
 # partitions leave, between 10 and 12 um.
 set outline_width 482.112
 set height 241.056
-set east_margin 2.0
+# The east margin holds a port buffer for each of the 146 egress outputs.
+# At 2 um, 1 um of rows beside the frame manager's halo took one buffer a
+# row, the column ran 20 um past the pins at each end, and global routing
+# overflowed there (180 on M6), detouring the outputs by up to 900 ps. At
+# 3.8 um each row takes four buffers.
+set east_margin 3.8
 set minimum_channel 10.0
 set maximum_channel 12.0
 set site_width 0.054

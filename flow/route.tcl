@@ -46,6 +46,7 @@ tee -file $report_dir/route_global.rpt [list global_route -congestion_report_fil
 estimate_parasitics -global_routing
 stage_timing $report_dir/route_global_timing.rpt
 
+source flow/port_buffers.tcl
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
