@@ -75,29 +75,11 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} 
 set_dont_use $dont_use
 read_sdc flow/constraints/${level}_func.sdc
 
-# clock pin slew
-# Lockup latches stand at the chain exits, away from the leaf buffer of
-# their last flop, and their clock pins showed up to 82 ps of slew at TT
-# against sign-off's 60. A clock pin over 60 ps at SS on the extracted
-# wires gets a buffer of its own beside it.
+# Clock pin slew is not repaired here. Buffering every clock pin over
+# 60 ps at SS put 108 buffers into the slice's tree, spread its register
+# arrivals from 58 to 175 ps and cost 285 ps of setup.
 foreach corner $corners {
   read_spef -corner $corner $out_dir/5_route.spef
-}
-set clock_pads 0
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max_rise] <= 60.0} {
-    continue
-  }
-  set db_pin [lindex [sta::sta_to_db_pin $pin] 0]
-  lassign [$db_pin getAvgXY] found x y
-  set buffer [sta::sta_to_db_inst [insert_buffer \
-    -buffer_cell BUFx4_ASAP7_75t_$vt_suffix(LVT) \
-    -load_pins $pin \
-    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-    -buffer_name clock_pin_buffer_$clock_pads \
-    -net_name clock_pin_$clock_pads]]
-  [[$buffer findITerm Y] getNet] setSigType CLOCK
-  incr clock_pads
 }
 
 # changed cells
@@ -130,8 +112,8 @@ foreach inst [$block getInsts] {
 
 set rerouted {}
 if {[llength $moved] > 0} {
-  adopt_region_cells
-  detailed_placement
+  # As after routing's repair, new cells join no region.
+  detailed_placement -max_displacement {1000 100}
   check_placement -verbose
 }
 
@@ -185,7 +167,7 @@ global_connect
 write_db $out_dir/5_1_eco.odb
 
 set report [open $report_dir/eco_changes.rpt w]
-puts $report "[llength $changed] cells changed of [llength [$block getInsts]], [llength $moved] new or resized, $clock_pads clock pin buffers, [dict size $rerouted] nets routed again"
+puts $report "[llength $changed] cells changed of [llength [$block getInsts]], [llength $moved] new or resized, [dict size $rerouted] nets routed again"
 foreach inst $changed {
   set name [$inst getName]
   set old [expr {[dict exists $before $name] ? [lindex [dict get $before $name] 0] : "new"}]

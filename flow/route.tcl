@@ -52,8 +52,10 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 set_dont_use $dont_use
-adopt_region_cells
-detailed_placement
+# Hold cells join no region: the top's spine regions had no room for the
+# 1,341 that the partitions' inputs took (DPL-0036), so they settle in the
+# spine beside the regions, up to about 30 um from where they were put.
+detailed_placement -max_displacement {1000 100}
 
 # The hold cells of the repair crowd the slice's strip again, and the
 # incremental router gives up there (GRT-0232). A full global route is run
