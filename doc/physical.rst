@@ -487,6 +487,16 @@ Routing layers
 Over the partitions the top has M7 alone for signals, and it carries the few
 routes that cross a slice from north to south.
 
+Every level is routed by flow/route.tcl: global routing with no layer
+reduction, timing repair on the global routes, and detailed routing of up
+to 20 passes. Clock nets stay on M5 and above. A repair stage on the
+extracted wires (flow/eco.tcl) then fixes setup, hold in both modes, slew
+and capacitance, moves only the new and resized cells, and routes their
+nets again, with the clock tree's double-spacing rule taken off first.
+Port buffers are held as placed through both repairs, and hold cells added
+after routing join no placement region. The results of the first routed
+pass are in the run record of that pass and in the README.
+
 Power grid
 ----------
 
@@ -586,71 +596,60 @@ widths of M7 to M9 are confirmed by the first IR run. Sign-off checks the
 drop of each level against its share, and the IR sum script adds the top
 drop and the worst partition drop of each rail and compares the sum with 3%.
 
-Clock tree (est.)
------------------
+Clock tree
+----------
 
-The tree has not been built. clk enters at the southwest corner
-(x = 5.392 on M7), runs north through the west channel to the middle of the
-spine (y = 120.5), and then east along the spine on M6. One tap reaches the
-clock pin of each partition at the centre of the edge that faces the spine,
-x = 111.78 and 324.79 for the slices and y = 121.39 for the frame manager.
-Tap delays are matched to the longest, which is that of the frame manager,
-at 120.5 + 431.4 = 552 um of trunk. The registers of the top are balanced to
-the same mean arrival as the partition registers. Macro clock pins are
-leaves of the register tree. Each presents 25 fF, as much as about 55
-register clock pins (SDFHx1, 0.45 fF), and is driven by a separate leaf
-buffer. pclk has a small local tree in the register block and is not
-balanced against clk.
+Each partition builds its own tree (flow/cts.tcl) from LVT buffers, BUFx24
+at the root and BUFx12f and BUFx16f below, with wires estimated on M5.
+The SRAM clock pins are taken off the net before the tree is built and
+each is then hung on a leaf buffer of its own, fed from the net of the
+nearest register leaf, so that the SRAMs are clocked with the registers.
+Every branch (the registers behind one clock gate, or the ungated ones) is
+then brought within about 10 ps of the mean register arrival by removing a
+delay buffer, changing the gate's size or adding a buffer ahead of the
+gate.
+
+The top takes the partitions' clock pins off its net in the same way and
+builds the tree of its own registers. A trunk (flow/cts_trunk.tcl) then
+runs from the clock pin at the southwest corner (x = 5.328 on M7) north
+through the west channel to the spine at the height of the frame manager's
+clock pin (y = 121.3) and east along it, with a BUFx24 every 120 um. One tap
+leaves it for each partition and ends 4 um outside the partition's pin
+edge, at x = 111.71 and 324.64 for the slices and y = 121.3 for the frame
+manager. The top's tree is delayed by buffers ahead of its root, and the
+taps that come early are padded, until each partition's pin arrival plus
+its mean insertion delay, taken from its view, lies within 10 ps of the
+mean arrival of the top's registers at SS. pclk has a small tree of its
+own in the register block and is not balanced against clk.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Budget
-     - Estimate at SS
-     - Basis of the estimate
+     - Plan's budget
+     - At the clock tree stage (SS)
    * - clk pin to partition clock pin
      - 300 ps
-     - 282 ps (est.)
-     - BUFx12f every 105 um on double-width M7 and M6, 0.51 ps/um over
-       552 um (320 ps at minimum width)
-   * - partition clock pin to register
+     - 370 to 415 ps, 10 trunk buffers, 17 tap pads
+   * - partition clock pin to register, slice
      - 270 ps
-     - 229 ps (est.)
-     - root buffer, 74 um of M6, 86 um of M5 up a channel, ICGx2, leaf
-       BUFx12f with 32 registers, farthest register about 160 um away
-   * - skew inside a partition
-     - 50 ps
+     - 320 ps mean (view), spread 58.1 ps
+   * - partition clock pin to register, frame manager
+     - 270 ps
+     - 281 ps mean (view), spread 52.4 ps
+   * - top registers
      -
-     -
-   * - mismatch between partitions
-     - 40 ps
-     -
-     -
+     - 687.7 ps mean, 6 delay buffers ahead of the root
    * - insertion delay
      - 570 ps of the 595 ps limit
-     - 511 ps (est.)
-     - sum of the first two rows
-   * - skew across the hierarchy
-     - 90 ps of the 100 ps limit
-     -
-     - sum of the two skew rows
+     - about 690 ps
 
-As built, the farthest slice register lies about 171 um from the clock pin
-(83 um along the edge and 88 um up channel 0 or 3), not 160 um. The 270 ps
-budget leaves 41 ps above the estimate for the longer wire.
-
-Because the trunk would take about 320 ps at minimum width, it is routed at
-double width and double spacing. The estimates take the layer RC of the
-platform (M6 11.9 ohm/um and 0.176 fF/um, M7 12.5 ohm/um and 0.147 fF/um at
-minimum width) and the slow-corner tables of BUFx12f and ICGx2. The slowest
-slew at a register clock pin is 31 ps (est.) at SS, below the 60 ps that
-sign-off allows at the typical corner.
-
-Inside the partitions the tree uses strong buffers and M5 and M6 wire, and
-the top trunk and taps use M5 to M7. Sign-off measures latency and skew at
-each level separately, and the flat timing script measures them across the
-hierarchy.
+The trunk is estimated on minimum-width M5 wire, at about 0.65 ps/um with
+its buffers, and the plan's 282 ps assumed double-width M6 and M7 at
+0.51 ps/um. Together with partition trees 50 ps slower than their budget,
+the insertion delay is about 95 ps over the limit. Flat figures across the
+hierarchy from the routed netlists are in the README, from the flat timing
+script's clock report.
 
 Timing budgets
 --------------

@@ -22,6 +22,14 @@ foreach vt $vt_flavours {
 }
 filler_placement $fillers
 check_placement -verbose
+# Cells held through timing repair are released first: global_connect
+# leaves the supply pins of a held cell alone, and the slice's clock root
+# buffers ended without supply.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 
 write_db $out_dir/6_final.odb

@@ -1,11 +1,13 @@
 # port buffers
 # The top's egress buffers stand in the 2 um strip east of the frame
 # manager, where an upsized one found no site (DPL-0036 on output239).
-# Every buffer on a port net is held as placed while timing is repaired.
+# Every buffer on a port net is held as placed while timing is repaired,
+# except on the clock: held there, the slice's clock root buffers lost their
+# supply connections.
 set port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial]} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
     continue
   }
   foreach iterm [$net getITerms] {

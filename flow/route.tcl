@@ -60,7 +60,9 @@ detailed_placement -max_displacement {1000 100}
 # The hold cells of the repair crowd the slice's strip again, and the
 # incremental router gives up there (GRT-0232). A full global route is run
 # in its place and may leave some overflow, which the detailed router clears.
-if {[catch {global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt}]} {
+# At the top the incremental router ran single-threaded for 40 minutes on
+# the 1,341 hold cells, so the top is routed again in full, which took 2.
+if {[llength $blocks($level)] > 0 || [catch {global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt}]} {
   tee -file $report_dir/route_global_repair.rpt \
     [list global_route -congestion_report_file $report_dir/route_congestion_repair.rpt -allow_congestion -verbose]
 }

@@ -91,6 +91,26 @@ level has been routed. Area is standard-cell area after placement.
      -
      -
      -
+   * - first route
+     - 92445d0 (partitions)
+     - kfec_slice
+     - route, then repair stage
+     - +8.0 after routing, -232.1 after repair
+     - -1,011.9 after repair
+     - +6.7
+     - 65 first, 0 after the input hold budget
+     - 75 after routing, 4 after repair
+     - 4,440 (sign-off cell area), 61.6% of the free core
+   * - first route
+     - 93ccca2 (partitions)
+     - kfec_fmgr
+     - route, then repair stage
+     - -30.4 after routing, +3.3 at sign-off
+     - 0 at sign-off
+     - +3.0
+     - 0
+     - 0
+     - 4,440 (sign-off cell area), 59.1% of the free core
 
 Records
 -------
@@ -100,3 +120,4 @@ Records
 * First pass of the testbench on the whole RTL
 * Legalization of the top after the 2:1 outline
 * Scan chains at every level
+* First route of every level
