@@ -156,7 +156,7 @@ Results
      - -232.1 ps
      - +6.7 ps
      - 4
-     - FAIL: lvs, routing, electrical, slack, ir, clocks, record
+     - FAIL: lvs, routing, drc, electrical, slack, ir, clocks, record
 
 The frame manager passes sign-off's timing in both modes at every corner,
 routing, LVS, DRC, equivalence, crossings, gate-level simulation, bench,

@@ -100,7 +100,7 @@ level has been routed. Area is standard-cell area after placement.
      - +6.7
      - 65 first, 0 after the input hold budget
      - 75 after routing, 4 after repair
-     - 4,440 (sign-off cell area), 61.6% of the free core
+     - 3,903 (sign-off cell area), 61.6% of the free core
    * - first route
      - 93ccca2 (partitions)
      - kfec_fmgr
