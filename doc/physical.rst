@@ -20,8 +20,11 @@ Outline
 ~~~~~~~
 
 The outline is fixed at 482.112 x 241.056 um for RTL freeze. Its width is
-the sum of the partitions, three plain channels and a 2 um margin east of
-the frame manager, which carries the egress routes to the east pins. Its
+the sum of the partitions, three plain channels and a 3.8 um margin east
+of the frame manager, which holds the 146 egress port buffers and carries
+the egress routes to the east pins. At 2 um the rows beside the frame
+manager's halo took one buffer each, the column ran 20 um past the pins at
+both ends and global routing overflowed there. Its
 height is half the width, and the spine takes what the two slice rows leave.
 
 .. list-table::
@@ -31,18 +34,18 @@ height is half the width, and the spine takes what the two slice rows leave.
      - Parts (um)
      - Total
    * - west to east
-     - channel 10.656, slice 202.284, channel 10.644, slice 202.284,
-       channel 10.720, frame manager 43.524, margin 2.000
+     - channel 10.032, slice 202.284, channel 10.068, slice 202.284,
+       channel 10.120, frame manager 43.524, margin 3.800
      - 482.112 um
    * - south to north
      - margin 3.000, slice 88.020, spine 59.016, slice 88.020, margin 3.000
      - 241.056 um
 
-The three channels share the 32.02 um that the partitions and the margin
-leave. Each is 10.673 um before the partitions are moved onto the top's
+The three channels share the 30.22 um that the partitions and the margin
+leave. Each is 10.073 um before the partitions are moved onto the top's
 routing tracks (section Partitions). Because a channel must be 10 to 12 um
 wide, the combined width of the two slices and the frame manager
-(448.092 um) can grow by 2.02 um or shrink by 3.98 um before the outline
+(448.092 um) can grow by 0.22 um or shrink by 5.78 um before the outline
 has to change. The spine is 59.016 um
 high against the 43.5 um that its routes need at 70% track demand
 (section Spine).
@@ -62,34 +65,34 @@ Coordinates are in um from the lower-left corner of the block.
      - Orientation
    * - u_slice0
      - kfec_slice
-     - (10.656, 150.036)
+     - (10.032, 150.036)
      - 202.284 x 88.020
      - R0
    * - u_slice1
      - kfec_slice
-     - (223.584, 150.036)
+     - (222.384, 150.036)
      - 202.284 x 88.020
      - R0
    * - u_slice2
      - kfec_slice
-     - (10.656, 3.000)
+     - (10.032, 3.000)
      - 202.284 x 88.020
      - MX
    * - u_slice3
      - kfec_slice
-     - (223.584, 3.000)
+     - (222.384, 3.000)
      - 202.284 x 88.020
      - MX
    * - u_fmgr
      - kfec_fmgr
-     - (436.588, 0.192)
+     - (434.788, 0.192)
      - 43.524 x 240.300
      - R0
 
 The south row is mirrored about x, which turns the pin edge of every slice
 towards the spine. The spine spans y = 91.02 to 150.04 and reaches from the
 west edge of the block to the frame manager. The rows of the top stop 1 um
-short of every partition. The plain channels are 10.644 to 10.720 um wide,
+short of every partition. The plain channels are 10.032 to 10.120 um wide,
 below the 12 um limit.
 
 Every partition stands on the top's routing tracks, so that its pins lie on
@@ -391,13 +394,13 @@ Spans are given between pin centres, in the coordinates of the level.
      - ``apb_*``, ``scan_*``, test_mode, pclk, presetn, rst_n
      - 109
      - M5, M7
-     - x = 212.96 to 222.88, on the channel between u_slice2 and u_slice3
+     - x = 212.3 to 222.4, over the channel between u_slice2 and u_slice3
    * - kfec
      - south
      - clk
      - 1
      - M7
-     - x = 5.328, in the west channel
+     - x = 5.072, in the west channel
    * - kfec_slice
      - south (spine-facing)
      - all ports except clk and rst_n
@@ -463,7 +466,7 @@ rst_n at the middle, the other half of mtx_value, then ``drn_``, ``gat_``,
 ``sb_``, ``cfg_``, ``sts_``, test_mode and ``scan_*``. In the coordinates
 of the top the west pins span y = 64.02 to 161.92, so that some of them
 lie south of the spine and some north of it. Their routes turn in the east channel
-(x = 425.868 to 436.588).
+(x = 424.668 to 434.788).
 
 Routing layers
 --------------
@@ -591,10 +594,40 @@ several points spread over its pad on M9.
      - below 2.7 ohm (est.)
      - 17.5 mV / 6.4 mA, less the share of the logic current
 
-The logic current comes from the power check on the workload, and the
-widths of M7 to M9 are confirmed by the first IR run. Sign-off checks the
-drop of each level against its share, and the IR sum script adds the top
-drop and the worst partition drop of each rail and compares the sum with 3%.
+The logic current comes from the power check on the workload. Sign-off
+checks the drop of each level against its share, and the IR sum script
+adds the top drop and the worst partition drop of each rail and compares
+the sum with 3%. The top is fed at its bumps: flow/bumps.tcl puts one bump
+of each rail every 50 um on the M9 straps, the rails 25 um apart, and gives
+sign-off three feed points along the strap under each 16 um pad
+(signoff/kfec_power.toml, 45 VDD and 40 VSS bumps).
+
+In the first routed pass both partitions were over their 0.5% share, with
+their own M6 straps taken as ideal supplies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Worst place
+     - Power on the workload
+   * - kfec_slice
+     - 0.62%
+     - 0.51%
+     - SRAM clock buffers at the macros' pin ends
+     - 62.4 mW
+   * - kfec_fmgr
+     - 0.78%
+     - 0.80%
+     - clock buffers 5 um beyond the last M5 strap pair
+     - 22.4 mW
+
+The M5 straps stand every 5.4 um from an offset of 0.3 um, so the last
+pair can lie up to 5 um from a partition's edge, and cells there draw
+their current along the 18 nm M2 rails. A strap pair at each edge is the
+fix; it changes the grid and so each partition's whole layout.
 
 Clock tree
 ----------
@@ -611,11 +644,11 @@ gate.
 
 The top takes the partitions' clock pins off its net in the same way and
 builds the tree of its own registers. A trunk (flow/cts_trunk.tcl) then
-runs from the clock pin at the southwest corner (x = 5.328 on M7) north
+runs from the clock pin at the southwest corner (x = 5.072 on M7) north
 through the west channel to the spine at the height of the frame manager's
 clock pin (y = 121.3) and east along it, with a BUFx24 every 120 um. One tap
 leaves it for each partition and ends 4 um outside the partition's pin
-edge, at x = 111.71 and 324.64 for the slices and y = 121.3 for the frame
+edge, at x = 111.08 and 323.44 for the slices and y = 121.3 for the frame
 manager. The top's tree is delayed by buffers ahead of its root, and the
 taps that come early are padded, until each partition's pin arrival plus
 its mean insertion delay, taken from its view, lies within 10 ps of the

@@ -136,6 +136,34 @@ each partition was finished with the version of its own time:
   database read from file (RSZ-0074), so it works on placement estimates.
   That undercounts the long wires of the slice's hold cells (below).
 
+Bench and mutants
+-----------------
+
+The frame manager's own mutant draw caught 22 of 30 (73.3%, limit 85%) in
+its first sign-off run. The run turnover was added to the bench: two slow
+solves with a group in each memory set, frames discarded between groups,
+and a late frame of the group before that closes the open group. It
+catches four more and one more control mutant (26 of 30, 18 of 20). These
+survive, each for a reason that no test at the ports can change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test catches it
+   * - drn_last stuck at 1, and the drain's term count (control)
+     - matters only with more than eight erasures in a codeword, which
+       CONFIG refuses
+   * - set_final bit 2 stuck at 1
+     - equivalent: the register is loaded only with a value whose bit 2 is 1
+   * - set_quiet hold value
+     - moves the drain start by at most one cycle, inside the specified
+       bound
+   * - pivot gate enabled in ST_INVERT in place of ST_SCALE
+     - loads the same pivot row a cycle earlier, before its first use
+   * - crc_final stuck at 1 (control)
+     - each slot's last CRC flag write before it is read is still its own
+
 Results
 -------
 
@@ -176,3 +204,25 @@ now take 489 and 340 ps, the worst of 175 slew and 14 capacitance misses.
 
 Not run in this pass: a second repair round on the slice, and the grid
 change that the partitions' IR drop asks for (a strap pair at each edge).
+
+Flow versions
+-------------
+
+The partitions' databases were built while the flow was changing. Where
+the flow at commit a145f20 would build them differently:
+
+* Both partitions' clock tree stages ran before repair_design was added
+  after hold repair in flow/cts.tcl; the repair stage after routing repairs
+  slew and capacitance in any case.
+* The frame manager's repair stage still buffered clock pins over 60 ps at
+  SS (seven buffers) and held no port buffers. Its route stage ran without
+  -allow_congestion on the first global route, which had no overflow, and
+  its last timing report was not written.
+* The slice's repair stage held the buffers of the clock port net as port
+  buffers, and so its two clock root buffers ended without supply
+  connections; the final stage now releases held cells before connecting
+  supplies, and the flow no longer holds clock buffers. Its legalization
+  used the default displacement limit, which the slice, with no regions,
+  does not reach.
+
+A clean build by make gives the flow of a145f20 at every stage.

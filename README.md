@@ -10,76 +10,109 @@ ASAP7 at 980 ps from four hardened column slices (kfec_slice), a hardened
 frame manager (kfec_fmgr) and the top (kfec), with 34 fakeram_256x128
 macros.
 
-![Placed column slice: eight macros as four face-to-face pairs, the logic in
-their channels, pins on the spine-facing edge](doc/images/kfec_slice_place.png)
+![Routed column slice: eight macros as four face-to-face pairs, the logic in
+their channels, pins on the spine-facing edge at the bottom](doc/images/kfec_slice_final.png)
 
-The picture is the placed kfec_slice at commit 9c7f521 (before scan stitching), drawn by
-flow/picture.py at 0.12 um a pixel and scaled to 800 pixels.
+The picture is the final kfec_slice of the first routed pass (commit
+a145f20), drawn by flow/picture.py at 0.12 um a pixel and scaled to 800
+pixels with ImageMagick.
 
 ## Status
 
-The RTL, the testbench, the constraints and the flow through placement are
-in place at every level. Nothing has been routed, so nothing is signed off:
-no `signoff run` has been made beyond the checks that CI runs.
+Both partitions have been through their clock trees, routing, a repair
+stage on the extracted wires, fill, GDS and views, and `signoff run` has
+been made on each. The top has its clock trunk and tree and is in
+routing. No level is signed off: the first routed pass left misses at both
+partitions, listed in signoff/pending and below. Figures are from the
+sign-off runs of this pass. The partitions' databases were built while the
+flow changed, and the run record (runs/first_route.rst) lists where the
+flow at commit a145f20 differs from the one that built them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Ingress throughput | 1000 words per kcycle | 1000 | bench, CI of 75a6c91 |
-| Egress throughput | 1000 words per kcycle | 1000 | bench, CI of 75a6c91 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 90%, 80% | CI of 75a6c91 |
-| RTL coverage | 90% lines and branches | 99.3%, 97.8% | CI of 75a6c91 |
-| Slice cells after synthesis | 21,000 planned | 21,644 | CI of 75a6c91 |
-| Frame manager cells | 20,000 planned | 24,965 | CI of 75a6c91 |
-| Top's own cells | 12,000 planned | 7,697 | CI of 75a6c91 |
-| Slice starting utilization | 52% | 51.8% | CI of 75a6c91 |
-| Frame manager starting utilization | 54% | 53.8% | CI of 75a6c91 |
-| Placed setup WNS at SS, slice | within 49 ps of 0 | +113.4 ps | CI of 75a6c91 |
-| Placed setup WNS at SS, frame manager | within 49 ps of 0 | +35.5 ps | CI of 75a6c91 |
-| Placed setup WNS at SS, top | within 49 ps of 0 | +117.6 ps | CI of 75a6c91 |
-| SLVT share after placement | at most 20% (28% hard) | 1.9%, 3.1%, 1.8% | make report, 9c7f521 |
-| Scan chains | eight a level | 8, of 439 to 440 (slice), 700 to 701 (frame manager), 2,832 to 2,838 (top through the partitions) flops | CI of 75a6c91, scan shift run |
-| Channels between partitions | at most 12 um | 10.67 um | CI of 75a6c91 |
-| Outline | 2:1 | 482.112 x 241.056 um | CI of 75a6c91 |
+| Ingress and egress throughput | 1000 words per kcycle | 1000, 1000 | signoff bench, kfec_fmgr run |
+| Mutants caught, frame manager and slice draws | 85%, 70% in control | 86.7%, 90%; 93.3%, 95% | signoff mutants |
+| RTL coverage | 90% lines and branches | 98.8%, 98.4% | signoff coverage, kfec_fmgr run |
+| Cells after synthesis | 21,000 / 20,000 / 12,000 planned | 21,644 / 24,965 / 7,697 | synthesis |
+| Starting utilization, slice and frame manager | 52%, 54% | 51.8%, 53.8% | floorplan reports |
+| Setup at SS, slice | 0 ps | -232.1 ps (shift +288.0 ps); +8.0 ps before the repair stage | signoff slack, kfec_slice run |
+| Hold at FF, slice | 0 ps | +6.7 ps | signoff slack, kfec_slice run |
+| Setup at SS, frame manager | 0 ps | +3.3 ps (shift +236.4 ps) | signoff slack, kfec_fmgr run |
+| Hold at FF, frame manager | 0 ps | +3.0 ps | signoff slack, kfec_fmgr run |
+| Routing markers, slice / frame manager | 0 | 4 / 0 | signoff routing |
+| Clock insertion across the hierarchy | at most 595 ps | about 690 ps at SS (tree stage) | top clock tree report |
+| Clock latency and skew inside a partition | | slice 355 and 67 ps, frame manager 303 and 102 ps | signoff clocks |
+| SLVT share | at most 28% | 1.6% slice, 3.1% frame manager | final stage summaries |
+| Static IR drop, slice and frame manager | 0.5% each (of 3% shared) | 0.62% and 0.51%; 0.78% and 0.80% | signoff ir |
+| Channels between partitions | at most 12 um | 10.03 to 10.12 um | top floorplan |
+| Outline | 2:1 | 482.112 x 241.056 um, 116,216.0 um2 | top floorplan |
+| Scan chains | eight a level, flushed | 8 a level, pass on final netlists of both partitions | scan shift, 6_final |
 
-Timing figures use ideal clocks and wires estimated from placement, in the
-functional mode. The frame manager's +35.5 ps is below the plan's 40 ps of
-ECO headroom (path from m_axis_tready to the egress queue count). The macros
-have a typical view only, so every figure that rests on them is an
-estimate.
+Timing figures are sign-off's, on extracted wires in every mode and
+corner, except where a repair-stage report is named. The SRAMs have a
+typical view only, so every figure that rests on them is an estimate.
 
 ### Closed
 
 - Specification, interface, design review table and reference model.
 - Full RTL at size: four slices with eight macros each, the frame manager
   with two, the top with its spine, registers and crossings.
-- Testbench: eleven runs, all passing on the RTL, with mutants in CI; a run at
-  TERMS = 4 on a copy of the RTL (tests/run_terms.py).
+- Testbench: eleven runs, all passing on the RTL, with mutants and
+  coverage in CI; three of the runs (workload, encode, uncorrectable) at
+  TERMS = 4 on a copy of the RTL (tests/run_terms.py, passes).
 - Constraints for func and shift at every level, sign-off configurations,
-  and `signoff run --early` passing at every level.
-- Synthesis, scan flop replacement, floorplans, power grids and placement at
-  every level, with the stage and floorplan checks seen to fail on damaged
-  copies.
-
-- Scan chains: eight a level, stitched by location after global placement,
-  with lockup latches, and a shift simulation of the placed netlists that
-  passes at every level and fails on a broken chain (make scan-shift-<level>,
-  make scan-shift-fault).
-- Four-state reset simulation of the RTL (make four-state-rtl), with its
-  fault run.
+  and `signoff run --early` passing at every level in CI.
+- The flow at every level from synthesis to GDS and views: scan flop
+  replacement, floorplans with partitions and pins on the routing tracks,
+  power grids with the top's bump feed points (make bumps), placement, scan
+  chains stitched by location, clock trees with the top's own trunk and
+  balanced taps, routing, a repair stage on the extracted wires, fill, GDS,
+  LEF, Liberty per corner, SPEF, SDC and netlist (make views).
+- Scan shift simulation through every chain of the final netlists of both
+  partitions (make scan-shift-final), and of the placed netlists of every
+  level in CI; four-state reset simulation of the RTL.
+- The frame manager passes sign-off's timing in both modes at every corner,
+  routing, LVS, DRC, equivalence, crossings, gate-level simulation, bench,
+  coverage and mutants.
 
 ### Open
 
-- No clock tree, routing, GDS, hand-off views or sign-off run at any level.
-  The project's flat timing, clock report and IR sum scripts exist and fail
-  until routed levels exist (signoff/pending).
-- Shift mode: scan_en to scan_out through the exit AND misses setup at SS by
-  661 ps (slice), 677 ps (frame manager) and 832 ps (top).
-- Gate-level simulation, equivalence, crossings, power and IR drop have not
-  been run.
+Each miss below stands in signoff/pending with its figure and cause.
+
+- Frame manager: the sb_erased input is never read (an RTL change), IR drop
+  0.78% (VDD) and 0.80% (VSS) against the partition's 0.5% share, one port
+  register 52.7 ps from the mean clock arrival against 49 ps, and 11 clock
+  pins over 60 ps of slew at TT.
+- Slice: after the repair stage, setup at SS is -232.1 ps (two hold cells
+  on long wires from the matrix broadcast to the drain), 175 slew and 14
+  capacitance misses on the same kind of wires, four routing markers with
+  one short and two DRC markers in the pin strip over channel 0, IR drop
+  0.62% and 0.51%, and 100 clock pins over 60 ps of slew at TT. After
+  routing and before the repair stage it had +8.0 ps of setup and 75
+  routing markers there.
+- Clock insertion across the hierarchy is about 690 ps at SS at the clock
+  tree stage against 595 ps: the trunk from the southwest corner takes
+  370 to 415 ps on minimum-width wire and the partitions' trees 280 to
+  320 ps, against the plan's 282 and 229 ps.
+- The top is not yet routed: its first routes overflowed at the egress
+  buffers east of the frame manager (fixed by a 3.8 um margin) and left
+  hold cells without a site in the spine regions (fixed by letting them
+  settle beside the regions). Its sign-off run, the flat timing, the clock
+  report across the hierarchy and the IR sum have not run.
+- The partitions' grids need a strap pair at each edge for their IR share,
+  which changes every partition.
+- runs/signoff.csv has no row yet, so the record check fails at every
+  level.
 - The flow's own shift-mode reports leave the registers behind clock gates
-  untimed, because OpenSTA passes no clock edge through an ICG whose SE is
-  held at 1 (test_mode). Sign-off times them; the flow does not yet.
-- RTL freeze has not been declared.
+  untimed (OpenSTA passes no clock edge through an ICG whose SE is held at
+  1); sign-off times them.
+- Four mutants of the frame manager's draw and two of its control draw
+  survive the bench: the specification leaves their behaviour free or no
+  input through the top can reach it (runs/first_route.rst gives each).
+
+RTL freeze has not been declared: the routed pass still asks for an RTL
+change (the unread sb_erased port), and the slice and the top have not
+passed their sign-off runs.
 
 ## Using the repository
 
@@ -94,28 +127,37 @@ The test command, which CI runs through `.ci/run`:
     make -k -j3 ci
 
 It runs the model's self-test, the macro model test, `signoff run
-signoff/kfec.toml --only lock,design,bench,mutants`, the flow of every level
-through placement with the stage and floorplan checks and their fault
-tests, and `signoff run --early` on every level. It took 10 minutes on this
-machine's 15 cores.
+signoff/kfec.toml --only lock,design,bench,mutants,coverage`, the flow of
+every level through placement with the stage and floorplan checks and their
+fault tests, `signoff run --early` on every level, and the four-state reset
+simulation of the RTL with its fault run. It took 11.6 minutes on this
+machine's 15 cores (clean clone of 975d67c).
+
+`make -k signoff` builds every level from a clean checkout to GDS and its
+views and runs `signoff run` on each, then the project's own checks. It
+takes several hours and runs outside CI.
 
 | Target | Result |
 |---|---|
 | `make synth-<level>` | build/<level>/1_synth.v |
-| `make floorplan-<level>` | build/<level>/2_floorplan.odb (macros, pins, grid, taps) |
-| `make scan-<level>` | build/<level>/2_1_scan.odb (scan flops) |
-| `make place-<level>` | build/<level>/3_place.odb and reports/place.png |
-| `make abstract-<level>` | LEF and per-corner Liberty of a partition for the top |
-| `make report-<level>` | timing in both modes at SS and FF |
+| `make floorplan-<level>`, `make scan-<level>`, `make place-<level>` | 2_floorplan.odb, 2_1_scan.odb, 3_place.odb and reports/place.png |
+| `make cts-<level>`, `make route-<level>` | 4_cts.odb, 5_route.odb (also 5_1_eco.odb, the repair stage) |
+| `make final-<level>` | 6_final.odb, .def, .v and .gds |
+| `make views-<level>` | build/<level>/views: LEF, Liberty and SPEF per corner (one session a corner), SDC per mode |
+| `make abstract-<level>` | placed views of a partition for the top's floorplan and placement |
+| `make report-<level>` | timing in both modes at SS and FF on the placed database |
 | `make check-stage-<level>`, `make check-floorplan-<level>`, `make check-faults` | the project's own placement checks |
 | `make early-<level>` | `signoff run --early` on the placed level |
+| `make signoff-<level>`, `make signoff` | `signoff run` on a level into build/signoff/<level>, or on all with the own checks |
+| `make bumps` | signoff/kfec_power.toml, the top's bump feed points, from the floorplan |
 | `python3 tests/run_terms.py 4` | the bench at TERMS = 4 on a copy of the RTL |
-| `make scan-shift-<level>`, `make scan-shift-fault` | shift simulation through every chain of the placed netlist |
-| `make four-state-rtl`, `make four-state-fault` | four-state reset simulation in Icarus |
-| `make flat-timing`, `make clock-report`, `make ir-sum` | the project's own figures across the hierarchy (need routed levels) |
+| `make scan-shift-<level>`, `make scan-shift-final-<level>`, `make scan-shift-fault` | shift simulation through every chain of the placed or final netlist |
+| `make four-state-rtl`, `make four-state-6_final`, `make four-state-fault` | four-state reset simulation in Icarus |
+| `make flat-timing`, `make clock-report`, `make ir-sum` | the project's own figures across the hierarchy, from the final netlists |
 
-Levels are kfec_slice, kfec_fmgr and kfec. The top needs the partitions'
-abstracts, which make builds first.
+Levels are kfec_slice, kfec_fmgr and kfec. The top reads the partitions'
+placed views for its floorplan and placement, their views with clock trees
+for its own tree, routing and repair, and their routed views for sign-off.
 
 ## Documents
 
