@@ -174,17 +174,17 @@ Results
      - Setup at SS
      - Hold at FF
      - Routing markers
-     - Sign-off run (failed checks, all pending)
+     - Failed checks of the sign-off run with --record, all pending
    * - kfec_fmgr
      - +3.3 ps (shift +236.4 ps)
      - +3.0 ps
      - 0
-     - OPEN: structure, ir, clocks
+     - structure, ir, clocks
    * - kfec_slice
      - -232.1 ps
      - +6.7 ps
      - 4
-     - OPEN: lvs, routing, drc, electrical, slack, ir, clocks
+     - lvs, routing, drc, electrical, slack, ir, clocks
 
 The frame manager passes sign-off's timing in both modes at every corner,
 routing, LVS, DRC, equivalence, crossings, gate-level simulation, bench,

@@ -101,9 +101,10 @@ Each miss below stands in signoff/pending with its figure and cause.
   report across the hierarchy and the IR sum have not run.
 - The partitions' grids need a strap pair at each edge for their IR share,
   which changes every partition.
-- The partitions' figures are recorded in runs/signoff.csv (their runs
-  with --record); with the rows above pending, their sign-off verdict is
-  OPEN. The top has no row yet.
+- The partitions' figures are recorded in runs/signoff.csv by their runs
+  with --record, which failed only on the pending row for the record
+  itself, since removed; every other failed check of those runs is
+  pending. The top has no row yet.
 - The flow's own shift-mode reports leave the registers behind clock gates
   untimed (OpenSTA passes no clock edge through an ICG whose SE is held at
   1); sign-off times them.
