@@ -104,6 +104,25 @@ track grid (slices at x = 10.673 um, the frame manager at y = 0.270 um).
 The slices now stand on the 48 nm M5 pitch and the frame manager on
 192 nm in y, and pin access finds every pin.
 
+Top routing
+-----------
+
+The top's first global route overflowed by 212 (180 on M6) at the
+egress port buffers east of the frame manager. With a 2 um margin the rows
+beside the frame manager's halo took one buffer each, so the column of 146
+ran 20 um past the pins at either end; m_axis outputs were detoured by up
+to 900 ps. With a 3.8 um margin the first global route had no overflow.
+
+Timing repair at global route then put 1,341 hold cells on the
+partitions' inputs. Five had no site in the spine regions (DPL-0036), so
+hold cells now settle beside the regions. The incremental global route
+that followed ran single-threaded for 40 minutes and was replaced, for the
+top, by a full global route, which overflowed and was still iterating,
+with non-default rules being dropped net by net (GRT-0273), when the pass
+ended. The hold cells are the slice's input hold repair moved to the top:
+the slice now assumes its inputs change no sooner than 10% of the period
+after the edge, and the top's spine registers and wires must provide it.
+
 Scan exit
 ---------
 

@@ -21,8 +21,8 @@ pixels with ImageMagick.
 
 Both partitions have been through their clock trees, routing, a repair
 stage on the extracted wires, fill, GDS and views, and `signoff run` has
-been made on each. The top has its clock trunk and tree and is in
-routing. No level is signed off: the first routed pass left misses at both
+been made on each. The top has its clock trunk and tree, but its route
+stage did not finish in this pass. No level is signed off: the first routed pass left misses at both
 partitions, listed in signoff/pending and below. Figures are from the
 sign-off runs of this pass. The partitions' databases were built while the
 flow changed, and the run record (runs/first_route.rst) lists where the
@@ -94,11 +94,18 @@ Each miss below stands in signoff/pending with its figure and cause.
   tree stage against 595 ps: the trunk from the southwest corner takes
   370 to 415 ps on minimum-width wire and the partitions' trees 280 to
   320 ps, against the plan's 282 and 229 ps.
-- The top is not yet routed: its first routes overflowed at the egress
+- The top is not routed. Its first routes overflowed at the egress
   buffers east of the frame manager (fixed by a 3.8 um margin) and left
   hold cells without a site in the spine regions (fixed by letting them
-  settle beside the regions). Its sign-off run, the flat timing, the clock
-  report across the hierarchy and the IR sum have not run.
+  settle beside the regions). The last route's first global route had no
+  overflow, but the 1,341 hold cells that repair then put on the
+  partitions' inputs overflowed it again, and the global router was still
+  iterating when the pass ended. Those hold cells follow from the slice's
+  input budget (inputs change no sooner than 10% of the period), which
+  moved the slice's input hold repair to the top. The top's sign-off run,
+  GDS and views, the flat timing, the clock report across the hierarchy,
+  the four-state run on final netlists, the shift simulation of the top's
+  final netlist and the IR sum have not run.
 - The partitions' grids need a strap pair at each edge for their IR share,
   which changes every partition.
 - The partitions' figures are recorded in runs/signoff.csv by their runs
