@@ -62,7 +62,8 @@ typical view only, so every figure that rests on them is an estimate.
   TERMS = 4 on a copy of the RTL (tests/run_terms.py, passes).
 - Constraints for func and shift at every level, sign-off configurations,
   and `signoff run --early` passing at every level in CI.
-- The flow at every level from synthesis to GDS and views: scan flop
+- The flow from synthesis to GDS and views, run to the end on both
+  partitions and to the clock tree on the top: scan flop
   replacement, floorplans with partitions and pins on the routing tracks,
   power grids with the top's bump feed points (make bumps), placement, scan
   chains stitched by location, clock trees with the top's own trunk and
