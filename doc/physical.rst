@@ -651,9 +651,13 @@ leaves it for each partition and ends 4 um outside the partition's pin
 edge, at x = 111.08 and 323.44 for the slices and y = 121.3 for the frame
 manager. The top's tree is delayed by buffers ahead of its root, and the
 taps that come early are padded, until each partition's pin arrival plus
-its mean insertion delay, taken from its view, lies within 10 ps of the
-mean arrival of the top's registers at SS. pclk has a small tree of its
-own in the register block and is not balanced against clk.
+its mean insertion delay, taken from its routed view, lies within 10 ps
+of the mean arrival of the top's registers at SS. The tap stage
+(flow/taps.tcl) then routes the top globally, measures each tap again on
+those routes at FF, where hold binds the paths between the partitions and
+the spine, and pads it to within 8 ps (runs/top_route.rst). pclk has a
+small tree of its own in the register block and is not balanced against
+clk.
 
 .. list-table::
    :header-rows: 1
@@ -663,24 +667,28 @@ own in the register block and is not balanced against clk.
      - At the clock tree stage (SS)
    * - clk pin to partition clock pin
      - 300 ps
-     - 370 to 415 ps, 10 trunk buffers, 17 tap pads
+     - 366 to 390 ps, 10 trunk buffers, 14 tap pads
    * - partition clock pin to register, slice
      - 270 ps
-     - 320 ps mean (view), spread 58.1 ps
+     - 224 ps mean (routed view)
    * - partition clock pin to register, frame manager
      - 270 ps
-     - 281 ps mean (view), spread 52.4 ps
+     - 206 ps mean (routed view)
    * - top registers
      -
-     - 687.7 ps mean, 6 delay buffers ahead of the root
+     - 593.3 ps mean, 2 delay buffers ahead of the root
    * - insertion delay
      - 570 ps of the 595 ps limit
-     - about 690 ps
+     - about 595 ps on placement estimates
+
+Figures are from the second pass's tree stage (runs/top_route.rst). On
+global routes the partitions came 20 to 29 ps early at FF and 53 to 75 ps
+at SS, and the tap stage added 9 pads.
 
 The trunk is estimated on minimum-width M5 wire, at about 0.65 ps/um with
 its buffers, and the plan's 282 ps assumed double-width M6 and M7 at
-0.51 ps/um. Together with partition trees 50 ps slower than their budget,
-the insertion delay is about 95 ps over the limit. Flat figures across the
+0.51 ps/um. The partitions' routed trees are faster than their budget,
+which leaves the insertion delay near the limit. Flat figures across the
 hierarchy from the routed netlists are in the README, from the flat timing
 script's clock report.
 

@@ -15,7 +15,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: cts route final views
-.PRECIOUS: build/%/4_cts.odb build/%/5_route.odb build/%/5_1_eco.odb build/%/6_final.odb build/%/6_final.def build/%/6_final.v
+.PRECIOUS: build/%/4_cts.odb build/kfec/4_1_taps.odb build/%/5_route.odb build/%/5_1_eco.odb build/%/6_final.odb build/%/6_final.def build/%/6_final.v
 .PHONY: $(foreach stage,cts route final,$(addprefix $(stage)-,$(LEVELS))) $(addprefix views-,$(LEVELS))
 
 cts: $(addprefix cts-,$(PARTITIONS))
@@ -30,23 +30,32 @@ $(foreach level,$(LEVELS),$(eval final-$(level): build/$(level)/6_final.gds))
 # clock tree and repair at both corners
 build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/cts_trunk.tcl flow/constraints/%_func.sdc $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
-	LEVEL=$* BLOCK_VIEWS=clocked timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/4_cts.log flow/cts.tcl
+	LEVEL=$* BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/4_cts.log flow/cts.tcl
 
-# The top's tree, routing and repair read the partitions' views with their
-# clock trees, its own views the routed ones. The repair does not wait for
-# the partitions' routing; sign-off times the top with the routed views.
-build/kfec/4_cts.odb: $(foreach block,$(PARTITIONS),$(foreach corner,$(ABSTRACT_CORNERS),build/$(block)/timing/$(block)_$(corner).lib))
+# The top's tree, routing and repair read the partitions' routed views.
+# With the views of the partitions' clock tree stage, whose insertion at SS
+# was 75 ps (frame manager) and 96 ps (slice) over the routed views', the
+# trunk's taps were balanced that much too early, and the top's first
+# global route met 788 hold misses down to -82.8 ps at FF on the paths from
+# the partitions into the spine (1,341 hold cells, which overflowed it).
+build/kfec/4_cts.odb: $(foreach block,$(PARTITIONS),$(foreach corner,$(ABSTRACT_CORNERS),build/$(block)/views/$(block)_$(corner).lib))
+
+# the top's clock taps measured again and padded on global routes
+build/kfec/4_1_taps.odb: build/kfec/4_cts.odb flow/taps.tcl flow/tap_balance.tcl $(COMMON)
+	mkdir -p build/kfec/logs build/kfec/reports
+	LEVEL=kfec BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/kfec/logs/4_1_taps.log flow/taps.tcl
 
 # global and detailed route
+build/kfec/5_route.odb: build/kfec/4_1_taps.odb
 build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
-	LEVEL=$* BLOCK_VIEWS=clocked timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_route.log flow/route.tcl
+	LEVEL=$* BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_route.log flow/route.tcl
 
 # timing repair on the extracted routed database, with the changed nets
 # routed again
 build/%/5_1_eco.odb: build/%/5_route.odb flow/eco.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
-	LEVEL=$* BLOCK_VIEWS=clocked timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_1_eco.log flow/eco.tcl
+	LEVEL=$* BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_1_eco.log flow/eco.tcl
 
 # filler, final database, DEF and netlist
 build/%/6_final.odb: build/%/5_1_eco.odb flow/final.tcl $(STAGE_SCRIPTS)

@@ -74,9 +74,10 @@ set blocks(kfec_slice) {}
 set blocks(kfec_fmgr) {}
 set blocks(kfec) {kfec_slice kfec_fmgr}
 # The top reads the partitions' placed views for its floorplan and
-# placement, the views with their clock trees (BLOCK_VIEWS=clocked) for its
-# own tree, routing and repair, and the routed views (BLOCK_VIEWS=routed)
-# for its hand-off views.
+# placement, and the routed views (BLOCK_VIEWS=routed) for its own tree,
+# routing, repair and hand-off views. The views of the partitions' clock
+# tree stage (BLOCK_VIEWS=clocked) are kept for comparison: their insertion
+# was 75 to 96 ps over the routed ones' at SS.
 set block_views placed
 if {[info exists ::env(BLOCK_VIEWS)]} {
   set block_views $::env(BLOCK_VIEWS)

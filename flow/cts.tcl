@@ -319,8 +319,11 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 set_dont_use $dont_use
-adopt_region_cells
-detailed_placement
+if {[llength [$block getRegions]] > 0} {
+  source flow/region_holds.tcl
+} else {
+  detailed_placement
+}
 
 # Hold cells on long scan links left slews up to 1 ns at SI pins of the
 # top, so slew and capacitance are repaired again before the last setup pass.

@@ -58,6 +58,15 @@ unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
 repair_design -slew_margin 5 -cap_margin 5
 read_sdc flow/constraints/${level}_func.sdc
 
+# The extracted wires are read again before the shift-mode pass. Run on the
+# placement estimates that repair_design left, that pass found 697 hold
+# misses (down to -33.7 ps) that the extracted slice did not have (+8.7 ps
+# in both modes at FF), put 656 hold cells into its pin strip, and the
+# wires that reached them cost 232 ps of setup at SS.
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/5_route.spef
+}
+
 # shift-mode hold
 # The flow times the functional mode, where scan_en is held at 0, so its
 # paths to the SE pins got no hold repair: sign-off found the frame
@@ -69,8 +78,48 @@ unset_case_analysis [get_ports scan_en]
 read_sdc flow/constraints/${level}_shift.sdc
 unset_case_analysis [get_ports test_mode]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
-  utl::warn FLW 82 "shift-mode hold repair stopped ($message)"
+# Each round puts one delay cell in front of the short loads of each net.
+# repair_timing is not used here: on the extracted frame manager it wanted
+# a buffer at the scan_en port itself, whose wire buffer is held, failed
+# there (RSZ-3009) and left a net that crashed the session later. The cells
+# are made by odb, since insert_buffer can crash in a session whose
+# legalizer has not run (pointOffMacro). A cell and its output net take
+# different names: with one name for both, Yosys could not read the final
+# netlist.
+set hold_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_$primary_suffix]
+set shift_holds 0
+for {set round 0} {$round < 5} {incr round} {
+  set short_loads {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 5] {
+    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend short_loads [[$iterm getNet] getName] $iterm
+  }
+  if {[dict size $short_loads] == 0} {
+    break
+  }
+  dict for {net_name iterms} $short_loads {
+    set net [$block findNet $net_name]
+    set cell [odb::dbInst_create $block $hold_master shift_hold_$shift_holds]
+    set load_net [odb::dbNet_create $block shift_hold_net_$shift_holds]
+    incr shift_holds
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $load_net
+    $cell setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $cell setPlacementStatus PLACED
+  }
+  utl::info FLW 96 "shift-mode hold, round $round: a delay cell on [dict size $short_loads] nets"
 }
 set_dont_use $dont_use
 read_sdc flow/constraints/${level}_func.sdc
@@ -78,9 +127,6 @@ read_sdc flow/constraints/${level}_func.sdc
 # Clock pin slew is not repaired here. Buffering every clock pin over
 # 60 ps at SS put 108 buffers into the slice's tree, spread its register
 # arrivals from 58 to 175 ps and cost 285 ps of setup.
-foreach corner $corners {
-  read_spef -corner $corner $out_dir/5_route.spef
-}
 
 # changed cells
 # A cell swapped to another Vt keeps its footprint, so it stays in place,

@@ -16,7 +16,9 @@ foreach corner $corners {
     read_liberty -corner $corner $block_lib($block,$corner)
   }
 }
-read_db $out_dir/4_cts.odb
+# The top starts from its taps stage (flow/taps.tcl), the partitions from
+# their clock tree.
+read_db $out_dir/[expr {[llength $blocks($level)] > 0 ? "4_1_taps" : "4_cts"}].odb
 set clock_tree_built 1
 read_sdc flow/constraints/${level}_func.sdc
 source $rc_script
@@ -50,12 +52,12 @@ source flow/port_buffers.tcl
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+# At the top the margin is 5 ps: with 15, 672 endpoints, most within a few
+# picoseconds of 0, took 791 hold cells. The repair stage repairs hold
+# again on the extracted wires.
+repair_timing -hold -hold_margin [expr {[llength $blocks($level)] > 0 ? 5 : 15}] -max_buffer_percent 30
 set_dont_use $dont_use
-# Hold cells join no region: the top's spine regions had no room for the
-# 1,341 that the partitions' inputs took (DPL-0036), so they settle in the
-# spine beside the regions, up to about 30 um from where they were put.
-detailed_placement -max_displacement {1000 100}
+source flow/region_holds.tcl
 
 # The hold cells of the repair crowd the slice's strip again, and the
 # incremental router gives up there (GRT-0232). A full global route is run

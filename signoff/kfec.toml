@@ -1,5 +1,8 @@
 include = ["signoff/kfec.limits.toml", "signoff/kfec_power.toml"]
 design = "designs/kfec.json"
+# The top merges every partition's layout: its drc, lvs and timing runs take
+# several times a partition's, so every tool's time-out is multiplied.
+patience = 4
 
 # The partitions' timing views: the routed ones for sign-off, the placed
 # ones for --early in CI (-D views=abstract).

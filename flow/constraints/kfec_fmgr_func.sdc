@@ -47,7 +47,15 @@ set outputs [get_ports {scan_out* coef_* mtx_* drn_* sts_*}]
 set_input_delay {*}$outside -max [expr {0.6 * $clk_period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {0.6 * $clk_period}] $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# The spine outputs stay unchanged for 50 ps after the mean clock arrival.
+# With 0, the top's first routes met 604 hold misses, down to -42.4 ps at
+# FF, from these outputs into the spine stages beside the frame manager
+# (clock to output at FF, against the spine registers' late arrival, their
+# hold time and 10 ps of uncertainty), and their 1,199 hold cells, put in
+# the 10 um channel west of the frame manager, overflowed it. The frame
+# manager has the room for them at its pins.
+set_output_delay {*}$outside -min -50 [get_ports {coef_* mtx_* drn_* sts_*}]
 
 # The egress stream goes straight to the top's east pins, which have 50% of
 # the period outside. Of the top's 50%, its reset gate, port buffer and the

@@ -1,0 +1,155 @@
+# top clock taps on global-route parasitics
+# Sourced by flow/taps.tcl at the top, after a global route and
+# estimate_parasitics -global_routing, with an incremental route open. The clock tree stage balanced the
+# trunk's taps on placement estimates at SS. On the global routes the trunk
+# (BUFx24 every 120 um, routed on M6 and M7) came out 25 ps faster at FF
+# and the top tree's run from the clock pin to its root 35 ps slower, so
+# the partitions' registers were clocked well before the spine registers
+# that take their outputs. Hold at FF binds those paths; setup has hundreds
+# of picoseconds on them. Here each tap is measured again at FF on the
+# global routes and padded until the partition's registers, at its pin arrival plus the insertion of its FF view, lie
+# within the tolerance of the top registers' mean arrival at FF.
+
+set tap_tolerance 8.0
+set tap_pad_limit 12
+
+proc tap_view_insertion {master corner} {
+  set file $::block_lib($master,$corner)
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set values {}
+  foreach kind {min max} {
+    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(.(\[0-9.\]+)"
+    if {![regexp $pattern $text all value]} {
+      utl::error FLW 91 "$file gives no ${kind}_clock_tree_path for the clock pin"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Mean clock arrival of the top's own registers: the late arrival at SS
+# (the largest of the corners) or the early one at FF (the smallest).
+proc tap_top_mean {property} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[lsearch -exact $::macros $master] >= 0 || [lsearch -exact $::blocks($::level) $master] >= 0} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin $property]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 92 "no top register has a clock arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+# offsets of each partition's registers from the top's mean, per corner
+proc tap_offsets {} {
+  set result {}
+  foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
+    set mean [tap_top_mean $property]
+    foreach name $::tap_partitions {
+      set master [get_property [get_cells $name] ref_name]
+      set arrival [get_property [get_pins $name/clk] $property]
+      dict set result $corner $name [expr {$arrival + [tap_view_insertion $master $corner] - $mean}]
+    }
+  }
+  return $result
+}
+
+proc tap_report {file title} {
+  set offsets [tap_offsets]
+  set channel [open $file a]
+  puts $channel $title
+  foreach name $::tap_partitions {
+    puts $channel [format "  %-10s %+6.1f ps at SS, %+6.1f ps at FF from the top's mean" $name \
+      [dict get $offsets ss $name] [dict get $offsets ff $name]]
+  }
+  close $channel
+  return $offsets
+}
+
+# A pad stands 4 um outside the partition edge that holds the clock pin,
+# where the clock tree stage put its own.
+proc tap_landing {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set box [$inst getBBox]
+  set best inf
+  foreach {distance dx dy} [list \
+    [expr {abs($x - [$box xMin])}] -4.0 0.0 \
+    [expr {abs($x - [$box xMax])}] 4.0 0.0 \
+    [expr {abs($y - [$box yMin])}] 0.0 -4.0 \
+    [expr {abs($y - [$box yMax])}] 0.0 4.0] {
+    if {$distance < $best} {
+      set best $distance
+      set offset [list $dx $dy]
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu + [lindex $offset 0]}] [expr {double($y) / $dbu + [lindex $offset 1]}]]
+}
+
+set tap_partitions {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $blocks($level) [[$inst getMaster] getName]] >= 0} {
+    lappend tap_partitions [$inst getName]
+  }
+}
+set tap_rpt $report_dir/taps.rpt
+file delete $tap_rpt
+set offsets [tap_report $tap_rpt "on global-route parasitics, as the clock tree stage left them"]
+
+set tap_pad_masters {}
+foreach size {2 4 6f 12f} {
+  lappend tap_pad_masters [$db findMaster BUFx${size}_ASAP7_75t_L]
+}
+set route_pads 0
+foreach name $tap_partitions {
+  set tries 0
+  if {[dict get $offsets ff $name] > $tap_tolerance} {
+    utl::warn FLW 93 "$name is clocked [format %.1f [dict get $offsets ff $name]] ps after the top's mean at FF; no pad is taken out"
+  }
+  # early partition: pads in front of its pin, each sized to the offset
+  while {[dict get $offsets ff $name] < -$tap_tolerance && $tries < $tap_pad_limit} {
+    # made by odb: insert_buffer stopped with a crash in the legalizer
+    # (pointOffMacro), which this session has not run
+    set pin [[$block findInst $name] findITerm clk]
+    set in_net [$pin getNet]
+    set buffer [odb::dbInst_create $block [lindex $tap_pad_masters end] clock_route_pad_$route_pads]
+    set out_net [odb::dbNet_create $block clock_route_pad_$route_pads]
+    $out_net setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm Y] connect $out_net
+    $pin connect $out_net
+    lassign [tap_landing $name] x y
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    incr route_pads
+    incr tries
+    set best ""
+    set best_offset inf
+    foreach master $tap_pad_masters {
+      replace_cell [$buffer getName] [$master getName]
+      estimate_parasitics -global_routing
+      set offset [dict get [tap_offsets] ff $name]
+      if {abs($offset) < abs($best_offset)} {
+        set best $master
+        set best_offset $offset
+      }
+    }
+    replace_cell [$buffer getName] [$best getName]
+    estimate_parasitics -global_routing
+    set offsets [tap_offsets]
+  }
+}
+adopt_region_cells
+detailed_placement
+estimate_parasitics -global_routing
+tap_report $tap_rpt [format "after %d pads" $route_pads]

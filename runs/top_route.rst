@@ -1,0 +1,126 @@
+Top route and the partitions' second repair stage
+=================================================
+
+This pass took the top from its clock tree through routing, repair, fill,
+GDS and views to `signoff run`, and ran the partitions' repair stage again
+with the faults that the first routed pass (runs/first_route.rst) left in
+it. Figures of the final state are in the table of runs and in the README;
+this record gives what each run found and what was changed for it.
+
+Partition views at the top
+--------------------------
+
+The top had built its tree on the views of the partitions' clock tree
+stage (BLOCK_VIEWS=clocked). Their insertion delay, as the Liberty
+min_clock_tree_path and max_clock_tree_path of the clock pin give it, was
+well over that of the routed views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - kfec_fmgr SS
+     - kfec_fmgr FF
+     - kfec_slice SS
+     - kfec_slice FF
+   * - clock tree stage
+     - 241.9 to 320.9 ps
+     - 155.4 to 223.0 ps
+     - 257.5 to 383.4 ps
+     - 160.1 to 275.8 ps
+   * - routed
+     - 172.6 to 239.9 ps
+     - 102.4 to 144.3 ps
+     - 184.3 to 263.6 ps
+     - 108.8 to 157.9 ps
+
+The trunk's taps were therefore balanced 75 ps (frame manager) and 96 ps
+(slice) too early at SS. A first global route of that tree, timed with
+the routed views, had 788 hold misses down to -82.8 ps at FF on the paths
+from the partitions into the spine, and the 1,341 hold cells of the route
+stage overflowed it. The top's tree, routing and repair now read the
+routed views (flow/backend.mk), and the tree stage gave:
+
+.. code-block:: text
+
+   trunk 10 buffers, top tree delayed by 2 buffers, 14 tap pads
+   top register mean arrival 593.3 ps at SS
+   u_fmgr     pin  389.8 ps + insertion  206.2 ps =  596.1 ps,   +2.7 ps from the top's mean
+   u_slice0   pin  366.3 ps + insertion  223.9 ps =  590.2 ps,   -3.2 ps from the top's mean
+
+Taps on global routes
+---------------------
+
+The taps are balanced on placement estimates. Timed on the global routes,
+the trunk (BUFx24 every 120 um) came out about 25 ps faster at FF and the
+top tree's run from the clock pin to its root about 35 ps slower, so every
+partition was clocked early (flow/taps.tcl, reports/taps.rpt):
+
+.. code-block:: text
+
+   on global-route parasitics, as the clock tree stage left them
+     u_fmgr      -69.9 ps at SS,  -19.5 ps at FF from the top's mean
+     u_slice0    -53.9 ps at SS,  -29.0 ps at FF from the top's mean
+     u_slice1    -75.3 ps at SS,  -25.9 ps at FF from the top's mean
+   after 9 pads
+     u_fmgr      -39.8 ps at SS,   -5.0 ps at FF from the top's mean
+     u_slice0     +5.6 ps at SS,   +0.4 ps at FF from the top's mean
+     u_slice1    -26.5 ps at SS,   -1.4 ps at FF from the top's mean
+
+The taps stage (4_1_taps) routes the top globally, pads each tap at FF,
+where hold binds the paths between partitions and spine, and writes the
+database that the route stage starts from. In the route stage's own
+session, repair_timing stopped on the estimated parasitics after the pads'
+incremental route (EST-0104), even after a second full global route, so
+the balance became a stage of its own. At SS the partitions then stand up
+to 40 ps before the top's mean; the paths across have hundreds of
+picoseconds of setup.
+
+Hold cells at the top's tree stage
+----------------------------------
+
+Hold repair at the tree stage put 3,270 cells in (2,293 endpoints, down to
+-115.1 ps at SS). Most are for the ingress: the s_axis inputs change at
+the mean arrival's early edge while the ingress's port registers take the
+late edge 130 ps after it, and the register tree of the top spreads from
+521 to 659 ps at SS. Adopted into the spine regions, two of them had no
+site in the matrix broadcast's region (DPL-0036); none adopted, they
+crowded the channel west of the frame manager and the first global route
+ended 968 over after 50 extra iterations (25 minutes). They are now
+adopted, and legalized within 1000 sites and 100 rows, which placed all of
+them; a region's hold cells would be released to settle beside it only
+where its members fill more than 85% of it, and none did.
+
+Frame manager outputs
+---------------------
+
+With the taps balanced, the route stage's hold repair still met 743 hold
+misses, down to -42.4 ps at FF: 604 of them from the frame manager's
+spine outputs into the spine stages beside it, 33 from the slices' rec_
+outputs into the gather stage (-20 ps), the rest inside the top. Their
+1,199 hold cells went into the 10 um channel west of the frame manager,
+and the global route after repair was still in its fifth extra iteration
+after 15 minutes; the run was stopped. The frame manager's spine outputs
+now stay unchanged for 50 ps after its mean clock arrival (its functional
+SDC), and its repair stage put 509 delay cells at those outputs.
+
+Repair stage
+------------
+
+Two faults in the repair stage (flow/eco.tcl) were found and fixed:
+
+* The shift-mode hold pass ran on the placement estimates that
+  repair_design had left. In the slice it found 697 hold misses (down to
+  -33.7 ps) that the extracted wires do not have (+8.7 ps in both modes at
+  FF), put 656 hold cells into the pin strip, and their wires cost 232 ps
+  of setup at SS. The extracted parasitics are now read again before that
+  pass. The slice's repair stage run again added 4 buffers, and its setup
+  at SS is +8.4 ps.
+* On the extracted frame manager, repair_timing in shift mode wanted a
+  buffer at the scan_en port, whose wire buffer is held, failed
+  (RSZ-3009) and left a net that crashed the session later
+  (setNonDefaultRule). The shift pass now puts one HB2xp67 in front of the
+  short loads of each net, by odb, for up to five rounds (13 cells in the
+  frame manager, none in the slice). Its first run named each cell and its
+  net alike, and Yosys could not read the final netlist; the nets are now
+  named apart.

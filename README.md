@@ -21,12 +21,15 @@ pixels with ImageMagick.
 
 Both partitions have been through their clock trees, routing, a repair
 stage on the extracted wires, fill, GDS and views, and `signoff run` has
-been made on each. The top has its clock trunk and tree, but its route
-stage did not finish in this pass. No level is signed off: the first routed pass left misses at both
-partitions, listed in signoff/pending and below. Figures are from the
-sign-off runs of this pass. The partitions' databases were built while the
-flow changed, and the run record (runs/first_route.rst) lists where the
-flow at commit a145f20 differs from the one that built them.
+been made on each; their repair stage was run again in the second pass
+(runs/top_route.rst) with two faults of that stage fixed. The top has its
+clock trunk, tree and tap stage; its route stage was running when these
+figures were committed. No level is signed off: the misses are listed in
+signoff/pending and below. Partition figures are from the sign-off runs
+with --record of the second pass (runs/signoff.csv). The partitions'
+clock trees and routes were built by the flow of the first pass; the run
+records (runs/first_route.rst, runs/top_route.rst) list where the flow
+has changed since.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,15 +38,15 @@ flow at commit a145f20 differs from the one that built them.
 | RTL coverage | 90% lines and branches | 98.8%, 98.4% | signoff coverage, kfec_fmgr run |
 | Cells after synthesis | 21,000 / 20,000 / 12,000 planned | 21,644 / 24,965 / 7,697 | synthesis |
 | Starting utilization, slice and frame manager | 52%, 54% | 51.8%, 53.8% | floorplan reports |
-| Setup at SS, slice | 0 ps | -232.1 ps (shift +288.0 ps); +8.0 ps before the repair stage | signoff slack, kfec_slice run |
-| Hold at FF, slice | 0 ps | +6.7 ps | signoff slack, kfec_slice run |
-| Setup at SS, frame manager | 0 ps | +3.3 ps (shift +236.4 ps) | signoff slack, kfec_fmgr run |
-| Hold at FF, frame manager | 0 ps | +3.0 ps | signoff slack, kfec_fmgr run |
-| Routing markers, slice / frame manager | 0 | 4 / 0 | signoff routing |
-| Clock insertion across the hierarchy | at most 595 ps | about 690 ps at SS (tree stage) | top clock tree report |
-| Clock latency and skew inside a partition | | slice 355 and 67 ps, frame manager 303 and 102 ps | signoff clocks |
-| SLVT share | at most 28% | 1.6% slice, 3.1% frame manager | final stage summaries |
-| Static IR drop, slice and frame manager | 0.5% each (of 3% shared) | 0.62% and 0.51%; 0.78% and 0.80% | signoff ir |
+| Setup at SS, slice | 0 ps | +8.4 ps (shift +281.8 ps) | signoff slack, kfec_slice run, second pass |
+| Hold at FF, slice | 0 ps | +9.0 ps | signoff slack, kfec_slice run, second pass |
+| Setup at SS, frame manager | 0 ps | +0.4 ps (shift +255.1 ps) | signoff slack, kfec_fmgr run, second pass |
+| Hold at FF, frame manager | 0 ps | -4.0 ps at one spine output against its 50 ps hold budget (shift +1.5 ps) | signoff slack, kfec_fmgr run, second pass |
+| Routing markers, slice / frame manager | 0 | 5 / 0 | signoff routing, second pass |
+| Clock insertion across the hierarchy | at most 595 ps | about 600 ps at SS (tree stage, top register mean on placement estimates) | top clock tree report, second pass |
+| Clock latency and skew inside a partition | | slice 338 and 65 ps, frame manager 315 and 65 ps | signoff clocks, second pass |
+| SLVT share | at most 28% | 1.6% slice, 3.0% frame manager | repair stage summaries, second pass |
+| Static IR drop, slice and frame manager | 0.5% each (of 3% shared) | 0.61% and 0.51%; 0.77% and 0.80% | signoff ir, second pass |
 | Channels between partitions | at most 12 um | 10.03 to 10.12 um | top floorplan |
 | Outline | 2:1 | 482.112 x 241.056 um, 116,216.0 um2 | top floorplan |
 | Scan chains | eight a level, flushed | 8 a level, pass on final netlists of both partitions | scan shift, 6_final |
@@ -81,38 +84,27 @@ typical view only, so every figure that rests on them is an estimate.
 Each miss below stands in signoff/pending with its figure and cause.
 
 - Frame manager: the sb_erased input is never read (an RTL change), IR drop
-  0.78% (VDD) and 0.80% (VSS) against the partition's 0.5% share, one port
-  register 52.7 ps from the mean clock arrival against 49 ps, and 11 clock
-  pins over 60 ps of slew at TT.
-- Slice: after the repair stage, setup at SS is -232.1 ps (two hold cells
-  on long wires from the matrix broadcast to the drain), 175 slew and 14
-  capacitance misses on the same kind of wires, four routing markers with
-  one short and two DRC markers in the pin strip over channel 0, IR drop
-  0.62% and 0.51%, and 100 clock pins over 60 ps of slew at TT. After
-  routing and before the repair stage it had +8.0 ps of setup and 75
-  routing markers there.
-- Clock insertion across the hierarchy is about 690 ps at SS at the clock
-  tree stage against 595 ps: the trunk from the southwest corner takes
-  370 to 415 ps on minimum-width wire and the partitions' trees 280 to
-  320 ps, against the plan's 282 and 229 ps.
-- The top is not routed. Its first routes overflowed at the egress
-  buffers east of the frame manager (fixed by a 3.8 um margin) and left
-  hold cells without a site in the spine regions (fixed by letting them
-  settle beside the regions). The last route's first global route had no
-  overflow, but the 1,341 hold cells that repair then put on the
-  partitions' inputs overflowed it again, and the global router was still
-  iterating when the pass ended. Those hold cells follow from the slice's
-  input budget (inputs change no sooner than 10% of the period), which
-  moved the slice's input hold repair to the top. The top's sign-off run,
-  GDS and views, the flat timing, the clock report across the hierarchy,
-  the four-state run on final netlists, the shift simulation of the top's
-  final netlist and the IR sum have not run.
+  0.77% (VDD) and 0.80% (VSS) against the partition's 0.5% share, one spine
+  output 4.0 ps short of its 50 ps hold budget at FF, and 6 clock pins
+  (lockup latches) over 60 ps of slew at TT.
+- Slice: five routing markers with one short (VSS to mtx_value[71] on M5)
+  and four DRC markers, all at one spot of the pin strip over channel 0;
+  91 slew misses at SS on wires that the repair stage's slew repair,
+  run on placement estimates, undercounts, and scan_en without a port
+  buffer; IR drop 0.61% and 0.51%; 94 clock pins over 60 ps of slew at TT.
+- The top: clock tree, taps and route stage built in this pass (figures in
+  runs/top_route.rst); its repair stage, GDS, views and sign-off run, the
+  flat timing, the clock report across the hierarchy, the four-state run on
+  final netlists, the top's final shift simulation and the IR sum had not
+  run when these figures were committed.
+- Clock insertion: the top's registers sit near 600 ps at SS at the tree
+  stage against 595 ps; the trunk takes 366 to 390 ps to the partitions'
+  pins on minimum-width wire against the plan's 282 ps.
 - The partitions' grids need a strap pair at each edge for their IR share,
   which changes every partition.
-- The partitions' figures are recorded in runs/signoff.csv by their runs
-  with --record, which failed only on the pending row for the record
-  itself, since removed; every other failed check of those runs is
-  pending. The top has no row yet.
+- The slices' rec_ outputs reach the top's gather stage 20 ps early at FF
+  (33 hold cells at the top); the frame manager's spine outputs now hold
+  for 50 ps, the slices' for 0.
 - The flow's own shift-mode reports leave the registers behind clock gates
   untimed (OpenSTA passes no clock edge through an ICG whose SE is held at
   1); sign-off times them.
@@ -151,7 +143,7 @@ takes several hours and runs outside CI.
 |---|---|
 | `make synth-<level>` | build/<level>/1_synth.v |
 | `make floorplan-<level>`, `make scan-<level>`, `make place-<level>` | 2_floorplan.odb, 2_1_scan.odb, 3_place.odb and reports/place.png |
-| `make cts-<level>`, `make route-<level>` | 4_cts.odb, 5_route.odb (also 5_1_eco.odb, the repair stage) |
+| `make cts-<level>`, `make route-<level>` | 4_cts.odb, 5_route.odb (also 4_1_taps.odb at the top, and 5_1_eco.odb, the repair stage) |
 | `make final-<level>` | 6_final.odb, .def, .v and .gds |
 | `make views-<level>` | build/<level>/views: LEF, Liberty and SPEF per corner (one session a corner), SDC per mode |
 | `make abstract-<level>` | placed views of a partition for the top's floorplan and placement |
@@ -166,8 +158,9 @@ takes several hours and runs outside CI.
 | `make flat-timing`, `make clock-report`, `make ir-sum` | the project's own figures across the hierarchy, from the final netlists |
 
 Levels are kfec_slice, kfec_fmgr and kfec. The top reads the partitions'
-placed views for its floorplan and placement, their views with clock trees
-for its own tree, routing and repair, and their routed views for sign-off.
+placed views for its floorplan and placement, and their routed views for
+its own tree, its tap stage (build/kfec/4_1_taps.odb: the trunk's taps
+measured again and padded on global routes), routing, repair and sign-off.
 
 ## Documents
 
