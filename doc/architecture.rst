@@ -428,3 +428,23 @@ Sign-off levels
    * - kfec_fmgr
      - signoff/kfec_fmgr.toml
      - the top testbench, instance dut.u_fmgr
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands in rtl/ (last changed at commit ee9b444).
+At the freeze it passed the bench's eleven runs, the mutant draws and
+coverage in the sign-off runs of the second routed pass, and every level
+had been routed: the slice and the frame manager clean of router markers
+but for five in the slice's pin strip, the top with markers left in its
+spine_east region (the run record of the top route gives them). The
+outline that the partitions' starting utilizations (slice 51.8%, frame
+manager 53.8%) give is 482.112 x 241.056 um, 2:1, a die area of
+116,216.0 um2.
+
+A later RTL change needs a reason from a report, a review or a failing
+test. One is owed at the freeze: the frame manager's sign-off run reports
+sb_erased as an unread input (structure check). The change removes
+sb_erased from the frame manager's ports and its bit from the event path's
+spine stage and from the ingress; it changes the frame manager and the top
+and is to be made with their next rebuild.

@@ -8,7 +8,7 @@ logic of the top is placed in the spine and in the plain channels between
 partitions.
 
 Sizes, positions, pins and grids are given as built by the flow of the
-first routed pass (runs/first_route.rst), and the results of the first
+first routed pass (run record: First route of every level), and the results of the first
 placement are in section First placement. Figures marked (est.) are
 estimates from the kit's LEF and Liberty files and the layer RC of the
 platform.
@@ -655,7 +655,7 @@ its mean insertion delay, taken from its routed view, lies within 10 ps
 of the mean arrival of the top's registers at SS. The tap stage
 (flow/taps.tcl) then routes the top globally, measures each tap again on
 those routes at FF, where hold binds the paths between the partitions and
-the spine, and pads it to within 8 ps (runs/top_route.rst). pclk has a
+the spine, and pads it to within 8 ps (run record: Top route and the partitions' second repair stage). pclk has a
 small tree of its own in the register block and is not balanced against
 clk.
 
@@ -681,7 +681,7 @@ clk.
      - 570 ps of the 595 ps limit
      - about 595 ps on placement estimates
 
-Figures are from the second pass's tree stage (runs/top_route.rst). On
+Figures are from the second pass's tree stage (run record: Top route and the partitions' second repair stage). On
 global routes the partitions came 20 to 29 ps early at FF and 53 to 75 ps
 at SS, and the tap stage added 9 pads.
 

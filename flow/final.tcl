@@ -32,6 +32,25 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_connect
 
+# A net that bears the name of an instance takes a suffix. The top's tap
+# pads (insert_buffer with the same -buffer_name and -net_name, and the tap
+# stage's pads made by odb) had one name for the cell and its output net,
+# which Verilog readers refuse ("already declared").
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+utl::info FLW 97 "$renamed nets renamed apart from instances"
+
 write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def
 

@@ -72,11 +72,17 @@ check_placement -verbose
 
 # detailed route
 # Markers left after 20 passes have not cleared in later ones, so the router
-# stops there and the report shows them.
+# stops there and the report shows them. KFEC_DROUTE_ITERS sets fewer: the
+# top's route took 12 minutes a pass and still had 5,763 markers after five
+# (runs/top_route.rst), and its second pass stopped after three.
+set droute_iters 20
+if {[info exists ::env(KFEC_DROUTE_ITERS)]} {
+  set droute_iters $::env(KFEC_DROUTE_ITERS)
+}
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \
-  -drc_report_iter_step 5 \
-  -droute_end_iter 20 \
+  -drc_report_iter_step 1 \
+  -droute_end_iter $droute_iters \
   -verbose 1
 
 # ASAP7 carries no antenna rules, so this finds nothing unless the

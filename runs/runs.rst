@@ -111,6 +111,36 @@ level has been routed. Area is standard-cell area after placement.
      - 0
      - 0
      - 4,440 (sign-off cell area), 59.1% of the free core
+   * - second repair stage
+     - 34d3b7d
+     - kfec_slice
+     - repair stage, final, sign-off
+     - +8.4
+     - 0
+     - +9.0
+     - 0
+     - 5
+     - 3,855 (sign-off cell area)
+   * - second repair stage
+     - 34d3b7d
+     - kfec_fmgr
+     - repair stage (full reroute after DRT-1231), final, sign-off
+     - +0.4
+     - 0
+     - -4.0 (one spine output against its 50 ps budget)
+     - 0
+     - 0
+     - 4,475 (sign-off cell area)
+   * - top route
+     - this record's commit
+     - kfec
+     - route (4 detailed passes), final, sign-off
+     - +48.3 after routing
+     - 0 after routing
+     - -14.3 at SS, -9.6 at FF after routing
+     - 0
+     - 6,350 router markers, 5,618 of 5,621 in spine_east
+     -
 
 Records
 -------
@@ -121,3 +151,4 @@ Records
 * Legalization of the top after the 2:1 outline
 * Scan chains at every level
 * First route of every level
+* Top route and the partitions' second repair stage

@@ -3,7 +3,7 @@ Top route and the partitions' second repair stage
 
 This pass took the top from its clock tree through routing, repair, fill,
 GDS and views to `signoff run`, and ran the partitions' repair stage again
-with the faults that the first routed pass (runs/first_route.rst) left in
+with the faults that the first routed pass (run record: First route of every level) left in
 it. Figures of the final state are in the table of runs and in the README;
 this record gives what each run found and what was changed for it.
 
@@ -124,3 +124,62 @@ Two faults in the repair stage (flow/eco.tcl) were found and fixed:
   frame manager, none in the slice). Its first run named each cell and its
   net alike, and Yosys could not read the final netlist; the nets are now
   named apart.
+
+Top route
+---------
+
+With the frame manager's new views and the hold cells kept in the spine
+regions, the route stage (commit of this record) ran as follows, at 7
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - first global route
+     - no overflow, 27 extra passes, 1 min 44 s
+   * - setup repair on global routes
+     - 2 endpoints; m_axis_tvalid from -316.9 to -15.7 ps at SS
+   * - hold repair, margin 5 ps
+     - 445 endpoints, 451 cells, none released from a region (with a
+       15 ps margin, 672 endpoints and 791 cells)
+   * - global route after repair
+     - no overflow, 1 min 45 s
+   * - detailed route, passes 0 to 3
+     - 19,318, 10,654, 9,636 and 6,350 markers, 5 to 19 minutes a pass
+   * - after extraction (route stage summary)
+     - setup +48.3 ps at SS; hold -14.3 ps at SS and -9.6 ps at FF
+       (TNS -182.3 ps)
+
+An earlier run of the same stage (same result pass by pass), stopped in
+its sixth pass, had 5,763 markers after pass 4, at up to 15 minutes a
+pass: twenty passes would have taken about three more hours. The top's
+detailed route now ends after pass 3 (KFEC_DROUTE_ITERS = 3, set for the
+top in flow/backend.mk), and the top goes on to sign-off with its markers.
+The top's repair stage was not run in this pass: its 5_1_eco.odb is a
+copy of the route stage's database, so the hold misses above stand.
+
+The markers are not spread over the top. After pass 1, 10,158 of the
+10,654 lie at x = 400 to 436 um (after pass 3, 5,618 of the 5,621 items of
+the router's report) and y = 90 to 105 and 135 to 150 um: the
+spine_east region (30 um long, beside the frame manager), where the
+coefficient path's, the matrix broadcast's and the gather's spine stages
+are bound, at its north and south edges, where their buses turn to the
+slices' pin edges. The nets named most are the matrix broadcast's east
+stage outputs, mtx_value and matrix_value (the frame manager's 512-bit
+matrix bus), gat_data and the gather's middle stage. Global routing,
+without the platform's 25% layer reduction, saw no overflow there; the
+detailed router cannot fit those buses and the stage registers into 30 um
+of spine. The region has to grow, or the matrix broadcast's east stage
+move out of it, which changes the top's floorplan and everything after it.
+
+Names in the final netlist
+--------------------------
+
+The top's first final netlist could not be read by Icarus: the tree
+stage's tap pads (insert_buffer with the same -buffer_name and -net_name)
+and the tap stage's pads (made by odb) gave a cell and its output net one
+name. The final stage (flow/final.tcl) now renames every net that bears an
+instance's name, with the suffix _net: 25 nets at the top, none in the
+partitions.

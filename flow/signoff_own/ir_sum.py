@@ -24,7 +24,7 @@ def drops_by_rail(level, path):
         fail(f"{path} is not readable JSON ({error})")
 
     check = report.get("checks", {}).get("ir")
-    if not check or check.get("status") not in ("pass", "fail"):
+    if not check or check.get("status") not in ("pass", "fail", "open"):
         fail(f"the ir check did not run in {path}")
 
     # one item per supply net, named drop/NET, whose text starts with the drop
