@@ -183,3 +183,70 @@ and the tap stage's pads (made by odb) gave a cell and its output net one
 name. The final stage (flow/final.tcl) now renames every net that bears an
 instance's name, with the suffix _net: 25 nets at the top, none in the
 partitions.
+
+Top sign-off
+------------
+
+The top's sign-off ran as three runs with --only, so that each part ended
+within the pass: every check but drc and lvs (-j 8); drc and lvs (-j 4),
+stopped after lvs had reported, since drc had finished 24 of its 245
+windows in ten minutes; and drc alone (-j 14), 1,300 s. Their verdicts:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed      (partitions' scan_in pins)
+   FAIL  rtl          5 of 6 items passed      (the same pins)
+   FAIL  routing      3 of 37 items passed     (6,207 markers, 1,637 shorts)
+   FAIL  ir           0 of 2 items passed      (11.42% VDD, 11.94% VSS)
+   FAIL  slack        28 of 36 items passed
+   FAIL  clocks       14 of 16 items passed
+   FAIL  electrical   6 of 13 items passed
+   FAIL  levels       0 of 2 items passed
+   FAIL  lvs          6 of 7 items passed      (116 shorts)
+   FAIL  drc          3 of 18 items passed     (spine_east, and four markers at slice pin edges)
+   PASS  lock design bench coverage mutants gatesim size structure
+         crossings placement macros grid power corners parasitics sdc
+         constrained exceptions goals
+
+Setup at SS is +69.4 ps in the functional mode; hold is -13.9 ps at SS and
+-8.3 ps at FF (the route stage's leftovers, with no repair stage run), and
+in shift mode -98.1 ps from scan_en to the SE pins of the synchronizers'
+first stages, with setup -179.8 ps at scan_out[2].
+
+Own checks on the final netlists
+--------------------------------
+
+make flat-timing, clock-report, four-state-6_final, scan-shift-final-kfec
+and flow/signoff_own/ir_sum.py ran on the final netlists of all three
+levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, func
+     - setup +8.5 ps at SS; hold -96.0 ps at SS, -90.6 ps at TT, -87.2 ps
+       at FF, u_distribution/ing_data[10]_reg (clock 470.8 ps at SS) to
+       u_slice0/ing_data_q[10]_reg (712.3 ps)
+   * - flat timing, shift
+     - hold -56.2 ps at SS; 15,916 registers behind clock gates without a
+       clock in the script (OpenSTA and an ICG whose SE is held at 1)
+   * - clock report
+     - insertion 721.7 / 557.1 / 463.8 ps at SS / TT / FF, skew 218.6 /
+       168.2 / 138.1 ps over 22,703 sinks; SLVT 1.6%, 3.0%, 1.6%;
+       channels 10.07 to 10.12 um
+   * - IR sum
+     - VDD 12.20%, VSS 12.73% against 3% (the top's own drop)
+   * - four-state, final netlists
+     - pass
+   * - scan shift, the top's final netlist
+     - pass: 8 chains, 2,902 cycles
+
+The flat hold misses lie at the slices' port registers, which their own
+tree clocks late (up to 712 ps at SS), against the top's distribution
+stage at the west end of the spine, which the top's tree clocks early
+(471 ps). The partition views carry the partition's mean insertion, so the
+top's own timing does not see them; the guide figure of 4 to 6 ps between
+flat and block-level hold is far exceeded here, by the top tree's own
+spread (521 to 659 ps at SS at the tree stage) and the slices' 65 ps.

@@ -25,9 +25,11 @@ repair stage). No level is signed off: every miss stands in
 signoff/pending and below. The partitions' repair stage was run again in
 this pass with two of its faults fixed, and their figures are from their
 sign-off runs with --record (runs/signoff.csv). The top was routed with
-four detailed-route passes and no repair stage; its sign-off ran as two
-runs with --only (drc and lvs; every other check), so it has no --record
-row. The partitions' clock trees and routes were built by the flow of the
+four detailed-route passes and no repair stage; its sign-off ran as three
+runs with --only: every check but drc and lvs in one; drc and lvs in a
+second, stopped once lvs had ended (its lvs figures are from that run's
+log), since drc at four jobs would not have ended within the pass; drc
+alone at fourteen jobs in a third. It has no --record row. The partitions' clock trees and routes were built by the flow of the
 first pass; the run records (First route of every level; Top route and
 the partitions' second repair stage) list where the flow has changed
 since. The figures below come from the runs of the second pass, made with
@@ -55,6 +57,8 @@ ImageMagick.
 | Hold, top (partition views) | 0 ps | -13.9 ps at SS, -8.3 ps at FF; shift -98.1 ps at SS | signoff slack, kfec run (--only), second pass |
 | Flat timing across the hierarchy | 0 ps | setup +8.5 ps at SS; hold -96.0 ps at SS, -87.2 ps at FF (top distribution stage to the slices' port registers) | make flat-timing, second pass |
 | Routing markers, slice / frame manager / top | 0 | 5 / 0 / 6,207 (1,637 shorts, all but three in the top's spine_east region) | signoff routing, second pass |
+| DRC, slice / frame manager / top | 0 | 4 / 0 / 15 rules failing on the 245 windows drawn, nearly all in spine_east | signoff drc, second pass (top: run with --only drc) |
+| LVS shorts, slice / frame manager / top | 0 | 1 / 0 / 116 | signoff lvs, second pass (top: run with --only drc,lvs) |
 | Clock insertion across the hierarchy | at most 595 ps | 721.7 ps at SS, 463.8 ps at FF | make clock-report, second pass |
 | Clock skew across the hierarchy | at most 100 ps | 218.6 ps at SS, 138.1 ps at FF | make clock-report, second pass |
 | Clock latency and skew inside a partition | | slice 338 and 65 ps, frame manager 315 and 65 ps | signoff clocks, second pass |
