@@ -96,7 +96,7 @@ Frame manager outputs
 
 With the taps balanced, the route stage's hold repair still met 743 hold
 misses, down to -42.4 ps at FF: 604 of them from the frame manager's
-spine outputs into the spine stages beside it, 33 from the slices' rec_
+spine outputs into the spine stages beside it, 33 from the slices' ``rec_``
 outputs into the gather stage (-20 ps), the rest inside the top. Their
 1,199 hold cells went into the 10 um channel west of the frame manager,
 and the global route after repair was still in its fifth extra iteration
@@ -247,6 +247,7 @@ The flat hold misses lie at the slices' port registers, which their own
 tree clocks late (up to 712 ps at SS), against the top's distribution
 stage at the west end of the spine, which the top's tree clocks early
 (471 ps). The partition views carry the partition's mean insertion, so the
-top's own timing does not see them; the guide figure of 4 to 6 ps between
-flat and block-level hold is far exceeded here, by the top tree's own
-spread (521 to 659 ps at SS at the tree stage) and the slices' 65 ps.
+top's own timing does not see them. Flat hold here differs from the
+top's block-level figure by far more than a few picoseconds: the top
+tree's own spread (521 to 659 ps at SS at the tree stage) and the slices'
+65 ps both count.
