@@ -274,7 +274,8 @@ Frame manager ports
 ``sb_`` (from the top ingress):
 
 * sb_start: beat 0 of the frame with tag (sb_group, sb_index) has been
-  issued; sb_erased is its erased flag.
+  issued. Whether the frame was erased comes with its sb_end, in
+  sb_status.
 * sb_request: beat 0 of the frame with tag (sb_group, sb_index) waits for
   its coefficients.
 * sb_end: the last beat of the frame that started last has been issued;
@@ -443,8 +444,11 @@ manager 53.8%) give is 482.112 x 241.056 um, 2:1, a die area of
 116,216.0 um2.
 
 A later RTL change needs a reason from a report, a review or a failing
-test. One is owed at the freeze: the frame manager's sign-off run reports
-sb_erased as an unread input (structure check). The change removes
-sb_erased from the frame manager's ports and its bit from the event path's
-spine stage and from the ingress; it changes the frame manager and the top
-and is to be made with their next rebuild.
+test. One change has been made since the freeze. The frame manager's
+sign-off run of the second routed pass reported sb_erased as an unread
+input (structure check): the frame manager takes a frame's erasure from
+sb_status at sb_end and never read the flag that came with sb_start. The
+change removed sb_erased from the frame manager's ports, its bit from the
+event path's two spine stages (13 bits a stage instead of 14) and
+event_erased from the ingress. It changes the frame manager and the top;
+the slice's synthesized netlist is unchanged, byte for byte.

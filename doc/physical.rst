@@ -283,7 +283,7 @@ with the constant a^0 = 1, so that byte does not run along the spine.
      - 64 + 9
    * - ``sb_``
      - ingress to frame manager
-     - 17
+     - 16
    * - ``rec_`` of two slices
      - west slices to gather
      - 66

@@ -143,7 +143,6 @@ module kfec (
   logic         event_request;
   logic         event_end;
   logic [1:0]   event_status;
-  logic         event_erased;
   logic [1:0]   event_group;
   logic [8:0]   event_index;
   logic         count_received;
@@ -176,7 +175,6 @@ module kfec (
     .event_request   (event_request),
     .event_end       (event_end),
     .event_status    (event_status),
-    .event_erased    (event_erased),
     .event_group     (event_group),
     .event_index     (event_index),
     .count_received  (count_received),
@@ -213,7 +211,6 @@ module kfec (
   logic       sb_request;
   logic       sb_end;
   logic [1:0] sb_status;
-  logic       sb_erased;
   logic [1:0] sb_group;
   logic [8:0] sb_index;
 
@@ -225,14 +222,12 @@ module kfec (
     .event_request (event_request),
     .event_end     (event_end),
     .event_status  (event_status),
-    .event_erased  (event_erased),
     .event_group   (event_group),
     .event_index   (event_index),
     .sb_start      (sb_start),
     .sb_request    (sb_request),
     .sb_end        (sb_end),
     .sb_status     (sb_status),
-    .sb_erased     (sb_erased),
     .sb_group      (sb_group),
     .sb_index      (sb_index)
   );
@@ -493,7 +488,6 @@ module kfec (
     .sb_request        (sb_request),
     .sb_end            (sb_end),
     .sb_status         (sb_status),
-    .sb_erased         (sb_erased),
     .sb_group          (sb_group),
     .sb_index          (sb_index),
     .coef_valid        (packet_valid),

@@ -8,7 +8,6 @@ module kfec_event_path (
   input  logic       event_request,
   input  logic       event_end,
   input  logic [1:0] event_status,
-  input  logic       event_erased,
   input  logic [1:0] event_group,
   input  logic [8:0] event_index,
 
@@ -17,12 +16,11 @@ module kfec_event_path (
   output logic       sb_request,
   output logic       sb_end,
   output logic [1:0] sb_status,
-  output logic       sb_erased,
   output logic [1:0] sb_group,
   output logic [8:0] sb_index
 );
 
-  localparam int FIELD_WIDTH = 14;
+  localparam int FIELD_WIDTH = 13;
 
   logic                   reset_n;
   logic [2:0]             west_events;
@@ -40,7 +38,7 @@ module kfec_event_path (
     .rst_n       (reset_n),
     .test_mode   (test_mode),
     .control_in  ({event_start, event_request, event_end}),
-    .data_in     ({event_status, event_erased, event_group, event_index}),
+    .data_in     ({event_status, event_group, event_index}),
     .control_out (west_events),
     .data_out    (west_fields)
   );
@@ -55,7 +53,7 @@ module kfec_event_path (
     .control_in  (west_events),
     .data_in     (west_fields),
     .control_out ({sb_start, sb_request, sb_end}),
-    .data_out    ({sb_status, sb_erased, sb_group, sb_index})
+    .data_out    ({sb_status, sb_group, sb_index})
   );
 
 endmodule

@@ -17,7 +17,6 @@ module kfec_fmgr (
   input  logic         sb_request,
   input  logic         sb_end,
   input  logic [1:0]   sb_status,
-  input  logic         sb_erased,
   input  logic [1:0]   sb_group,
   input  logic [8:0]   sb_index,
 

@@ -35,7 +35,6 @@ module kfec_ingress
   output logic         event_request,
   output logic         event_end,
   output logic [1:0]   event_status,
-  output logic         event_erased,
   output logic [1:0]   event_group,
   output logic [8:0]   event_index,
 
@@ -413,7 +412,6 @@ module kfec_ingress
     beat_word <= head_word;
     beat_data <= head_data;
     event_status <= head_status;
-    event_erased <= head_flagged;
     event_group <= head_valid ? head_group : pin_user[14:13];
     event_index <= head_valid ? head_index : pin_user[8:0];
   end

@@ -165,7 +165,6 @@ module kfec_four_state_tb;
       expect_known("u_fmgr.sb_request", dut.u_fmgr.sb_request, 1'b1);
       expect_known("u_fmgr.sb_end", dut.u_fmgr.sb_end, 1'b1);
       expect_known("u_fmgr.sb_status", dut.u_fmgr.sb_status, sideband_valid);
-      expect_known("u_fmgr.sb_erased", dut.u_fmgr.sb_erased, sideband_valid);
       expect_known("u_fmgr.sb_group", dut.u_fmgr.sb_group, sideband_valid);
       expect_known("u_fmgr.sb_index", dut.u_fmgr.sb_index, sideband_valid);
       expect_known("u_fmgr.coef_valid", dut.u_fmgr.coef_valid, 1'b1);
