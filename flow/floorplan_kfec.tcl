@@ -118,6 +118,26 @@ foreach {name x y orient} [list \
 set spine_low [expr {$south_y + $slice_height}]
 set spine_high $north_y
 
+# The frame manager's ports face the spine: every one on its west edge
+# must stand between the slice rows, or its route turns round a slice's
+# corner through a 10 um channel.
+set fmgr_x_dbu [dbu $fmgr_x]
+set fmgr_y_dbu [dbu $fmgr_y]
+foreach mterm [$fmgr_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$mterm getBBox]
+  if {[$box xMin] > [dbu 1.0]} {
+    continue
+  }
+  set low [um [expr {$fmgr_y_dbu + [$box yMin]}]]
+  set high [um [expr {$fmgr_y_dbu + [$box yMax]}]]
+  if {$low < $spine_low || $high > $spine_high} {
+    utl::error FLW 25 "frame manager port [$mterm getName] at y [format %.2f $low] um is outside the spine, [format %.2f $spine_low] to [format %.2f $spine_high] um"
+  }
+}
+
 # spine stages
 # The last top stage of the coefficient, matrix and drain paths, and the
 # first stage of the gather, stay at the east end of the spine beside the
@@ -125,13 +145,18 @@ set spine_high $north_y
 # columns. The ingress distribution stays at the west end. Each of these
 # units holds only its spine stages, so the whole unit is bound. Names are
 # matched with every hierarchy separator written as a dot.
-set stage_region_length 30.0
+# The east region is 45 um long: at 30 um its 4,534 cells (1,409 of them
+# hold cells) filled 46% of it, and the top's first routes left 1,100
+# markers at its spine edges above the east slices' pins at x = 390 to
+# 410 um.
+set east_region_length 45.0
+set west_region_length 30.0
 set east_stages {u_coefficient_path.* u_matrix_broadcast.* u_gather.*}
 set west_stages {u_distribution.*}
 set east_high [expr {$fmgr_x - 1.0}]
-set east_low [expr {$east_high - $stage_region_length}]
+set east_low [expr {$east_high - $east_region_length}]
 set west_low 1.0
-set west_high [expr {$west_low + $stage_region_length}]
+set west_high [expr {$west_low + $west_region_length}]
 foreach {name low high patterns} [list spine_east $east_low $east_high $east_stages spine_west $west_low $west_high $west_stages] {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [dbu $low] [dbu [expr {$spine_low + 1.0}]] [dbu $high] [dbu [expr {$spine_high - 1.0}]]

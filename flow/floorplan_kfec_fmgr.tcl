@@ -117,52 +117,84 @@ source flow/pdn_$level.tcl
 
 # pins
 # Partition ports face the spine on the west edge and the egress stream
-# leaves on the east edge between the macros, both on M4 and M6. Each
-# interface gets its own window, north to south, sized so that its pins
-# take 62% of the free slots, plus 1 um so that a short window always
-# clears the M6 straps. The keep-outs beside the M6 straps (strap pairs of
-# 0.672 um and 0.2 um each side, every 5.4 um) take a fifth of the edge,
-# so the windows are a quarter longer. clk and rst_n sit at the middle.
+# leaves on the east edge between the macros, both on M4 and M6. The top's
+# spine meets the west edge between y 90.8 and 149.8 um here (the top's
+# 241.056 um height, its 3 um row margins and the slices' 88.02 um height,
+# less the frame manager's 0.192 um offset; the top's floorplan stops on a
+# port outside it). Every west port stands in that window, 1 um clear of
+# each end: ports above or below it sent their routes round the slices'
+# corners through the 10 um channels, and the top's first routes left 4,500
+# of their 6,350 markers at those two corners. clk and rst_n sit at the
+# middle; each interface gets its own window, north and south of them.
+# Ports may stand on neighbouring tracks; the keep-outs beside the M6
+# straps (strap pairs of 0.672 um and 0.2 um each side, every 5.4 um) take
+# a fifth of the edge.
 set middle [expr {$height / 2}]
-set slots_per_um [expr {1 / 0.096 + 1 / 0.128}]
-set pin_length [expr {1 / (0.62 * 0.8 * $slots_per_um)}]
+set west_low 91.8
+set west_high 148.8
+set slots_per_um [expr {0.8 * (1 / 0.048 + 1 / 0.064)}]
+set window_margin 0.5
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
 
 set north_pins {}
-foreach pattern {coef_* mtx_valid} {
-  lappend north_pins [lmap port [get_ports $pattern] {get_full_name $port}]
-}
 set south_pins {}
-foreach pattern {drn_* gat_* sb_* cfg_* sts_* {test_mode scan_*}} {
-  lappend south_pins [lmap port [get_ports $pattern] {get_full_name $port}]
-}
-
 # mtx_value is split about the clock so that both sides balance
 set mtx_value [lmap port [get_ports mtx_value*] {get_full_name $port}]
 set half [expr {[llength $mtx_value] / 2}]
 lappend north_pins [lrange $mtx_value 0 [expr {$half - 1}]]
-set south_pins [linsert $south_pins 0 [lrange $mtx_value $half end]]
+lappend south_pins [lrange $mtx_value $half end]
+foreach pattern {{coef_* mtx_valid} sb_* cfg_* sts_*} {
+  lappend north_pins [port_names $pattern]
+}
+foreach pattern {drn_* gat_* {test_mode scan_*}} {
+  lappend south_pins [port_names $pattern]
+}
+
+# the length of edge a port takes, the same on both sides
+set pin_length 1e9
+foreach {groups span} [list $north_pins [expr {$west_high - $middle - 1.0}] $south_pins [expr {$middle - 1.0 - $west_low}]] {
+  set count 0
+  foreach group $groups {
+    incr count [llength $group]
+  }
+  set pin_length [expr {min($pin_length, ($span - [llength $groups] * $window_margin) / $count)}]
+}
+set slot_use [expr {1 / ($pin_length * $slots_per_um)}]
+if {$slot_use > 0.7} {
+  utl::error FLW 24 "west ports take [format %.0f [expr {100 * $slot_use}]]% of the free slots"
+}
 
 set high [expr {$middle + 1.0}]
-foreach group [lreverse $north_pins] {
+foreach group $north_pins {
   set low $high
-  set high [expr {$low + [llength $group] * $pin_length + 1.0}]
+  set high [expr {$low + [llength $group] * $pin_length + $window_margin}]
   set_io_pin_constraint -region left:$low-$high -pin_names $group
 }
 set west_top $high
 set low [expr {$middle - 1.0}]
 foreach group $south_pins {
   set high $low
-  set low [expr {$high - [llength $group] * $pin_length - 1.0}]
+  set low [expr {$high - [llength $group] * $pin_length - $window_margin}]
   set_io_pin_constraint -region left:$low-$high -pin_names $group
 }
 set west_bottom $low
 set_io_pin_constraint -region left:[expr {$middle - 1.0}]-[expr {$middle + 1.0}] -pin_names {clk rst_n}
 
 set egress [lmap port [get_ports m_axis_*] {get_full_name $port}]
-set egress_span [expr {[llength $egress] * $pin_length}]
+# The egress ports keep every other track and take 62% of their window's
+# free slots, as the top's port buffers beside them were sized for.
+set egress_span [expr {[llength $egress] / (0.62 * 0.8 * (1 / 0.096 + 1 / 0.128))}]
 set_io_pin_constraint -region right:[expr {$middle - $egress_span / 2}]-[expr {$middle + $egress_span / 2}] -pin_names $egress
 
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}[strap_exclusions M6 0.2]
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks {*}[strap_exclusions M6 0.2]
 
 # report
 set core_area [expr {$width * $core_height}]
@@ -175,7 +207,7 @@ foreach inst $memories {
   lassign [$inst getLocation] x y
   puts $report "[$inst getName] [format %.3f [expr {$x / double($dbu)}]] [format %.3f [expr {$y / double($dbu)}]] [$inst getOrient]"
 }
-puts $report "west pins y [format %.2f $west_bottom] to [format %.2f $west_top]"
+puts $report "west pins y [format %.2f $west_bottom] to [format %.2f $west_top], [format %.0f [expr {100 * $slot_use}]]% of the free slots"
 puts $report "east pins y [format %.2f [expr {$middle - $egress_span / 2}]] to [format %.2f [expr {$middle + $egress_span / 2}]]"
 close $report
 
