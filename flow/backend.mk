@@ -46,9 +46,9 @@ build/kfec/4_1_taps.odb: build/kfec/4_cts.odb flow/taps.tcl flow/tap_balance.tcl
 	LEVEL=kfec BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/kfec/logs/4_1_taps.log flow/taps.tcl
 
 # global and detailed route
-# The top's detailed route stops after three passes (flow/route.tcl).
+# The top's detailed route stops after five passes (flow/route.tcl).
 build/kfec/5_route.odb: build/kfec/4_1_taps.odb
-build/kfec/5_route.odb: export KFEC_DROUTE_ITERS = 3
+build/kfec/5_route.odb: export KFEC_DROUTE_ITERS = 5
 build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
 	LEVEL=$* BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_route.log flow/route.tcl

@@ -74,7 +74,8 @@ check_placement -verbose
 # Markers left after 20 passes have not cleared in later ones, so the router
 # stops there and the report shows them. KFEC_DROUTE_ITERS sets fewer: the
 # top's route took 12 minutes a pass and still had 5,763 markers after five
-# (runs/top_route.rst), and its second pass stopped after three.
+# (run record "Top route and the partitions' second repair stage"); its
+# second pass stopped after three, the third after five.
 set droute_iters 20
 if {[info exists ::env(KFEC_DROUTE_ITERS)]} {
   set droute_iters $::env(KFEC_DROUTE_ITERS)

@@ -6,9 +6,10 @@
 # and the top tree's run from the clock pin to its root 35 ps slower, so
 # the partitions' registers were clocked well before the spine registers
 # that take their outputs. Hold at FF binds those paths; setup has hundreds
-# of picoseconds on them. Here each tap is measured again at FF on the
-# global routes and padded until the partition's registers, at its pin arrival plus the insertion of its FF view, lie
-# within the tolerance of the top registers' mean arrival at FF.
+# of picoseconds on them. Here each tap is measured again at SS and FF on
+# the global routes: the partition's registers, at its pin arrival plus the
+# insertion of its view, against the top registers' mean arrival at the
+# same corner.
 
 set tap_tolerance 8.0
 set tap_pad_limit 12
@@ -110,13 +111,46 @@ foreach size {2 4 6f 12f} {
   lappend tap_pad_masters [$db findMaster BUFx${size}_ASAP7_75t_L]
 }
 set route_pads 0
+# A pad delays a partition about twice as much at SS as at FF, so one
+# corner can be balanced only at the other's cost. A partition clocked
+# early is safe for hold on the paths into it, and one clocked late on the
+# paths out of it. A slice takes about 650 inputs from the spine and sends
+# 33 outputs into it, so a slice is padded until its offset at FF is within
+# the tolerance, and stays early at SS. The frame manager sends about 630
+# outputs into the spine and takes about 170, and padded the same way it
+# stayed 39.8 ps early at SS, where the top's repair put 1,409 hold cells
+# on the paths from its outputs into the east stages. A partition with more
+# outputs than inputs is therefore padded while a pad lowers the larger of
+# its two offsets, so that they end up on either side of the top's mean.
+proc tap_cost {offsets name} {
+  if {[dict get $::tap_late $name]} {
+    return [expr {max(abs([dict get $offsets ss $name]), abs([dict get $offsets ff $name]))}]
+  }
+  return [expr {abs([dict get $offsets ff $name])}]
+}
+set tap_late {}
+foreach name $tap_partitions {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[[$block findInst $name] getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT {incr inputs}
+      OUTPUT {incr outputs}
+    }
+  }
+  dict set tap_late $name [expr {$outputs > $inputs}]
+  utl::info FLW 95 "$name: $inputs inputs, $outputs outputs, padded for [expr {$outputs > $inputs ? {both corners} : {FF}}]"
+}
 foreach name $tap_partitions {
   set tries 0
   if {[dict get $offsets ff $name] > $tap_tolerance} {
     utl::warn FLW 93 "$name is clocked [format %.1f [dict get $offsets ff $name]] ps after the top's mean at FF; no pad is taken out"
   }
-  # early partition: pads in front of its pin, each sized to the offset
-  while {[dict get $offsets ff $name] < -$tap_tolerance && $tries < $tap_pad_limit} {
+  # early partition: pads in front of its pin, each sized to the offsets
+  while {[tap_cost $offsets $name] > $tap_tolerance && $tries < $tap_pad_limit} {
     # made by odb: insert_buffer stopped with a crash in the legalizer
     # (pointOffMacro), which this session has not run
     set pin [[$block findInst $name] findITerm clk]
@@ -131,19 +165,31 @@ foreach name $tap_partitions {
     lassign [tap_landing $name] x y
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
-    incr route_pads
     incr tries
     set best ""
-    set best_offset inf
+    set best_spread inf
     foreach master $tap_pad_masters {
       replace_cell [$buffer getName] [$master getName]
       estimate_parasitics -global_routing
-      set offset [dict get [tap_offsets] ff $name]
-      if {abs($offset) < abs($best_offset)} {
+      set spread [tap_cost [tap_offsets] $name]
+      if {$spread < $best_spread} {
         set best $master
-        set best_offset $offset
+        set best_spread $spread
       }
     }
+    if {$best_spread >= [tap_cost $offsets $name]} {
+      # no pad size brings the partition closer to the mean: take it out
+      $pin disconnect
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out_net
+      $pin connect $in_net
+      estimate_parasitics -global_routing
+      set offsets [tap_offsets]
+      break
+    }
+    incr route_pads
     replace_cell [$buffer getName] [$best getName]
     estimate_parasitics -global_routing
     set offsets [tap_offsets]
