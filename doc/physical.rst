@@ -343,9 +343,13 @@ Partition ports and the spine).
 
 The floorplan binds the units that hold these stages (u_coefficient_path,
 u_matrix_broadcast and u_gather at the east end, u_distribution at the west
-end) to two regions of 30 x 57.02 um inside the spine. The east region spans
-x = 405.75 to 435.75 and the west region x = 1 to 31, both from y = 92.02 to
-149.04.
+end) to two regions inside the spine, both from y = 92.02 to 149.04. The
+east region spans x = 388.79 to 433.79 (45 um) and the west region x = 1 to
+31 (30 um). The east region was 30 um long in the second pass, where its
+4,534 cells (1,409 of them hold cells) filled 46% of it and the top's route
+left 1,100 markers along its spine edges above the east slices' pins at
+x = 390 to 410 um (run record: Top route and the partitions' second repair
+stage).
 
 Note that scan flop replacement creates every scan flop outside the region
 of the flop that it replaces. At the first placement the regions held 1,491
@@ -364,7 +368,8 @@ Pins
 ~~~~
 
 Pins sit on alternate tracks of their layer, which is a pitch of 0.096 um
-on M4 and M5 and 0.128 um on M6 and M7. Pins on the east and west edges use
+on M4 and M5 and 0.128 um on M6 and M7, except the frame manager's, which
+may stand on neighbouring tracks. Pins on the east and west edges use
 horizontal layers, and pins on the north and south edges vertical ones.
 Spans are given between pin centres, in the coordinates of the level.
 
@@ -416,15 +421,15 @@ Spans are given between pin centres, in the coordinates of the level.
    * - kfec_fmgr
      - west
      - all ports except ``m_axis_*``
-     - 796
+     - 795
      - M4, M6
-     - y = 63.82 to 161.72, clk at 121.12
+     - y = 91.84 to 145.55, clk at 121.12, within the spine
    * - kfec_fmgr
      - east
      - ``m_axis_*``
      - 146
      - M4, M6
-     - y = 112.09 to 128.22
+     - y = 113.17 to 124.62
 
 Pins keep 0.2 um clear of every strap that reaches their edge, because the
 pin placer keeps them off a strap's own tracks but not out of its
@@ -458,47 +463,22 @@ alternate tracks, to leave room for the M5 straps.
      - 169
      - x = 167.62 to 186.28
 
-The frame manager places one window for each interface on its west edge,
-sized so that the pins take 62% of the slots of M4 and M6 that the strap
-keep-outs leave. From north
-to south they are ``coef_``, mtx_valid and one half of mtx_value, clk and
-rst_n at the middle, the other half of mtx_value, then ``drn_``, ``gat_``,
-``sb_``, ``cfg_``, ``sts_``, test_mode and ``scan_*``. In the coordinates
-of the top the west pins span y = 64.02 to 161.92, so that some of them
-lie south of the spine and some north of it. Their routes turn in the east channel
-(x = 424.668 to 434.788).
-
-Routing layers
---------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Signal and clock routes
-     - Supply
-     - Blocked for the level above
-   * - kfec_slice, kfec_fmgr
-     - M1 to M6
-     - M1, M2, M5, M6
-     - M1 to M6
-   * - kfec
-     - M1 to M7
-     - M1, M2, M5, M6 in the spine and channels, M7 to M9 over the block
-     -
-
-Over the partitions the top has M7 alone for signals, and it carries the few
-routes that cross a slice from north to south.
-
-Every level is routed by flow/route.tcl: global routing with no layer
-reduction, timing repair on the global routes, and detailed routing of up
-to 20 passes. Clock nets stay on M5 and above. A repair stage on the
-extracted wires (flow/eco.tcl) then fixes setup, hold in both modes, slew
-and capacitance, moves only the new and resized cells, and routes their
-nets again, with the clock tree's double-spacing rule taken off first.
-Port buffers are held as placed through both repairs, and hold cells added
-after routing join no placement region. The results of the first routed
-pass are in the run record of that pass and in the README.
+The frame manager's west ports all face the spine. In its own
+coordinates the spine meets the west edge between y = 90.8 and 149.8 um,
+and the ports stand between 91.8 and 148.8. One window for each interface
+is sized so that the ports take the same share of the slots of M4 and M6
+that the strap keep-outs leave, on neighbouring tracks, with 0.5 um
+between windows: 57% of them. From the middle northwards are one half of
+mtx_value, ``coef_`` with mtx_valid, ``sb_``, ``cfg_`` and ``sts_``; from
+the middle southwards the other half of mtx_value, ``drn_``, ``gat_``,
+test_mode and ``scan_*``; clk and rst_n sit at the middle. The east
+``m_axis_*`` window keeps its former length, 62% of the slots of alternate
+tracks. In the second pass the west ports took windows from y = 64.02 to
+161.92 (coordinates of the top), and the routes of those beyond the spine
+turned round the east slices in the 10 um channel (x = 424.668 to
+434.788), where the top's route left 4,500 of its 6,350 markers (run
+record: Top route and the partitions' second repair stage). The top's
+floorplan now stops on a frame manager port outside the spine.
 
 Power grid
 ----------
@@ -534,14 +514,20 @@ edge.
      - carries current from M7 to M5
    * - M7
      - vertical
-     - 0.576 wide, 4.824 apart, a pair every 10.8
-     - top, over everything to the die edge
-     - joined to the partitions' M6 at every crossing
-   * - M8, M9
-     - horizontal, vertical
-     - 2.0 wide, 23.0 apart, a pair every 50 (starting value)
+     - 0.544 wide (the widest in the kit's width table), a pair every 10.8
+       over the spine and channels and every 5.4 over the partitions
      - top, to the die edge
-     - bump connection, M9 as the supply pins
+     - joined to the partitions' M6 at every crossing
+   * - M8
+     - horizontal
+     - 2.0 wide (the kit's widest), 1.0 apart, a pair every 6.0
+     - top, to the die edge
+     - spreads each bump's current over the rows
+   * - M9
+     - vertical
+     - 2.0 wide, 23.0 apart, a pair every 50
+     - top, to the die edge
+     - one strap under every column of bumps of its rail; the supply pins
 
 Vias join M1 to M2, M2 to M5 and M5 to M6 at every level, M4 to M5 over the
 macros, and M6 to M7, M7 to M8 and M8 to M9 at the top. The V6 arrays (M6
@@ -556,9 +542,42 @@ under at least three whole straps of each rail. A strap that crosses a macro
 edge gets no via to that macro, which happens to two VDD straps in the slice
 (x = 16.632 and 151.632, 218 vias in all).
 
-After placement every level passes the grid connectivity check for VDD and
-VSS. No DRC and no IR analysis has been run on any grid, and the M8 and M9
-straps have not been checked against the bumps.
+The top's grid stops 0.9 um from each partition (the partition grid's
+halo). With 1 um the top's M5 straps ended 0.05 um short of the rail of the
+first row beside a partition, and that rail got no via.
+
+Sign-off checks the grid's connectivity and its static drop at every
+level, and its layout with the rest of the layout. The top's grid of the
+second pass had M7 0.576 um wide every 10.8 um and M8 only under the bump
+rows, every 50 um, and its drop was 11.42% on VDD and 11.94% on VSS
+(sign-off run of the second pass). The grid above was chosen by running
+sign-off's own IR script on that pass's final layout with the grid
+replaced (power and feed points unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - second pass, as built
+     - 11.42%
+     - (11.94% in sign-off)
+   * - M7 2.0 um wide, M8 every 50 um
+     - 9.37%
+     -
+   * - M7 0.544 um every 10.8 um, M8 every 6 um
+     - 2.95%
+     - 5.69%
+   * - and M7 every 5.4 um over the partitions
+     - 1.78%
+     - 5.77%
+   * - and the core grid 0.9 um from the partitions (as built now)
+     - 1.78%
+     - 1.41%
+
+Widths over 2 um on M8 and M9, and over 0.64 um on M7, break the kit's
+layout rules, and M8 straps need 1 um between them.
 
 Static drop (est.)
 ~~~~~~~~~~~~~~~~~~
@@ -653,10 +672,18 @@ manager. The top's tree is delayed by buffers ahead of its root, and the
 taps that come early are padded, until each partition's pin arrival plus
 its mean insertion delay, taken from its routed view, lies within 10 ps
 of the mean arrival of the top's registers at SS. The tap stage
-(flow/taps.tcl) then routes the top globally, measures each tap again on
-those routes at FF, where hold binds the paths between the partitions and
-the spine, and pads it to within 8 ps (run record: Top route and the partitions' second repair stage). pclk has a
-small tree of its own in the register block and is not balanced against
+(flow/taps.tcl) then routes the top globally and measures each tap again
+on those routes at SS and FF. A pad delays about twice as much at SS as at
+FF, so both corners cannot be balanced at once. A partition clocked early
+is safe for hold on the paths into it, one clocked late on the paths out
+of it. The slices take about 650 inputs from the spine and send 33
+outputs, and are padded until they lie within 8 ps at FF, early at SS. The
+frame manager sends about 630 outputs into the spine and takes about 170;
+padded the same way in the second pass it stayed 39.8 ps early at SS, and
+the top's repair put 1,409 hold cells on the paths from its outputs (run
+record: Top route and the partitions' second repair stage). It is now
+padded while a pad lowers the larger of its offsets at SS and FF. pclk has
+a small tree of its own in the register block and is not balanced against
 clk.
 
 .. list-table::
@@ -667,23 +694,25 @@ clk.
      - At the clock tree stage (SS)
    * - clk pin to partition clock pin
      - 300 ps
-     - 366 to 390 ps, 10 trunk buffers, 14 tap pads
+     - 340 to 390 ps, 10 trunk buffers, 10 tap pads
    * - partition clock pin to register, slice
      - 270 ps
      - 224 ps mean (routed view)
    * - partition clock pin to register, frame manager
      - 270 ps
-     - 206 ps mean (routed view)
+     - 166 ps mean (routed view)
    * - top registers
      -
-     - 593.3 ps mean, 2 delay buffers ahead of the root
+     - 563.0 ps mean, 631.1 ps latest, 1 delay buffer ahead of the root
    * - insertion delay
      - 570 ps of the 595 ps limit
-     - about 595 ps on placement estimates
+     - 631.1 ps (top registers) and 572.7 ps (partitions' mean) on
+       placement estimates
 
-Figures are from the second pass's tree stage (run record: Top route and the partitions' second repair stage). On
-global routes the partitions came 20 to 29 ps early at FF and 53 to 75 ps
-at SS, and the tap stage added 9 pads.
+Figures are from the third pass's tree stage (run record: Third pass: the
+frame manager's ports, the top's grid and taps). On global routes the
+partitions came 13 to 27 ps early at FF and 41 to 76 ps at SS, and the
+tap stage added 7 pads.
 
 The trunk is estimated on minimum-width M5 wire, at about 0.65 ps/um with
 its buffers, and the plan's 282 ps assumed double-width M6 and M7 at

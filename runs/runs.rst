@@ -141,6 +141,26 @@ level has been routed. Area is standard-cell area after placement.
      - 0
      - 6,350 router markers, 5,618 of 5,621 in spine_east
      -
+   * - third pass
+     - 81b59f6
+     - kfec_fmgr
+     - synthesis to sign-off (ports in the spine window)
+     - +6.5
+     - 0
+     - +7.0 at FF
+     - 0
+     - 0 router markers, 0 DRC
+     - 4,450 (sign-off cell area)
+   * - third pass
+     - 81b59f6
+     - kfec
+     - synthesis to sign-off (grid, east region, taps)
+     - +52.9 (shift -506.9)
+     - 0 (func)
+     - +5.1 at FF (shift -23.1 at SS)
+     - 0
+     - 0 router markers; 12 DRC, all the slice's own
+     - 2,082 (sign-off cell area)
 
 Records
 -------
@@ -152,3 +172,4 @@ Records
 * Scan chains at every level
 * First route of every level
 * Top route and the partitions' second repair stage
+* Third pass: the frame manager's ports, the top's grid and taps

@@ -19,55 +19,58 @@ pixels with ImageMagick.
 
 ## Status
 
-Every level has been routed and taken to GDS and views, and `signoff run`
-has been made on each (run record: Top route and the partitions' second
-repair stage). No level is signed off: every miss stands in
-signoff/pending and below. The partitions' repair stage was run again in
-this pass with two of its faults fixed, and their figures are from their
-sign-off runs with --record (runs/signoff.csv). The top was routed with
-four detailed-route passes and no repair stage; its sign-off ran as three
-runs with --only: every check but drc and lvs in one; drc and lvs in a
-second, stopped once lvs had ended (its lvs figures are from that run's
-log), since drc at four jobs would not have ended within the pass; drc
-alone at fourteen jobs in a third. It has no --record row. The partitions' clock trees and routes were built by the flow of the
-first pass; the run records (First route of every level; Top route and
-the partitions' second repair stage) list where the flow has changed
-since. The figures below come from the runs of the second pass, made with
-the flow as committed together with them.
+Every level has been routed and taken to GDS and views, and a whole
+`signoff run --record` has been made on each, in both modes (run records:
+Top route and the partitions' second repair stage; Third pass: the frame
+manager's ports, the top's grid and taps). No level is signed off: every
+miss stands in signoff/pending and below.
+
+In the third pass the frame manager and the top were rebuilt from
+synthesis with the flow and RTL at commit 81b59f6: the frame manager's
+ports moved into the spine window, the top got a new power grid, a longer
+east spine region and a tap balance for both corners, and the RTL change
+owed at freeze was made. The slice was not rebuilt: its synthesized
+netlist is unchanged byte for byte, and its build is the second pass's
+(flow of the second pass; the run records list where the flow has changed
+since, among them the port nets held in timing repair, without which the
+committed flow stopped in the slice's route stage). The figures below
+come from the third pass's runs (frame manager and top) and the second
+pass's (slice), each level's sign-off with --record (runs/signoff.csv).
 
 ![Routed top: the spine between the two slice rows, the frame manager's
 strip at the east edge, partitions drawn as their abstracts](doc/images/kfec_final.png)
 
-The picture is the top's final database (build/kfec/6_final.odb), drawn by
-flow/picture.py at 0.12 um a pixel and scaled to 1000 pixels with
-ImageMagick.
+The picture is the top's final database of the third pass
+(build/kfec/6_final.odb), drawn by flow/picture.py at 0.12 um a pixel and
+scaled to 1000 pixels with ImageMagick.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Ingress and egress throughput | 1000 words per kcycle | 1000, 1000 | signoff bench, kfec_fmgr run |
-| Mutants caught, frame manager and slice draws | 85%, 70% in control | 86.7%, 90%; 93.3%, 95%; top 93.3%, 85% | signoff mutants, second pass |
-| RTL coverage | 90% lines and branches | 98.8%, 98.4% | signoff coverage, kfec_fmgr run |
-| Cells after synthesis | 21,000 / 20,000 / 12,000 planned | 21,644 / 24,965 / 7,697 | synthesis |
+| Ingress and egress throughput | 1000 words per kcycle | 1000, 1000 | signoff bench, kfec and kfec_fmgr runs, third pass |
+| Mutants caught, frame manager and slice draws | 85%, 70% in control | 86.7%, 90%; 93.3%, 95%; top 93.3%, 85% | signoff mutants, third pass (slice: second) |
+| RTL coverage | 90% lines and branches | 98.8%, 98.4% (frame manager); 99.3%, 97.8% (top) | signoff coverage, third pass |
+| Cells after synthesis | 21,000 / 20,000 / 12,000 planned | 21,644 / 24,965 / 7,691 | synthesis |
 | Starting utilization, slice and frame manager | 52%, 54% | 51.8%, 53.8% | layout figures (clock-report) |
 | Setup at SS, slice | 0 ps | +8.4 ps (shift +281.8 ps) | signoff slack, kfec_slice run, second pass |
 | Hold at FF, slice | 0 ps | +9.0 ps | signoff slack, kfec_slice run, second pass |
-| Setup at SS, frame manager | 0 ps | +0.4 ps (shift +255.1 ps) | signoff slack, kfec_fmgr run, second pass |
-| Hold at FF, frame manager | 0 ps | -4.0 ps at one spine output against its 50 ps hold budget (shift +1.5 ps) | signoff slack, kfec_fmgr run, second pass |
-| Setup at SS, top (partition views) | 0 ps | +69.4 ps; shift -179.8 ps at scan_out[2] | signoff slack, kfec run (--only), second pass |
-| Hold, top (partition views) | 0 ps | -13.9 ps at SS, -8.3 ps at FF; shift -98.1 ps at SS | signoff slack, kfec run (--only), second pass |
-| Flat timing across the hierarchy | 0 ps | setup +8.5 ps at SS; hold -96.0 ps at SS, -87.2 ps at FF (top distribution stage to the slices' port registers) | make flat-timing, second pass |
-| Routing markers, slice / frame manager / top | 0 | 5 / 0 / 6,207 (1,637 shorts, all but three in the top's spine_east region) | signoff routing, second pass |
-| DRC, slice / frame manager / top | 0 | 4 / 0 / 15 rules failing on the 245 windows drawn, nearly all in spine_east | signoff drc, second pass (top: run with --only drc) |
-| LVS shorts, slice / frame manager / top | 0 | 1 / 0 / 116 | signoff lvs, second pass (top: run with --only drc,lvs) |
-| Clock insertion across the hierarchy | at most 595 ps | 721.7 ps at SS, 463.8 ps at FF | make clock-report, second pass |
-| Clock skew across the hierarchy | at most 100 ps | 218.6 ps at SS, 138.1 ps at FF | make clock-report, second pass |
-| Clock latency and skew inside a partition | | slice 338 and 65 ps, frame manager 315 and 65 ps | signoff clocks, second pass |
-| SLVT share | at most 28% | 1.6% slice, 3.0% frame manager, 1.6% top | layout figures (clock-report), second pass |
-| Static IR drop, slice and frame manager | 0.5% each (of 3% shared) | 0.61% and 0.51%; 0.77% and 0.80% | signoff ir, second pass |
-| Static IR drop, top, and the sum per rail | 2.5%; 3% | 11.42% and 11.94%; 12.20% and 12.73% | signoff ir, kfec run; make ir-sum |
+| Setup at SS, frame manager | 0 ps | +6.5 ps (shift +288.8 ps) | signoff slack, kfec_fmgr run, third pass |
+| Hold at FF, frame manager | 0 ps | +7.0 ps (shift +7.0 ps) | signoff slack, kfec_fmgr run, third pass |
+| Setup at SS, top (partition views) | 0 ps | +52.9 ps; shift -506.9 ps at scan_out[3] | signoff slack, kfec run, third pass |
+| Hold, top (partition views) | 0 ps | +31.1 ps at SS, +5.1 ps at FF; shift -23.1 ps at SS at scan_in[2] | signoff slack, kfec run, third pass |
+| Flat timing across the hierarchy | 0 ps | setup +2.7 ps at SS; hold -50.8 ps at SS, -72.5 ps at FF (top distribution stage to the slices' port registers) | make flat-timing, third pass |
+| Routing markers, slice / frame manager / top | 0 | 5 / 0 / 0 | signoff routing |
+| DRC, slice / frame manager / top | 0 | 4 / 0 / 12 (the slice's own four, in three of its instances, on the 245 windows drawn) | signoff drc |
+| LVS shorts, slice / frame manager / top | 0 | 1 / 0 / 1 (the slice's own) | signoff lvs |
+| Clock insertion across the hierarchy | at most 595 ps | 663.1 ps at SS, 430.6 ps at FF | make clock-report, third pass |
+| Clock skew across the hierarchy | at most 100 ps | 167.8 ps at SS, 112.3 ps at FF | make clock-report, third pass |
+| Clock latency and skew inside a partition | | slice 338 and 65 ps, frame manager 259 and 49 ps | signoff clocks |
+| SLVT share | at most 28% | 1.6% slice, 3.1% frame manager, 1.8% top | layout figures (clock-report), third pass |
+| Static IR drop, slice and frame manager | 0.5% each (of 3% shared) | 0.61% and 0.51%; 0.69% and 0.77% | signoff ir |
+| Static IR drop, top | 2.5% | 1.78% (VDD) and 1.41% (VSS) | signoff ir, kfec run, third pass |
+| Static IR drop, sum per rail | 3% | see make ir-sum below | make ir-sum, third pass |
 | Channels between partitions | at most 12 um | 10.07 to 10.12 um | layout figures (clock-report) |
 | Outline | 2:1 | 482.112 x 241.056 um, 116,216.0 um2 | top floorplan |
-| Scan chains | eight a level, flushed | 8 a level, pass on the final netlists of all three levels | scan shift, 6_final |
+| Scan chains | eight a level, flushed | 8 a level, pass on the final netlists of all three levels | scan shift, 6_final (top: third pass) |
 
 Timing figures are sign-off's, on extracted wires in every mode and
 corner, except where the project's own flat timing is named. The SRAMs
@@ -90,8 +93,13 @@ estimate.
   placement, scan chains stitched by location, clock trees with the top's
   own trunk, taps balanced on the partitions' routed views and again on
   global routes (the tap stage), routing, a repair stage on the extracted
-  wires (partitions), fill, GDS, LEF, Liberty per corner, SPEF, SDC and
-  netlist (make views).
+  wires, fill, GDS, LEF, Liberty per corner, SPEF, SDC and netlist (make
+  views).
+- Top routing: no router marker after the route stage's five passes, the
+  repair stage's route likewise; no DRC marker of the top's own wiring on
+  the windows drawn, and no LVS short of its own.
+- Top IR drop within its 2.5% share on both rails (the grid of the third
+  pass).
 - Scan shift simulation through every chain of the final netlists of all
   three levels (make scan-shift-final), and of the placed netlists of every
   level in CI; four-state reset simulation of the RTL and of the final
@@ -100,55 +108,54 @@ estimate.
   have run on the final netlists of all three levels (their misses are
   open, below).
 - The frame manager passes sign-off's routing, LVS, DRC, equivalence,
-  crossings, gate-level simulation, bench, coverage and mutants; the top
-  passes structure, crossings, gate-level simulation, bench, coverage,
-  mutants, power, placement, macros, grid, sdc, constrained and exceptions.
-- RTL freeze (below).
+  structure, crossings, gate-level simulation, bench, coverage, mutants and
+  timing in the functional mode; the top passes routing, IR, structure,
+  crossings, gate-level simulation, bench, coverage, mutants, power,
+  placement, macros, grid, sdc, constrained, exceptions and its functional
+  timing.
+- RTL freeze (below), with the one change owed at freeze made.
 
 ### Open
 
 Each miss below stands in signoff/pending with its figure and cause.
 
-- Top routing: 6,207 router markers (1,637 shorts) after four detailed
-  passes, all but three in the spine_east region beside the frame manager,
-  where the east spine stages of three units are bound in 30 um of spine;
-  LVS finds shorts there (VDD to VSS among them) and DRC markers stand
-  there. The region has to grow, a floorplan change for the next pass.
-- Top IR drop 11.42% (VDD) and 11.94% (VSS) against its 2.5% share, with
-  the partitions' current drawn through the top's grid; sum per rail
-  12.20% and 12.73% against 3%. The top's grid is to be strengthened.
-- Clock across the hierarchy: insertion 721.7 ps at SS against 595 ps and
-  skew 218.6 ps against 100 ps (flat clock report); the top's west-end
-  registers are clocked 240 ps before the slices' port registers at SS,
-  and flat timing finds hold -96.0 ps there, which the partition views do
-  not show.
-- Top timing (the top's repair stage was not run in this pass): hold
-  -13.9 ps at SS and -8.3 ps at FF in func, -98.1 ps at SS in shift
-  (scan_en to synchronizer SE pins), shift setup -179.8 ps at scan_out[2],
-  83 clock pins over 60 ps of slew at TT, 32 slew misses on long scan
-  links, scan_en without a port buffer.
+- Top scan exits: shift-mode setup -506.9 ps at SS at scan_out[3] (8
+  endpoints), and 22 slew misses, worst 1.497 ns at the chain-exit gates:
+  the frame manager's scan exits leave from a lockup latch on the falling
+  edge and drive about 67 fF of unbuffered wire to the gates by the south
+  pins. The repair stage did no shift-mode setup repair, and the top's
+  functional constraints, which hold the partitions' scan_out pins and the
+  scan_in ports at 0, were not freed for its shift pass; a scan_in hold
+  miss of -23.1 ps at SS (one endpoint) comes from the same cause.
+- Clock across the hierarchy: insertion 663.1 ps at SS against 595 ps and
+  skew 167.8 ps against 100 ps (flat clock report); the top's west-end
+  registers are clocked well before the slices' port registers at SS, and
+  flat timing finds hold -50.8 ps (SS) and -72.5 ps (FF) there, which the
+  partition views do not show. 60 of the top's clock pins are over 60 ps
+  of slew at TT.
 - Top equivalence and RTL proof: the partitions' 40 scan_in pins, stitched
   after synthesis, differ from the synthesised netlist.
-- Frame manager: the sb_erased input is never read (the RTL change owed at
-  freeze), IR drop 0.77% and 0.80% against the partition's 0.5% share, one
-  spine output 4.0 ps short of its 50 ps hold budget at FF, and 6 clock
-  pins (lockup latches) over 60 ps of slew at TT.
+- scan_en has no port buffer at any level (the port buffers are placed
+  before the chains are stitched).
+- Frame manager: IR drop 0.69% and 0.77% against the partition's 0.5%
+  share; 9 clock pins over 60 ps of slew at TT; 10 pins over the 0.32 ns
+  slew limit at SS by under 10 ps.
 - Slice: five routing markers with one short (VSS to mtx_value[71] on M5)
-  and four DRC markers, all at one spot of the pin strip over channel 0;
-  91 slew misses at SS on wires that the repair stage's slew repair,
-  run on placement estimates, undercounts, and scan_en without a port
-  buffer; IR drop 0.61% and 0.51%; 94 clock pins over 60 ps of slew at TT.
+  and four DRC markers, all at one spot of the pin strip over channel 0,
+  which the top's LVS and DRC see in the slice instances; 91 slew misses
+  at SS and scan_en without a port buffer; IR drop 0.61% and 0.51%; 94
+  clock pins over 60 ps of slew at TT. The slice's route stage has not been
+  run with the committed flow since the first pass.
 - The partitions' grids need a strap pair at each edge for their IR share,
   which changes every partition.
-- The slices' rec_ outputs reach the top's gather stage 20 ps early at FF
-  (hold cells at the top); the frame manager's spine outputs now hold for
-  50 ps, the slices' for 0.
-- The top's detailed route stops after four passes (KFEC_DROUTE_ITERS) and
-  its repair stage was not run (its 5_1_eco.odb is a copy of 5_route.odb
-  in this pass); `make` runs the repair stage.
+- The slices' rec_ outputs reach the top's gather stage early at FF (hold
+  cells at the top); the frame manager's spine outputs hold for 50 ps, the
+  slices' for 0.
+- The top's sign-off draws 245 of the 1,225 DRC windows; the others have
+  not been checked.
 - The flow's own shift-mode reports and the flat timing's shift sessions
   leave the registers behind clock gates untimed (OpenSTA passes no clock
-  edge through an ICG whose SE is held at 1: 15,916 registers in the flat
+  edge through an ICG whose SE is held at 1: 15,914 registers in the flat
   shift sessions); sign-off times them.
 - Four mutants of the frame manager's draw and two of its control draw
   survive the bench: the specification leaves their behaviour free or no
@@ -156,16 +163,15 @@ Each miss below stands in signoff/pending with its figure and cause.
 
 ### RTL freeze
 
-RTL freeze is declared: the RTL in rtl/ (last changed at commit ee9b444)
-passes the bench, the mutant draws and coverage in this pass's sign-off
-runs, and every level has been routed (the top with the markers above).
-The 2:1 outline that the partitions' starting utilizations (51.8% and
-53.8%) give is 482.112 x 241.056 um, a die area of 116,216.0 um2. Later RTL
-changes need a reason from a report, a review or a failing test. One is
-owed: the frame manager's structure check reports sb_erased as an unread
-input, and its removal (frame manager port, event path bit, ingress
-output) is to be made with the next rebuild of the frame manager and the
-top (Killinite-FEC architecture, section RTL freeze).
+RTL freeze is declared: the RTL in rtl/ passes the bench, the mutant draws
+and coverage in the sign-off runs, and every level has been routed. The
+2:1 outline that the partitions' starting utilizations (51.8% and 53.8%)
+give is 482.112 x 241.056 um, a die area of 116,216.0 um2. Later RTL
+changes need a reason from a report, a review or a failing test. One has
+been made since (commit 7d07903): the frame manager's structure check
+reported sb_erased as an unread input, and the port, its bit in the event
+path and the ingress output were removed (Killinite-FEC architecture,
+section RTL freeze).
 
 ## Using the repository
 
