@@ -55,6 +55,12 @@ set_dont_use $dont_use
 # lifted for this repair and the constraints read again after it.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
+# The top's functional constraints also hold the partitions' scan_out pins
+# at 0, and the repair left their wires to the chain-exit gates by the
+# south pins alone: 1.5 ns of slew at the gates in the third pass.
+if {[llength $blocks($level)] > 0} {
+  unset_case_analysis [get_pins {u_slice*/scan_out* u_fmgr/scan_out*}]
+}
 repair_design -slew_margin 5 -cap_margin 5
 read_sdc flow/constraints/${level}_func.sdc
 
@@ -77,6 +83,20 @@ foreach corner $corners {
 unset_case_analysis [get_ports scan_en]
 read_sdc flow/constraints/${level}_shift.sdc
 unset_case_analysis [get_ports test_mode]
+# The top's functional constraints also hold scan_in and the partitions'
+# scan_out pins at 0, and the shift constraints read over them did not
+# free them: the top's second repair stage found no shift path from a
+# scan_in port or a partition's scan exit, and sign-off then found a scan_in
+# hold miss of -23.1 ps at SS and scan_out setup misses down to -506.9 ps.
+if {[llength $blocks($level)] > 0} {
+  unset_case_analysis [get_ports scan_in*]
+  unset_case_analysis [get_pins {u_slice*/scan_out* u_fmgr/scan_out*}]
+}
+# shift-mode setup: the scan exits, which leave the partitions from a
+# lockup latch on the falling edge and cross the top to its south pins.
+# Without -skip_gate_cloning the repair cloned a chain-exit gate and
+# stopped on connecting the clone to the held test_mode net (ODB-0373).
+repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 # Each round puts one delay cell in front of the short loads of each net.
 # repair_timing is not used here: on the extracted frame manager it wanted
