@@ -161,6 +161,16 @@ level has been routed. Area is standard-cell area after placement.
      - 0
      - 0 router markers; 12 DRC, all the slice's own
      - 2,082 (sign-off cell area)
+   * - third pass, repair stage again
+     - cf367e1
+     - kfec
+     - repair stage (scan exits), final, sign-off
+     - +53.0 (shift -243.1)
+     - 0 (func)
+     - +5.1 at FF (shift +5.1)
+     - 0
+     - 0 router markers; 12 DRC, all the slice's own
+     - 2,091 (sign-off cell area)
 
 Records
 -------

@@ -237,3 +237,55 @@ pass); clock insertion 663.1 ps at SS (721.7 ps) and skew 167.8 ps at SS
 (218.6 ps); layout figures pass; four-state simulation of the top's final
 netlist passes; scan shift through the top's eight chains passes (2,902
 cycles).
+
+Repair stage run again for the scan exits
+-----------------------------------------
+
+The repair stage (flow/eco.tcl) was changed and run again on the same
+routed database:
+
+* Its shift pass now frees the scan_in ports and the partitions' scan_out
+  pins, which the top's functional constraints hold at 0, and repairs
+  shift-mode setup before shift-mode hold. A first run of that repair
+  cloned a chain-exit gate and stopped on connecting the clone to the held
+  test_mode net (ODB-0373); the repair now runs without gate cloning and
+  pin swaps. The next run brought the scan exits from -515.1 to -208.6 ps
+  at SS by eight Vt swaps and put no buffer on their wires; it was stopped
+  in its detailed route.
+* Its electrical repair now frees the partitions' scan_out pins as well.
+  The run then put 55 buffers on 14 nets (23 on 6 before), the shift-mode
+  setup repair found no miss left, and the shift pass put 3 delay cells
+  on the scan_in paths. 62 cells changed, 81 nets were routed again (300,
+  11, 2, 0 markers); setup +55.8 ps and hold +30.6 ps at SS, hold +5.1 ps
+  at FF, as before.
+
+Its sign-off, one whole run (`signoff run --record`, -j 12, 33 minutes):
+SIGNOFF FAIL only on the pending row of shift-mode hold, which had nothing
+left under it and was then removed; 21 checks passed; open: equiv, rtl,
+drc, lvs, clocks, electrical, levels, and shift-mode setup. Against the
+first run: shift setup -243.1 ps at SS at scan_out[7] (was -506.9 ps),
+shift hold +31.3 ps at SS and +5.1 ps at FF (was -23.1 ps), 22 slew pins
+at SS with the worst 0.551 ns at wire9799/A (was 1.497 ns at a chain-exit
+gate), functional setup +53.0 ps; routing, IR, DRC and LVS as before.
+The slack check run alone afterwards (--only slack), with the row
+removed, is OPEN: its only misses are the scan exits' shift-mode setup,
+which stand in signoff/pending. The flat timing, layout figures, four-state and
+scan shift runs on this final netlist gave the same figures as before,
+except the flat shift-mode setup: -228.2 ps at SS at scan_out[7], from
+the frame manager's lockup latch scan_lockup_clk_7 (the first run's flat
+sessions had not timed that path).
+
+The remaining scan exit miss is in the budget: the exits launch on the
+falling edge and the ports get 4.5 ns of the 10 ns shift period, which
+leaves about 0.27 ns from the frame manager's pins to the ports, and the
+buffered wires (one segment of 49.6 fF after wire9800) take about 0.5 ns.
+
+Among the rules that sign-off's DRC does not judge, because stock blocks
+break them too, the top shows four M8 spacing markers (M8.S.6, M8.S.7 and
+two M8.S.8) along the north and south die edges, from x = 7.1 to 428.9 um,
+on the new M8 grid; their cause is not yet traced.
+
+The slice's sign-off was run again (--record) on its second-pass build,
+whose report predated the RTL change: SIGNOFF OPEN, with the same figures
+as before. The IR sum then passes: VDD 1.78% (top) + 0.69% (frame manager)
+= 2.46%, VSS 1.41% + 0.77% = 2.17%, against 3%.

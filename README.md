@@ -26,7 +26,8 @@ manager's ports, the top's grid and taps). No level is signed off: every
 miss stands in signoff/pending and below.
 
 In the third pass the frame manager and the top were rebuilt from
-synthesis with the flow and RTL at commit 81b59f6: the frame manager's
+synthesis with the flow and RTL at commit 81b59f6, and the top's repair
+stage was run again with the flow at commit cf367e1: the frame manager's
 ports moved into the spine window, the top got a new power grid, a longer
 east spine region and a tap balance for both corners, and the RTL change
 owed at freeze was made. The slice was not rebuilt: its synthesized
@@ -34,8 +35,9 @@ netlist is unchanged byte for byte, and its build is the second pass's
 (flow of the second pass; the run records list where the flow has changed
 since, among them the port nets held in timing repair, without which the
 committed flow stopped in the slice's route stage). The figures below
-come from the third pass's runs (frame manager and top) and the second
-pass's (slice), each level's sign-off with --record (runs/signoff.csv).
+come from the third pass's runs, each level's sign-off with --record
+(runs/signoff.csv); the slice's run of this pass judged its second-pass
+build and gave the same figures.
 
 ![Routed top: the spine between the two slice rows, the frame manager's
 strip at the east edge, partitions drawn as their abstracts](doc/images/kfec_final.png)
@@ -47,16 +49,16 @@ scaled to 1000 pixels with ImageMagick.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Ingress and egress throughput | 1000 words per kcycle | 1000, 1000 | signoff bench, kfec and kfec_fmgr runs, third pass |
-| Mutants caught, frame manager and slice draws | 85%, 70% in control | 86.7%, 90%; 93.3%, 95%; top 93.3%, 85% | signoff mutants, third pass (slice: second) |
+| Mutants caught, frame manager and slice draws | 85%, 70% in control | 86.7%, 90%; 93.3%, 95%; top 93.3%, 85% | signoff mutants, third pass |
 | RTL coverage | 90% lines and branches | 98.8%, 98.4% (frame manager); 99.3%, 97.8% (top) | signoff coverage, third pass |
 | Cells after synthesis | 21,000 / 20,000 / 12,000 planned | 21,644 / 24,965 / 7,691 | synthesis |
 | Starting utilization, slice and frame manager | 52%, 54% | 51.8%, 53.8% | layout figures (clock-report) |
-| Setup at SS, slice | 0 ps | +8.4 ps (shift +281.8 ps) | signoff slack, kfec_slice run, second pass |
-| Hold at FF, slice | 0 ps | +9.0 ps | signoff slack, kfec_slice run, second pass |
+| Setup at SS, slice | 0 ps | +8.4 ps (shift +281.8 ps) | signoff slack, kfec_slice run, third pass (second pass's build) |
+| Hold at FF, slice | 0 ps | +9.0 ps | signoff slack, kfec_slice run, third pass (second pass's build) |
 | Setup at SS, frame manager | 0 ps | +6.5 ps (shift +288.8 ps) | signoff slack, kfec_fmgr run, third pass |
 | Hold at FF, frame manager | 0 ps | +7.0 ps (shift +7.0 ps) | signoff slack, kfec_fmgr run, third pass |
-| Setup at SS, top (partition views) | 0 ps | +52.9 ps; shift -506.9 ps at scan_out[3] | signoff slack, kfec run, third pass |
-| Hold, top (partition views) | 0 ps | +31.1 ps at SS, +5.1 ps at FF; shift -23.1 ps at SS at scan_in[2] | signoff slack, kfec run, third pass |
+| Setup at SS, top (partition views) | 0 ps | +53.0 ps; shift -243.1 ps at scan_out[7] | signoff slack, kfec run, third pass |
+| Hold, top (partition views) | 0 ps | +31.1 ps at SS, +5.1 ps at FF; shift +31.3 ps at SS, +5.1 ps at FF | signoff slack, kfec run, third pass |
 | Flat timing across the hierarchy | 0 ps | setup +2.7 ps at SS; hold -50.8 ps at SS, -72.5 ps at FF (top distribution stage to the slices' port registers) | make flat-timing, third pass |
 | Routing markers, slice / frame manager / top | 0 | 5 / 0 / 0 | signoff routing |
 | DRC, slice / frame manager / top | 0 | 4 / 0 / 12 (the slice's own four, in three of its instances, on the 245 windows drawn) | signoff drc |
@@ -67,7 +69,7 @@ scaled to 1000 pixels with ImageMagick.
 | SLVT share | at most 28% | 1.6% slice, 3.1% frame manager, 1.8% top | layout figures (clock-report), third pass |
 | Static IR drop, slice and frame manager | 0.5% each (of 3% shared) | 0.61% and 0.51%; 0.69% and 0.77% | signoff ir |
 | Static IR drop, top | 2.5% | 1.78% (VDD) and 1.41% (VSS) | signoff ir, kfec run, third pass |
-| Static IR drop, sum per rail | 3% | see make ir-sum below | make ir-sum, third pass |
+| Static IR drop, sum per rail | 3% | 2.46% (VDD) and 2.17% (VSS), top and frame manager | make ir-sum, third pass |
 | Channels between partitions | at most 12 um | 10.07 to 10.12 um | layout figures (clock-report) |
 | Outline | 2:1 | 482.112 x 241.056 um, 116,216.0 um2 | top floorplan |
 | Scan chains | eight a level, flushed | 8 a level, pass on the final netlists of all three levels | scan shift, 6_final (top: third pass) |
@@ -99,7 +101,8 @@ estimate.
   repair stage's route likewise; no DRC marker of the top's own wiring on
   the windows drawn, and no LVS short of its own.
 - Top IR drop within its 2.5% share on both rails (the grid of the third
-  pass).
+  pass), and the sum of the top's and the worst partition's drop within
+  3% on both rails.
 - Scan shift simulation through every chain of the final netlists of all
   three levels (make scan-shift-final), and of the placed netlists of every
   level in CI; four-state reset simulation of the RTL and of the final
@@ -111,22 +114,21 @@ estimate.
   structure, crossings, gate-level simulation, bench, coverage, mutants and
   timing in the functional mode; the top passes routing, IR, structure,
   crossings, gate-level simulation, bench, coverage, mutants, power,
-  placement, macros, grid, sdc, constrained, exceptions and its functional
-  timing.
+  placement, macros, grid, sdc, constrained, exceptions, its functional
+  timing and its shift-mode hold.
 - RTL freeze (below), with the one change owed at freeze made.
 
 ### Open
 
 Each miss below stands in signoff/pending with its figure and cause.
 
-- Top scan exits: shift-mode setup -506.9 ps at SS at scan_out[3] (8
-  endpoints), and 22 slew misses, worst 1.497 ns at the chain-exit gates:
-  the frame manager's scan exits leave from a lockup latch on the falling
-  edge and drive about 67 fF of unbuffered wire to the gates by the south
-  pins. The repair stage did no shift-mode setup repair, and the top's
-  functional constraints, which hold the partitions' scan_out pins and the
-  scan_in ports at 0, were not freed for its shift pass; a scan_in hold
-  miss of -23.1 ps at SS (one endpoint) comes from the same cause.
+- Top scan exits: shift-mode setup -243.1 ps at SS at scan_out[7] (8
+  endpoints; -506.9 ps before the repair stage's second run), and 22 slew
+  misses at SS, worst 0.551 ns on the long segments of the buffered exit
+  wires: the frame manager's scan exits leave from a lockup latch on the
+  falling edge, and the shift constraints give the scan_out ports 4.5 ns
+  of the 10 ns period, about 0.27 ns from the frame manager's pins to the
+  ports, where the wires take about 0.5 ns.
 - Clock across the hierarchy: insertion 663.1 ps at SS against 595 ps and
   skew 167.8 ps against 100 ps (flat clock report); the top's west-end
   registers are clocked well before the slices' port registers at SS, and
@@ -146,13 +148,19 @@ Each miss below stands in signoff/pending with its figure and cause.
   at SS and scan_en without a port buffer; IR drop 0.61% and 0.51%; 94
   clock pins over 60 ps of slew at TT. The slice's route stage has not been
   run with the committed flow since the first pass.
+- `make signoff` from a clean checkout (every level rebuilt, then every
+  check) has not been run end to end; of the slice's route stage with the
+  committed flow only a session up to its hold repair has run.
 - The partitions' grids need a strap pair at each edge for their IR share,
   which changes every partition.
 - The slices' rec_ outputs reach the top's gather stage early at FF (hold
   cells at the top); the frame manager's spine outputs hold for 50 ps, the
   slices' for 0.
 - The top's sign-off draws 245 of the 1,225 DRC windows; the others have
-  not been checked.
+  not been checked. Among the rules that the check does not judge (stock
+  blocks break them too), the top's new M8 grid shows four spacing markers
+  (M8.S.6, M8.S.7, M8.S.8) along the north and south die edges, x = 7.1 to
+  428.9 um; their cause is not yet traced.
 - The flow's own shift-mode reports and the flat timing's shift sessions
   leave the registers behind clock gates untimed (OpenSTA passes no clock
   edge through an ICG whose SE is held at 1: 15,914 registers in the flat
@@ -189,8 +197,9 @@ It runs the model's self-test, the macro model test, `signoff run
 signoff/kfec.toml --only lock,design,bench,mutants,coverage`, the flow of
 every level through placement with the stage and floorplan checks and their
 fault tests, `signoff run --early` on every level, and the four-state reset
-simulation of the RTL with its fault run. It took 11.6 minutes on this
-machine's 15 cores (clean clone of 975d67c).
+simulation of the RTL with its fault run. It took 10.8 minutes on this
+machine's 15 cores, with a frame manager route running beside it (clean
+clone of ab30db9).
 
 `make -k signoff` builds every level from a clean checkout to GDS and its
 views and runs `signoff run` on each, then the project's own checks. It
