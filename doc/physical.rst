@@ -347,8 +347,8 @@ end) to two regions inside the spine, both from y = 92.02 to 149.04. The
 east region spans x = 388.79 to 433.79 (45 um) and the west region x = 1 to
 31 (30 um). The east region was 30 um long in the second pass, where its
 4,534 cells (1,409 of them hold cells) filled 46% of it and the top's route
-left 1,100 markers along its spine edges above the east slices' pins at
-x = 390 to 410 um (run record: Top route and the partitions' second repair
+left 1,033 markers at x = 400 to 420 um, along its spine edges above the
+east slices' pins at x = 390 to 410 um (run record: Top route and the partitions' second repair
 stage).
 
 Note that scan flop replacement creates every scan flop outside the region
@@ -476,7 +476,7 @@ test_mode and ``scan_*``; clk and rst_n sit at the middle. The east
 tracks. In the second pass the west ports took windows from y = 64.02 to
 161.92 (coordinates of the top), and the routes of those beyond the spine
 turned round the east slices in the 10 um channel (x = 424.668 to
-434.788), where the top's route left 4,500 of its 6,350 markers (run
+434.788), where the top's route left 5,309 of its 6,350 markers (run
 record: Top route and the partitions' second repair stage). The top's
 floorplan now stops on a frame manager port outside the spine.
 

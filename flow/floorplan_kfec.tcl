@@ -146,9 +146,9 @@ foreach mterm [$fmgr_master getMTerms] {
 # units holds only its spine stages, so the whole unit is bound. Names are
 # matched with every hierarchy separator written as a dot.
 # The east region is 45 um long: at 30 um its 4,534 cells (1,409 of them
-# hold cells) filled 46% of it, and the top's first routes left 1,100
-# markers at its spine edges above the east slices' pins at x = 390 to
-# 410 um.
+# hold cells) filled 46% of it, and the top's first routes left 1,033
+# markers at x = 400 to 420 um, along its spine edges above the east
+# slices' pins at x = 390 to 410 um.
 set east_region_length 45.0
 set west_region_length 30.0
 set east_stages {u_coefficient_path.* u_matrix_broadcast.* u_gather.*}

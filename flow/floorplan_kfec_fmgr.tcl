@@ -123,7 +123,7 @@ source flow/pdn_$level.tcl
 # less the frame manager's 0.192 um offset; the top's floorplan stops on a
 # port outside it). Every west port stands in that window, 1 um clear of
 # each end: ports above or below it sent their routes round the slices'
-# corners through the 10 um channels, and the top's first routes left 4,500
+# corners through the 10 um channels, and the top's first routes left 5,309
 # of their 6,350 markers at those two corners. clk and rst_n sit at the
 # middle; each interface gets its own window, north and south of them.
 # Ports may stand on neighbouring tracks; the keep-outs beside the M6

@@ -34,9 +34,9 @@ in the top, 280 of them outside the spine (91.0 to 150.0 um): the
 coefficient bus at y 150 to 170, the gather, drain, sideband,
 configuration, status and scan ports at 60 to 90. Their routes turned
 round the east slices' corners through the 10 um channel to the frame
-manager. 4,500 of the 6,350 markers of the route stage's last pass lay at
-those two corners (x 420 to 432 um), the rest (about 1,100) at x 404 to
-416 um, above the east slices' pin cluster at x 390 to 410 um.
+manager. 5,309 of the 6,350 markers of the route stage's last pass lay at
+those two corners (x 420 to 436 um), 1,033 at x 400 to 420 um, above the
+east slices' pin cluster at x 390 to 410 um, and 8 elsewhere.
 
 All 795 west ports of the frame manager now stand between y = 91.8 and
 148.8 um of its own coordinates (flow/floorplan_kfec_fmgr.tcl), on M4 and

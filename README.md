@@ -197,9 +197,9 @@ It runs the model's self-test, the macro model test, `signoff run
 signoff/kfec.toml --only lock,design,bench,mutants,coverage`, the flow of
 every level through placement with the stage and floorplan checks and their
 fault tests, `signoff run --early` on every level, and the four-state reset
-simulation of the RTL with its fault run. It took 10.8 minutes on this
-machine's 15 cores, with a frame manager route running beside it (clean
-clone of ab30db9).
+simulation of the RTL with its fault run. It took 11.1 minutes on this
+machine's 15 cores, with a top sign-off running beside it (clean clone of
+cf367e1).
 
 `make -k signoff` builds every level from a clean checkout to GDS and its
 views and runs `signoff run` on each, then the project's own checks. It
