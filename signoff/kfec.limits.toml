@@ -73,3 +73,8 @@ min = 1000
 [[goal]]
 figure = "bench_egress_words_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+min = 116215.9
+max = 116216.1
