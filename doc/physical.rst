@@ -441,8 +441,14 @@ now uses M7 for some of the south pins.
 The slice splits its ports between its two lane pairs. Lanes 0 and 1 and
 half of each shared bus use the windows over channels 0 and 1, and lanes 2
 and 3 with the other half use channels 2 and 3. Within each half the pins go
-in interface order. Each window is 15% longer than its pins need on
-alternate tracks, to leave room for the M5 straps.
+in interface order. Each M5 strap pair that reaches the edge is kept clear
+by one track, as at the other levels. In the third pass the slice's pins
+were placed without those keep-outs, and 33 of its 694 pins lay under a
+strap, 14 touched one: mtx_value[71] at x = 27.216 to 27.240 touched the
+VSS strap at 27.240, and the router's exit north merged with it, which gave
+the slice's short and its M4 and M5 markers in the pin strip. Each window
+holds its pins on alternate tracks with 5% to spare, and grows by every
+keep-out it crosses and one pin pitch more at each cut.
 
 .. list-table::
    :header-rows: 1
@@ -643,10 +649,26 @@ their own M6 straps taken as ideal supplies:
      - clock buffers 5 um beyond the last M5 strap pair
      - 22.4 mW
 
-The M5 straps stand every 5.4 um from an offset of 0.3 um, so the last
-pair can lie up to 5 um from a partition's edge, and cells there draw
-their current along the 18 nm M2 rails. A strap pair at each edge is the
-fix; it changes the grid and so each partition's whole layout.
+The M5 straps stand every 5.4 um from an offset of 0.3 um, so a row end
+can lie up to 5 um from the nearest pair, and cells there draw their
+current along the 18 nm M2 rails. Rows stop 1 um short of every macro, and
+at the east end of the slice's channel 0 the VDD strap started exactly where
+the rails end and got no via. The partitions' grids now add an M5 pair
+0.5 um inside every row end that has no regular pair in its last 2.5 um,
+kept 0.3 um from the regular pairs and on the half-track grid: four in the
+slice (x = 18.264, 32.016, 133.104 and 169.896) and two in the frame
+manager (24.936 beside its macros and 42.720 at its east edge). Sign-off's
+IR script, rerun on the third pass's final layouts with only the grid
+replaced, gave 0.33% and 0.38% in the slice and 0.29% and 0.30% in the frame
+manager; the fourth pass's sign-off figures are in the README.
+
+Between the slices and the north and south die edges the top's core M7
+straps were stubs of about 2 um that reach no M8, and the grid generator
+joined them with M8 repair straps, a VDD and a VSS strap 0.06 to 0.12 um
+apart over 420 um, which broke M8.S.6, M8.S.7 and M8.S.8 at four places
+(third pass). M7 is now blocked there while the grid is built, and the rows
+of those strips are fed through M6 from the full-height M7 straps beside
+the partitions.
 
 Clock tree
 ----------

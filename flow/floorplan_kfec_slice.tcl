@@ -138,8 +138,6 @@ source flow/pdn_$level.tcl
 # channels: lanes 0 and 1 the western two, lanes 2 and 3 the eastern two.
 # Shared buses are split between the halves. Within each half the pins go
 # in interface order, filling its first channel and then its second.
-# The M5 straps take about a tenth of the tracks, so each window is made
-# 15% longer than its pins need on alternate tracks.
 proc bits {port low high} {
   set names {}
   for {set i $low} {$i <= $high} {incr i} {
@@ -161,14 +159,45 @@ set east_pins [concat \
   [bits rec_data 16 31] \
   test_mode scan_en [bits scan_in 0 7] [bits scan_out 0 7]]
 
+# strap keep-outs
+# The pin placer takes no notice of the straps. A pin on or beside an M5
+# strap pair has no legal way north on M5, and the router left shorts and
+# bent M5 there, so every pair is kept clear by one track.
+set keepouts [strap_exclusions M5 $track_pitch]
+set blocked {}
+foreach {option region} $keepouts {
+  if {[regexp {^bottom:([0-9.]+)-([0-9.]+)$} $region -> start end]} {
+    lappend blocked [list $start $end]
+  }
+}
+
+# A window holds its pins on alternate tracks with 5% to spare. It grows by
+# every keep-out it crosses and by one pin pitch more for the slot lost at
+# the cut.
+proc window_end {low count} {
+  set high [expr {$low + $count * $::pin_pitch * 1.05}]
+  foreach span $::blocked {
+    lassign $span start end
+    if {$end <= $low} {
+      continue
+    }
+    if {$start >= $high} {
+      break
+    }
+    set high [expr {$high + $end - max($start, $low) + $::pin_pitch}]
+  }
+  return $high
+}
+
 set pin_pitch [expr {2 * $track_pitch}]
 set windows {}
 foreach {pins first_channel} [list $west_pins 0 $east_pins 2] {
   set split [expr {([llength $pins] + 1) / 2}]
   foreach p [list $first_channel [expr {$first_channel + 1}]] group [list [lrange $pins 0 [expr {$split - 1}]] [lrange $pins $split end]] {
-    set span [expr {[llength $group] * $pin_pitch * 1.15}]
+    set low [expr {$channel_left($p) + $channel / 2}]
+    set span [expr {[window_end $low [llength $group]] - $low}]
     set low [expr {$channel_left($p) + ($channel - $span) / 2}]
-    lappend windows [list $p [llength $group] $low [expr {$low + $span}]]
+    set window [list $p [llength $group] $low]
 
     # one window for each interface, in list order
     while {[llength $group] > 0} {
@@ -180,17 +209,18 @@ foreach {pins first_channel} [list $west_pins 0 $east_pins 2] {
         }
         incr count
       }
-      set high [expr {$low + $count * $pin_pitch * 1.15}]
+      set high [window_end $low $count]
       set_io_pin_constraint -region bottom:$low-$high -pin_names [lrange $group 0 [expr {$count - 1}]]
       set group [lrange $group $count end]
       set low $high
     }
+    lappend windows [concat $window $low]
   }
 }
 set middle [expr {$width / 2}]
 set_io_pin_constraint -region bottom:[expr {$middle - 0.5}]-[expr {$middle + 0.5}] -pin_names {clk rst_n} -group -order
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$keepouts
 
 # report
 set core_area [expr {$width * $core_height}]

@@ -53,4 +53,36 @@ add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 
+# edge strips
+# Between a partition and the north or south die edge the core M7 straps
+# are stubs of about 2 um that reach no M8. pdngen joins them with repair
+# straps on M8, a VDD and a VSS strap 0.06 to 0.12 um apart over 420 um,
+# where the deck's M8 spacing for edges longer than 1 um is 1 um. M7 is
+# blocked there for pdngen alone, because the strips' rows are fed through
+# M6 from the full-height M7 straps beside the partitions.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set halo [expr {round(0.9 * [$block getDbUnitsPerMicron])}]
+set strip_limit [expr {round(6.0 * [$block getDbUnitsPerMicron])}]
+set m7 [[ord::get_db_tech] findLayer M7]
+set strip_blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {kfec_slice kfec_fmgr}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - $halo}]
+  set right [expr {[$box xMax] + $halo}]
+  if {[$box yMin] - [$die yMin] < $strip_limit} {
+    lappend strip_blockages [odb::dbObstruction_create $block $m7 $left [$die yMin] $right [$box yMin]]
+  }
+  if {[$die yMax] - [$box yMax] < $strip_limit} {
+    lappend strip_blockages [odb::dbObstruction_create $block $m7 $left [$box yMax] $right [$die yMax]]
+  }
+}
+
 pdngen
+
+foreach blockage $strip_blockages {
+  odb::dbObstruction_destroy $blockage
+}
