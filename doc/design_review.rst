@@ -7,7 +7,9 @@ and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the hazards of the design itself.
 Each row is a fault shown by such a case, with the fix that the
 specification now carries. DR-1 to DR-18 come from the check of the original
-plan, and R2-1 to R2-6 from the check of the changes that followed. The
+plan, R2-1 to R2-6 from the check of the changes that followed, and R3-1 to
+R3-6 from the check of the changed clock tree and scan chain order of the
+fourth pass. The
 algebra of the code, the single-cycle step of the accumulation loop at both
 periods, the registered port budgets and the SLVT headroom of the ECO were
 recomputed and held. Bench runs are named by the plusarg that selects them,
@@ -246,3 +248,59 @@ sign-off checks as signoff CHECK, and the project's scripts by their role.
        priority, writes wait in a two-word queue, and the credits count free
        frame slots.
      - ``backpressure`` (random m_axis_tready), signoff gatesim
+   * - R3-1
+     - serious
+     - The changed clock plan states the 60 ps clock slew limit at TT, while
+       wire-limited pins barely improve from SS to TT (a 100 um M5 segment:
+       50.6 ps at SS, 49.7 ps at TT), and a trial slice tree had 53 of 3,927
+       clock pins over 60 ps at SS on placement estimates.
+     - The constraints set no slew limit on clock paths; 60 ps is the limit
+       of sign-off's clock slew check, which judges TT. The partition trees
+       now buffer every clock wire over 65 um. At 50 um no pin was over at
+       TT, but the slice's register arrivals spread over 105 ps, against 81
+       at 65 um. The pins that stay over are listed as open.
+     - signoff clocks (slew), fourth pass
+   * - R3-2
+     - moderate
+     - The branch point was placed where the latest partition is earliest.
+       Every path from the clock pin runs monotone to the frame manager, so
+       the rule has no unique answer, and a branch point at the west end
+       leaves the west slices about 129 ps early.
+     - The branch point stands where the longest branch is shortest, and
+       every branch starts at that length.
+     - cts_trunk report of the top's clock tree stage, fourth pass
+   * - R3-3
+     - moderate
+     - The nets from the branch point to the branch buffers have no
+       repeaters; with the branch point at x 240 the east one runs 195 um.
+     - With the branch point where the longest branch is shortest (x 258),
+       no segment of a branch is longer than about 110 um, and a branch
+       that would need more than 60 um over the longest length gets a like
+       stage instead.
+     - signoff clocks (slew), fourth pass
+   * - R3-4
+     - moderate
+     - Detours are sized at 0.5 ps/um, but a detour inside one stage adds
+       only 0.08 to 0.14 ps/um once routed at double width, so a 5 ps
+       balance is not reached by the planned lengths.
+     - The branch trim measures the delay of each branch's added length
+       after every step and sizes the next from it. The partitions are
+       measured again on global routes at SS and FF.
+     - taps report of the top's tap stage, make clock-report, fourth pass
+   * - R3-5
+     - moderate
+     - Plain -min input and output delays against a propagated clock count
+       from the clock edge at the partition pin, not from the registers'
+       mean arrival, so -min -50 on the outputs never binds.
+     - The partitions' constraints give every port delay against the mean
+       register arrival of the layout (sign-off's at_mean_arrival), which
+       the changed plan did not state. The plan now says so; no change.
+     - make flat-timing (hold across the partition boundaries), fourth pass
+   * - R3-6
+     - minor
+     - The top's first flop after the frame manager's exit latch may be a
+       pclk flop, and a clk to pclk path could go untimed in shift mode.
+     - The shift constraints bound every path between clk and pclk to one
+       period with the hold check dropped; the exit latch launches on the
+       falling edge. No change.
+     - signoff slack (shift), scan shift on the final netlists, fourth pass

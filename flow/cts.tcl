@@ -49,18 +49,30 @@ foreach inst [$block getInsts] {
 # clock tree
 # The platform estimates clock wire at 51 ohm/um, three times M5, which is
 # where the tree is routed.
-# Clock buffers are LVT. In RVT the slice's tree took 390 ps from its pin
-# to the registers, which left too little of the 595 ps insertion cap for
-# the top's trunk from the southwest corner.
+# Clock buffers and gates are SLVT. With LVT buffers and RVT gates the
+# slice's registers were clocked 368 ps after its pin at SS on placement
+# estimates, 238 ps in SLVT, against 250 ps inside a partition.
 set_wire_rc -clock -layer M5
-set clock_suffix $vt_suffix(LVT)
+set clock_suffix $vt_suffix(SLVT)
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regsub {^(ICGx[0-9]+_ASAP7_75t_)R$} $master "\\1$clock_suffix" gate]} {
+    $inst swapMaster [$db findMaster $gate]
+  }
+}
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_$clock_suffix \
   -buf_list [list BUFx12f_ASAP7_75t_$clock_suffix BUFx16f_ASAP7_75t_$clock_suffix] \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 60 \
+  -sink_clustering_max_diameter 30 \
   -repair_clock_nets
+
+# The tree's upper nets in the slice span up to 100 um and left 173 clock
+# pins over 60 ps at SS on placement estimates. Buffering every clock wire
+# over 65 um left 53, and spread the slice's register arrivals from 60 to
+# 81 ps; at 50 um it left 14 and spread them to 105 ps.
+repair_clock_nets -max_wire_length 65
 adopt_region_cells
 detailed_placement
 
@@ -260,7 +272,7 @@ foreach size {2 4 6f 12f 24} {
 }
 set gate_cells {}
 foreach size {1 2 3 4} {
-  lappend gate_cells [$db findMaster ICGx${size}_ASAP7_75t_$primary_suffix]
+  lappend gate_cells [$db findMaster ICGx${size}_ASAP7_75t_$clock_suffix]
 }
 set added 0
 foreach pass {1 2} {

@@ -1,19 +1,21 @@
 # top clock trunk
 # Sourced by flow/cts.tcl at the top, after the register tree stands. The
 # partitions' clock pins were taken off the clock net before the tree was
-# built. Here a buffered trunk runs from the clock pin at the southwest
-# corner north through the west channel to the spine, then east along it,
-# with one tap for each pair of slices and one for the frame manager. Each
-# tap is then padded until the partition's registers, at its pin arrival
-# plus the partition's own insertion delay, meet the mean arrival of the
-# top's registers at SS.
+# built. The trunk runs from the clock pin at the southwest corner north
+# through the west channel to the spine, then east along it to a branch
+# point. Every partition pin gets a branch of the same stages from there: a
+# branch buffer on the spine and a landing buffer 4 um outside the pin.
+# Every branch has the length of the longest, a near partition's as a
+# detour along the spine, and an early partition's branch is lengthened
+# until every partition's registers meet one arrival at SS.
+# Balanced by wire and like stages, the taps track from SS to FF, where the
+# delay pads of the third pass did not. The top's own tree hangs on the
+# branch point too, behind as many like stages as it needs.
 
-# BUFx24 every 120 um: at 60 um with BUFx16f the buffers' own delay made
-# the line 0.65 ps/um, and the frame manager's tap came 390 ps after the
-# clock pin.
 set trunk_master [$db findMaster BUFx24_ASAP7_75t_$clock_suffix]
-set trunk_spacing 120.0
+set trunk_spacing 100.0
 set trunk_count 0
+set trunk_tolerance 5.0
 
 proc um_point {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -52,7 +54,7 @@ proc trunk_line {in_net points} {
   return $net
 }
 
-# mean insertion delay of a partition, from its view at SS
+# clock insertion of a partition at SS, from its view
 proc partition_insertion {master} {
   set file $::block_lib($master,ss)
   set channel [open $file]
@@ -83,25 +85,19 @@ proc top_register_mean {} {
   return [expr {$sum / $count}]
 }
 
-proc partition_offsets {} {
+# arrival of each partition's registers at SS: pin arrival plus insertion
+proc partition_arrivals {} {
   estimate_parasitics -placement
-  set mean [top_register_mean]
-  set offsets {}
+  set arrivals {}
   foreach {pin insertion} $::partition_pins {
     set arrival [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]
-    dict set offsets $pin [expr {$arrival + $insertion - $mean}]
+    dict set arrivals $pin [expr {$arrival + $insertion}]
   }
-  return $offsets
+  return $arrivals
 }
 
-# trunk
-set clock_port [$block findBTerm clk]
-set port_net [$clock_port getNet]
-set port_box [[lindex [$clock_port getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
-
-# Each tap ends 4 um outside the partition edge that holds its pin.
+# Each landing buffer stands 4 um outside the partition edge that holds its
+# pin.
 proc landing_point {pin} {
   lassign [um_point $pin] x y
   set box [[$pin getInst] getBBox]
@@ -120,122 +116,276 @@ proc landing_point {pin} {
   return [list [expr {$x + [lindex $offset 0]}] [expr {$y + [lindex $offset 1]}]]
 }
 
+# trunk
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+
+# The spine line runs at the height of the frame manager's pin.
 set partition_pins {}
-set taps {}
+set landings {}
 foreach {pin net} $partition_clocks {
   set master [[$pin getInst] getMaster]
   lappend partition_pins $pin [partition_insertion [$master getName]]
-  lassign [landing_point $pin] x y
-  dict lappend taps [format %.3f $x] [list $pin $y]
-}
-# The spine line runs at the height of the frame manager's pin.
-foreach {pin net} $partition_clocks {
-  if {[string match *fmgr* [[[$pin getInst] getMaster] getName]]} {
+  dict set landings $pin [landing_point $pin]
+  if {[string match *fmgr* [$master getName]]} {
     set spine_y [lindex [um_point $pin] 1]
+    set spine_east [expr {[lindex [dict get $landings $pin] 0] - 2.0}]
   }
+}
+set spine_west [expr {$port_x + 2.0}]
+
+# The branch point stands where the longest branch is shortest, and every
+# branch starts at that length.
+proc branch_length {pin branch_x} {
+  lassign [dict get $::landings $pin] x y
+  return [expr {abs($x - $branch_x) + abs($y - $::spine_y)}]
+}
+set branch_x $spine_west
+set longest inf
+for {set x $spine_west} {$x <= $spine_east} {set x [expr {$x + 1.0}]} {
+  set length 0.0
+  foreach {pin insertion} $partition_pins {
+    set length [expr {max($length, [branch_length $pin $x])}]
+  }
+  if {$length < $longest} {
+    set longest $length
+    set branch_x $x
+  }
+}
+foreach {pin insertion} $partition_pins {
+  dict set branch_direct $pin [branch_length $pin $branch_x]
 }
 
 # The first buffer stands at the pin, since the pin's own driver is weak.
 set root_net [trunk_buffer $trunk_master $port_net $port_x [expr {$port_y + 1.0}]]
-set west [trunk_line $root_net [list [list $port_x $port_y] [list $port_x $spine_y]]]
+set trunk_net [trunk_line $root_net [list [list $port_x $port_y] [list $port_x $spine_y] [list $branch_x $spine_y]]]
 
-# The spine line keeps its buffer spacing past the taps. Each tap takes the
-# spine net that passes its x.
-set spine_net $west
-set position 0.0
-set east_x $port_x
-foreach tap_x [lsort -real [dict keys $taps]] {
-  while {$east_x + $trunk_spacing - $position < $tap_x} {
-    set east_x [expr {$east_x + $trunk_spacing - $position}]
-    set position 0.0
-    set spine_net [trunk_buffer $trunk_master $spine_net $east_x $spine_y]
-  }
-  set position [expr {$position + $tap_x - $east_x}]
-  set east_x $tap_x
-  foreach item [dict get $taps $tap_x] {
-    lassign $item pin pin_y
-    set tap_net [trunk_buffer $trunk_master $spine_net $tap_x $spine_y]
-    set tap_net [trunk_line $tap_net [list [list $tap_x $spine_y] [list $tap_x $pin_y]]]
-    $pin connect $tap_net
+# branch point: one buffer for the branches west of it, one for those east,
+# and one for the top's own tree
+set branch_nets(west) [trunk_buffer $trunk_master $trunk_net $branch_x $spine_y]
+set branch_nets(east) [trunk_buffer $trunk_master $trunk_net $branch_x $spine_y]
+set top_net [trunk_buffer $trunk_master $trunk_net $branch_x $spine_y]
+
+# The clock net repair buffered the wire from the clock pin to the root of
+# the top's tree (wire and max_length cells). The root stands near the
+# branch point, so those buffers are taken out and the root hangs on the
+# branch point directly.
+set top_loads {}
+set wire_buffers {}
+set nets [list $port_net]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match clock_trunk_* [$inst getName]]} {
+      continue
+    }
+    if {[regexp {^(wire|max_length)[0-9]+$} [$inst getName]]} {
+      lappend wire_buffers $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      lappend top_loads $iterm
+    }
   }
 }
+foreach iterm $top_loads {
+  $iterm disconnect
+  $iterm connect $top_net
+}
+foreach inst $wire_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# The branch buffer of a branch that is lengthened stands on the spine
+# past its landing point, or behind the branch point where the spine ends
+# first, so that the branch runs there and back.
+proc branch_point {pin length} {
+  lassign [dict get $::landings $pin] x y
+  set direct [branch_length $pin $::branch_x]
+  set extra [expr {max(0.0, ($length - $direct) / 2.0)}]
+  set side [expr {$x >= $::branch_x ? 1.0 : -1.0}]
+  if {$extra == 0.0} {
+    set along [expr {$length / 2.0}]
+    if {$along <= abs($x - $::branch_x)} {
+      return [list [expr {$::branch_x + $side * $along}] $::spine_y]
+    }
+    return [list $x $::spine_y]
+  }
+  set beyond [expr {$x + $side * $extra}]
+  if {$beyond >= $::spine_west && $beyond <= $::spine_east} {
+    return [list $beyond $::spine_y]
+  }
+  set behind [expr {$::branch_x - $side * $extra}]
+  return [list [expr {min(max($behind, $::spine_west), $::spine_east)}] $::spine_y]
+}
+
+set branch_buffers {}
+set branch_lengths {}
+set branch_stages {}
+foreach {pin insertion} $partition_pins {
+  lassign [dict get $landings $pin] x y
+  set side [expr {$x >= $branch_x ? "east" : "west"}]
+  dict set branch_lengths $pin $longest
+  dict set branch_stages $pin 0
+  lassign [branch_point $pin $longest] bx by
+  set mid_net [trunk_buffer $trunk_master $branch_nets($side) $bx $by]
+  dict set branch_buffers $pin [list [[$mid_net getFirstOutput] getInst]]
+  set landing_net [trunk_buffer $trunk_master $mid_net $x $y]
+  $pin connect $landing_net
+}
+
+# A moved buffer leaves its spine region and joins the one it lands in.
+# The length kept is the one that the spine's ends allow.
+proc move_branch {pin length} {
+  lassign [branch_point $pin $length] x y
+  foreach inst [dict get $::branch_buffers $pin] {
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  }
+  lassign [dict get $::landings $pin] landing_x landing_y
+  dict set ::branch_lengths $pin [expr {abs($x - $::branch_x) + abs($x - $landing_x) + abs($landing_y - $::spine_y)}]
+}
+
+# A branch that would need more than 60 um over the longest length, about
+# one stage's delay, gets one more stage beside its branch buffer instead.
+# A late branch may be shortened down to its direct length.
+proc add_branch_stage {pin} {
+  set first [lindex [dict get $::branch_buffers $pin] 0]
+  lassign [$first getLocation] x y
+  set out_net [[$first findITerm Y] getNet]
+  set loads [$out_net getITerms]
+  set net [trunk_buffer $::trunk_master $out_net [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  set inst [[$net getFirstOutput] getInst]
+  foreach iterm $loads {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  dict lappend ::branch_buffers $pin $inst
+  dict incr ::branch_stages $pin
+}
+
+# branch trim
+# Every partition is brought to the latest arrival by lengthening its
+# branch. The delay of a length of branch is measured on each partition,
+# since a detour adds wire to both of its segments.
+proc trim_branches {target} {
+  for {set round 0} {$round < 6} {incr round} {
+    set arrivals [partition_arrivals]
+    set done 1
+    foreach {pin insertion} $::partition_pins {
+      set offset [expr {[dict get $arrivals $pin] - $target}]
+      if {abs($offset) <= $::trunk_tolerance} {
+        continue
+      }
+      set done 0
+      set length [dict get $::branch_lengths $pin]
+      # about 0.3 ps a micron on the first step, measured after it
+      if {[dict exists $::branch_rates $pin]} {
+        set rate [dict get $::branch_rates $pin]
+      } else {
+        set rate 0.3
+      }
+      set direct [dict get $::branch_direct $pin]
+      set new_length [expr {max($direct, $length - $offset / $rate)}]
+      if {$new_length > $::longest + 60.0 && [dict get $::branch_stages $pin] < 2} {
+        add_branch_stage $pin
+        continue
+      }
+      if {abs($new_length - $length) < 1.0} {
+        continue
+      }
+      move_branch $pin $new_length
+      dict set ::branch_steps $pin [list $length [dict get $arrivals $pin]]
+    }
+    if {$done} {
+      return
+    }
+    adopt_region_cells
+    detailed_placement
+    set moved [partition_arrivals]
+    dict for {pin step} $::branch_steps {
+      lassign $step old_length old_arrival
+      set change [expr {[dict get $::branch_lengths $pin] - $old_length}]
+      if {abs($change) > 1.0} {
+        set rate [expr {([dict get $moved $pin] - $old_arrival) / $change}]
+        if {$rate > 0.05} {
+          dict set ::branch_rates $pin $rate
+        }
+      }
+    }
+    set ::branch_steps {}
+  }
+}
+
 adopt_region_cells
 detailed_placement
-
-# tap balance
-# A tap that is early gets a delay buffer in front of its partition pin,
-# sized to the remaining offset. Where every partition is late, the top's
-# own tree is delayed by buffers between the clock pin and its root.
-set pad_masters {}
-foreach size {2 4 6f 12f} {
-  lappend pad_masters [$db findMaster BUFx${size}_ASAP7_75t_$clock_suffix]
+set branch_rates {}
+set branch_steps {}
+set arrivals [partition_arrivals]
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set top_mean [top_register_mean]
+if {$top_mean > $target} {
+  set target $top_mean
 }
-set offsets [partition_offsets]
-set latest [tcl::mathfunc::max {*}[dict values $offsets]]
+trim_branches $target
+
+# The top's own registers are delayed by like stages at the branch point
+# until they meet the partitions; the partitions then follow the last
+# stage's overshoot.
+set delayed 0
 set top_loads {}
-foreach iterm [$port_net getITerms] {
-  if {![string match clock_trunk_* [[$iterm getInst] getName]]} {
-    lappend top_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+foreach iterm [$top_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend top_loads $iterm
   }
 }
-set delayed 0
-while {$latest > $tolerance && $delayed < 20} {
-  set buffer [sta::sta_to_db_inst [insert_buffer \
-    -buffer_cell [$trunk_master getName] \
-    -load_pins $top_loads \
-    -location [list $port_x [expr {$port_y + 2.0}]] \
-    -buffer_name clock_top_delay_$delayed \
-    -net_name clock_top_delay_$delayed]]
-  [[$buffer findITerm Y] getNet] setSigType CLOCK
-  set top_loads [get_pins [$buffer getName]/A]
+while {[top_register_mean] < $target - $trunk_tolerance && $delayed < 12} {
+  set delay_net [trunk_buffer $trunk_master $top_net $branch_x $spine_y]
+  foreach iterm $top_loads {
+    $iterm disconnect
+    $iterm connect $delay_net
+  }
+  set top_net $delay_net
   incr delayed
   adopt_region_cells
   detailed_placement
-  set offsets [partition_offsets]
-  set latest [tcl::mathfunc::max {*}[dict values $offsets]]
+  estimate_parasitics -placement
 }
-
-set padded 0
-foreach {pin insertion} $partition_pins {
-  set pin_name [[$pin getInst] getName]/clk
-  set tries 0
-  # Pads stand at the tap's end outside the partition, not on its edge.
-  while {[dict get $offsets $pin] < -$tolerance && $tries < 12} {
-    lassign [landing_point $pin] x y
-    set buffer [sta::sta_to_db_inst [insert_buffer \
-      -buffer_cell [[lindex $pad_masters end] getName] \
-      -load_pins [get_pins $pin_name] \
-      -location [list $x $y] \
-      -buffer_name clock_tap_pad_$padded \
-      -net_name clock_tap_pad_$padded]]
-    [[$buffer findITerm Y] getNet] setSigType CLOCK
-    incr padded
-    incr tries
-    set best ""
-    set best_offset inf
-    foreach master $pad_masters {
-      replace_cell [$buffer getName] [$master getName]
-      set offset [dict get [partition_offsets] $pin]
-      if {abs($offset) < abs($best_offset)} {
-        set best $master
-        set best_offset $offset
-      }
-    }
-    replace_cell [$buffer getName] [$best getName]
-    set offsets [partition_offsets]
-  }
+set top_mean [top_register_mean]
+if {$top_mean > $target + $trunk_tolerance} {
+  set target $top_mean
+  trim_branches $target
 }
 adopt_region_cells
 detailed_placement
-set offsets [partition_offsets]
+set arrivals [partition_arrivals]
+
+# The trunk and branches are routed at double width and spacing.
+create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+foreach net [$block getNets] {
+  if {[string match clock_trunk_* [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
 
 set report [open $report_dir/cts_trunk.rpt w]
-puts $report [format "trunk %d buffers, top tree delayed by %d buffers, %d tap pads" $trunk_count $delayed $padded]
-puts $report [format "top register mean arrival %.1f ps at SS" [top_register_mean]]
+puts $report [format "trunk and branches %d buffers, branch point at x %.1f um on the spine at y %.1f um, top tree delayed by %d stages" \
+  $trunk_count $branch_x $spine_y $delayed]
+puts $report [format "target %.1f ps, top register mean arrival %.1f ps at SS" $target [top_register_mean]]
 foreach {pin insertion} $partition_pins {
   set name [[$pin getInst] getName]
   set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-  puts $report [format "%-10s pin %6.1f ps + insertion %6.1f ps = %6.1f ps, %+6.1f ps from the top's mean" \
-    $name $arrival $insertion [expr {$arrival + $insertion}] [dict get $offsets $pin]]
+  puts $report [format "%-10s branch %6.1f um, %d added stages, pin %6.1f ps + insertion %6.1f ps = %6.1f ps, %+6.1f ps from the target" \
+    $name [dict get $branch_lengths $pin] [dict get $branch_stages $pin] $arrival $insertion [dict get $arrivals $pin] [expr {[dict get $arrivals $pin] - $target}]]
 }
 close $report

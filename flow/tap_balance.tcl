@@ -1,18 +1,18 @@
 # top clock taps on global-route parasitics
 # Sourced by flow/taps.tcl at the top, after a global route and
-# estimate_parasitics -global_routing, with an incremental route open. The clock tree stage balanced the
-# trunk's taps on placement estimates at SS. On the global routes the trunk
-# (BUFx24 every 120 um, routed on M6 and M7) came out 25 ps faster at FF
-# and the top tree's run from the clock pin to its root 35 ps slower, so
-# the partitions' registers were clocked well before the spine registers
-# that take their outputs. Hold at FF binds those paths; setup has hundreds
-# of picoseconds on them. Here each tap is measured again at SS and FF on
-# the global routes: the partition's registers, at its pin arrival plus the
-# insertion of its view, against the top registers' mean arrival at the
-# same corner.
+# estimate_parasitics -global_routing, with an incremental route open. The
+# clock tree stage balanced the trunk's branches on placement estimates at
+# SS. In the third pass, whose taps were balanced by delay pads, the trunk
+# came out 25 ps faster at FF on the global routes and the top tree's run
+# from the clock pin to its root 35 ps slower, so the partitions' registers
+# were clocked well before the spine registers that take their outputs.
+# Hold at FF binds those paths; setup has hundreds of picoseconds on them.
+# Here each tap is measured again at SS and FF on the global routes: the
+# partition's registers, at its pin arrival plus the insertion of its view,
+# against the top registers' mean arrival at the same corner.
 
 set tap_tolerance 8.0
-set tap_pad_limit 12
+set tap_pad_limit 2
 
 proc tap_view_insertion {master corner} {
   set file $::block_lib($master,$corner)
@@ -106,10 +106,9 @@ set tap_rpt $report_dir/taps.rpt
 file delete $tap_rpt
 set offsets [tap_report $tap_rpt "on global-route parasitics, as the clock tree stage left them"]
 
-set tap_pad_masters {}
-foreach size {2 4 6f 12f} {
-  lappend tap_pad_masters [$db findMaster BUFx${size}_ASAP7_75t_L]
-}
+# A tap that still misses gets one more stage of the trunk's own kind, so
+# that it keeps tracking across the corners.
+set tap_pad_masters [list [$db findMaster BUFx24_ASAP7_75t_$vt_suffix(SLVT)]]
 set route_pads 0
 # A pad delays a partition about twice as much at SS as at FF, so one
 # corner can be balanced only at the other's cost. A partition clocked

@@ -21,6 +21,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # boundary
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The top drives the clock pin from a landing buffer of its trunk beside it.
+set_driving_cell -lib_cell BUFx24_ASAP7_75t_SL -pin Y [get_ports clk]
 set_load 5 [all_outputs]
 
 # on-chip variation
@@ -49,4 +51,10 @@ set outputs [get_ports {scan_out* rec_*}]
 set_input_delay {*}$outside -max [expr {0.6 * $clk_period}] $inputs
 set_input_delay {*}$outside -min [expr {0.1 * $clk_period}] $inputs
 set_output_delay {*}$outside -max [expr {0.6 * $clk_period}] $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# The recovered lanes stay unchanged for 50 ps after the mean clock
+# arrival, as the frame manager's spine outputs do, so that the hold cells
+# for the top's spine registers behind them, which can be clocked later
+# than the slice's mean, stand at the slice's pins and not in the spine.
+set_output_delay {*}$outside -min -50 [get_ports rec_*]
