@@ -208,6 +208,233 @@ priority, and writes wait in a two-word queue, so a read and a write never
 meet on one macro, whatever m_axis_tready does. The drain sequencer starts a
 frame only when a frame slot is free.
 
+Levels and sizes
+----------------
+
+The block is built in three levels. The slice and the frame manager are
+hardened partitions, and the top places their five instances and puts its
+own logic in the spine and the channels between them (physical design
+document, section Floorplan). The planned sizes are those of the
+requirements. The synthesized sizes are the standard cells of
+build/<level>/1_synth.v from the synthesis at commit 00497e8, which has the
+RTL with the one change since the freeze (section RTL freeze). Macros and
+partition instances are not counted as cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Macros
+     - Planned cells
+     - Synthesized cells
+     - Flops
+   * - top
+     - kfec
+     - 1
+     - none of its own
+     - 12,000
+     - 7,691
+     - 3,019
+   * - slice
+     - kfec_slice
+     - u_slice0 to u_slice3
+     - 8
+     - 21,000
+     - 21,644
+     - 3,518
+   * - frame manager
+     - kfec_fmgr
+     - u_fmgr
+     - 2
+     - 20,000
+     - 24,965
+     - 5,601
+   * - one of each level
+     -
+     -
+     - 10
+     - 53,000
+     - 54,300
+     - 12,138
+   * - whole block
+     - kfec
+     - four slices, frame manager, top
+     - 34
+     - 116,000
+     - 119,232
+     - 22,692
+
+The synthesized sizes replace the planned ones. TERMS is already at its
+largest value (section Drain), so the frame manager, a quarter above its
+estimate, and the top, a third below it, are neither padded nor cut. The
+first placement (physical design document, section First placement) was run
+at commit 9c7f521, before the last two RTL changes, so its synthesized
+counts of the frame manager and the top differ from these.
+
+The requirements give about 116,000 placed cells for the whole block (four
+slices, the frame manager and the top). The placed count to set against it
+is taken from the final databases of the closing run.
+
+.. placed-cells: to be filled
+
+Cells by unit
+~~~~~~~~~~~~~
+
+Synthesis keeps every unit that a level instantiates directly as a module
+and flattens below it (flow/synth.tcl), so every standard cell of
+1_synth.v lies either in one unit or in the level itself. The counts below
+are made by flow/unit_cells.py from the same synthesis at commit 00497e8.
+The row named after the level holds the cells that it instantiates itself,
+such as port registers, port buffers and tie cells.
+
+.. list-table:: Frame manager (kfec_fmgr)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Share
+   * - u_solver
+     - 8,955
+     - 1,990
+     - 35.9%
+   * - u_egress
+     - 6,377
+     - 935
+     - 25.5%
+   * - u_maps
+     - 6,375
+     - 2,048
+     - 25.5%
+   * - u_drain
+     - 1,054
+     - 210
+     - 4.2%
+   * - u_group
+     - 948
+     - 163
+     - 3.8%
+   * - u_coef
+     - 927
+     - 97
+     - 3.7%
+   * - kfec_fmgr
+     - 329
+     - 158
+     - 1.3%
+   * - total
+     - 24,965
+     - 5,601
+     - 100%
+
+The solver, the egress merge and the erasure maps hold 87% of the frame
+manager's cells and 89% of its flops. The solver holds the eight 128-bit
+working rows of [V^T | I] (1,024 flops), the 512-bit matrix register and a
+128-bit pivot row, and multiplies a whole row by a scalar every cycle with
+sixteen GF(2^8) multipliers. The maps hold both the received and the
+framing-error map of each set (2,048 flops), and each bit has its own write
+and clear logic behind a 16-way row select. The egress merge holds five
+128-bit word registers (the two pending writes, the two-word output queue
+and m_axis_tdata) and computes the CRC-32 over a whole word each cycle,
+which accounts for most of its 1,446 XOR and XNOR cells. The coefficient
+table and the GF(2^8) inverse (kfec_fmgr_coef_table, kfec_fmgr_gf_inverse)
+are constant tables without registers, flattened into the coefficients unit
+and the solver (which has a table of its own), and their cells are counted
+there.
+
+.. list-table:: Slice (kfec_slice)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Share
+   * - u_drain
+     - 7,727
+     - 1,458
+     - 35.7%
+   * - g_set[0].u_set
+     - 6,127
+     - 640
+     - 28.3%
+   * - g_set[1].u_set
+     - 6,127
+     - 640
+     - 28.3%
+   * - u_next_coef_gate, u_current_coef_gate
+     - 2
+     - 0
+     - 0.0%
+   * - kfec_slice
+     - 1,661
+     - 780
+     - 7.7%
+   * - total
+     - 21,644
+     - 3,518
+     - 100%
+
+.. list-table:: Top (kfec), partitions excluded
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Share
+   * - u_matrix_broadcast
+     - 2,132
+     - 1,061
+     - 27.7%
+   * - u_counters
+     - 1,865
+     - 344
+     - 24.2%
+   * - u_ingress
+     - 1,735
+     - 797
+     - 22.6%
+   * - u_distribution
+     - 555
+     - 275
+     - 7.2%
+   * - u_gather
+     - 523
+     - 259
+     - 6.8%
+   * - u_regs
+     - 381
+     - 71
+     - 5.0%
+   * - u_coefficient_path
+     - 308
+     - 151
+     - 4.0%
+   * - u_config_copy
+     - 81
+     - 20
+     - 1.1%
+   * - u_event_path
+     - 76
+     - 33
+     - 1.0%
+   * - four kfec_reset_sync
+     - 24
+     - 8
+     - 0.3%
+   * - kfec
+     - 11
+     - 0
+     - 0.1%
+   * - total
+     - 7,691
+     - 3,019
+     - 100%
+
+The clock gates are counted among the cells: 6 in the frame manager, 14 in
+the slice and 24 in the top.
+
 Partition interfaces
 --------------------
 
@@ -386,10 +613,15 @@ two stream gates have synchronizers of their own beside their pins, because
 one synchronizer cannot reach both edges of the die in a cycle.
 
 Scan has eight chains at the top (scan_in[7:0], scan_out[7:0]). Chain k runs
-through the top's own segment, then slices 0 to 3 and the frame manager,
-each of which has eight chains of its own. A lockup latch sits wherever a
-chain leaves one clock tree for another, at partition exits and between
-pclk and clk. Scan outputs are held low outside shift.
+through slices 0 to 3 and the frame manager, each of which has eight chains
+of its own, and then through the top's own segment, which ends on the top's
+flop nearest scan_out[k]. A lockup latch sits wherever a chain leaves one
+clock tree for another, at partition exits and between pclk and clk, so the
+frame manager's exit reaches the top's first flop with half a shift period.
+Scan outputs are held low outside shift, and every partition's scan_in is
+gated by test_mode at the top, so that it is constant outside test as in
+the RTL, where the partitions' scan_in are tied low. scan_en and test_mode
+each enter every level through a port buffer.
 
 Throughput figures
 ------------------

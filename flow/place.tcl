@@ -66,6 +66,37 @@ global_placement -timing_driven -routability_driven -density $density -pad_left 
 # scan chains
 source flow/scan_stitch.tcl
 
+# scan_en and test_mode port buffers
+# buffer_ports passes over inputs held by case analysis, so these two get
+# theirs here, once the chains are stitched. repair_design below builds
+# the trees behind them.
+set buffer_master [[ord::get_db] findMaster [lindex $port_buffer 0]]
+foreach name {scan_en test_mode} {
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_port_buffer]
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm [lindex $port_buffer 1]] connect $net
+  [$buffer findITerm [lindex $port_buffer 2]] connect $buffered
+  set anchor [nearest_cell {*}[center [$port getBBox]]]
+  $buffer setOrient [$anchor getOrient]
+  $buffer setLocation {*}[$anchor getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
 # electrical repair
 # repair_design leaves nets under case analysis alone, but test_mode and
 # scan_en reach every clock gate and scan flop and need buffers for shift.

@@ -50,6 +50,18 @@ stage_timing $report_dir/route_global_timing.rpt
 
 source flow/port_buffers.tcl
 global_route -start_incremental
+
+# slew and capacitance on the global routes
+# Repaired on placement estimates only, long nets reached 0.6 ns of slew at
+# sign-off. Case analysis is lifted as in the repair stage (flow/eco.tcl),
+# so that the scan nets are repaired too.
+unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
+if {[llength $blocks($level)] > 0} {
+  unset_case_analysis [get_pins {u_slice*/scan_out* u_fmgr/scan_out*}]
+}
+repair_design -slew_margin 10 -cap_margin 10
+read_sdc flow/constraints/${level}_func.sdc
+
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 # At the top the margin is 5 ps: with 15, 672 endpoints, most within a few

@@ -119,13 +119,13 @@ proc nearest_cell {x y} {
   return $nearest
 }
 
-# exit of each chain, at the top the first partition's scan_in
+# exit of each chain
+# At the top the partitions come first and the top's own flops last, so
+# that every chain ends on a rising-edge flop beside its scan_out pin. The
+# frame manager's exit leaves from a lockup latch on the falling edge and
+# has half a shift period to reach the top's first flop.
 for {set k 0} {$k < $chain_count} {incr k} {
-  if {[llength $partitions] > 0} {
-    lassign [[[lindex $partitions 0] findITerm "scan_in\[$k\]"] getAvgXY] found x y
-  } else {
-    lassign [center [[$block findBTerm "scan_out\[$k\]"] getBBox]] x y
-  }
+  lassign [center [[$block findBTerm "scan_out\[$k\]"] getBBox]] x y
   set exit_point($k) [list $x $y]
 }
 
@@ -263,7 +263,32 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
   set exit_latch_cell [nearest_cell {*}$exit_point($k)]
 
+  # partitions in turn
+  # Each partition's scan_in is gated by test_mode, as the partitions gate
+  # their own scan_out, so that it is constant outside test as in the RTL.
+  foreach partition $partitions {
+    set pin [$partition findITerm "scan_in\[$k\]"]
+    set gate [odb::dbInst_create $block $gate_master scan_in_gate_[$partition getName]_$k]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_enable
+    set gated [odb::dbNet_create $block scan_in_gate_[$partition getName]_${k}_y]
+    [$gate findITerm Y] connect $gated
+    $pin connect $gated
+    set anchor [nearest_cell {*}[lrange [$pin getAvgXY] 1 2]]
+    $gate setOrient [$anchor getOrient]
+    $gate setLocation {*}[$anchor getLocation]
+    $gate setPlacementStatus PLACED
+    set output [$partition findITerm "scan_out\[$k\]"]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_link_[$partition getName]_$k]
+      $output connect $previous
+    }
+  }
+
   # flops, each segment closed by a lockup latch
+  # The top's last segment needs none, since the chain leaves the top's
+  # own tree only at the scan_out pin.
   set latches {}
   set counts {}
   foreach segment $segments($k) {
@@ -295,6 +320,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
       }
     }
     lappend counts "$domain [llength $flops]"
+    if {$closing && [llength $partitions] > 0} {
+      continue
+    }
 
     set last [lindex $flops end 0]
     set latch [odb::dbInst_create $block $lockup_master scan_lockup_${domain}_$k]
@@ -307,17 +335,6 @@ for {set k 0} {$k < $chain_count} {incr k} {
     $latch setLocation {*}[$anchor getLocation]
     $latch setPlacementStatus PLACED
     lappend latches [$latch getName]
-  }
-
-  # partitions in turn
-  foreach partition $partitions {
-    [$partition findITerm "scan_in\[$k\]"] connect $previous
-    set output [$partition findITerm "scan_out\[$k\]"]
-    set previous [$output getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block scan_link_[$partition getName]_$k]
-      $output connect $previous
-    }
   }
 
   # scan_out low outside test mode
