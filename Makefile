@@ -60,3 +60,4 @@ report-kfec: $(foreach block,kfec_slice kfec_fmgr,$(foreach corner,$(CORNERS),bu
 -include flow/scan.mk
 -include flow/backend.mk
 -include flow/signoff.mk
+-include eco/eco.mk

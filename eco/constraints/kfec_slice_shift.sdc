@@ -1,0 +1,48 @@
+# generated from flow/constraints/kfec_slice_shift.sdc by eco/scale_period.py
+set clk_period 10000
+
+# clock
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# The flow sets clock_tree_built after the tree is built and reads this file
+# again, so that the clock and port budgets then follow the tree.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# Test mode opens the clock gates. scan_en stays free, so that shift and
+# capture are both timed.
+set_case_analysis 1 [get_ports test_mode]
+
+# boundary
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The top drives the clock pin from a landing buffer of its trunk beside it.
+set_driving_cell -lib_cell BUFx24_ASAP7_75t_SL -pin Y [get_ports clk]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# fakeram_256x128 has a typical view only, so its arcs take 10% each way in
+# place of the 5% above.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# The lockup latch at each chain exit passes its data on the falling edge.
+# Outputs therefore leave 4.5 ns outside, reaching their pin by 5.5 ns, and
+# inputs from the partition before arrive 6 ns after the edge.
+set inputs [get_ports {rst_n scan_en scan_in* ing_* coef_* mtx_* drn_*}]
+set outputs [get_ports {scan_out* rec_*}]
+set_input_delay {*}$outside -max 6000 $inputs
+# As in the functional mode, an input changes no sooner than 98 ps after
+# the edge (the top's register and repeated wire).
+set_input_delay {*}$outside -min 98 $inputs
+set_output_delay {*}$outside -max 4500 $outputs
+set_output_delay {*}$outside -min 0 $outputs
