@@ -120,7 +120,15 @@ for {set round 0} {$round < 5} {incr round} {
   if {[dict size $short_loads] == 0} {
     break
   }
+  # A delay cell takes at most four loads: one in front of 13 SE pins of
+  # the frame manager's scan_en tree gave them 0.38 ns of slew.
+  set groups {}
   dict for {net_name iterms} $short_loads {
+    for {set first 0} {$first < [llength $iterms]} {incr first 4} {
+      lappend groups $net_name [lrange $iterms $first [expr {$first + 3}]]
+    }
+  }
+  foreach {net_name iterms} $groups {
     set net [$block findNet $net_name]
     set cell [odb::dbInst_create $block $hold_master shift_hold_$shift_holds]
     set load_net [odb::dbNet_create $block shift_hold_net_$shift_holds]
@@ -139,7 +147,7 @@ for {set round 0} {$round < 5} {incr round} {
     $cell setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
     $cell setPlacementStatus PLACED
   }
-  utl::info FLW 96 "shift-mode hold, round $round: a delay cell on [dict size $short_loads] nets"
+  utl::info FLW 96 "shift-mode hold, round $round: [expr {[llength $groups] / 2}] delay cells on [dict size $short_loads] nets"
 }
 set_dont_use $dont_use
 read_sdc flow/constraints/${level}_func.sdc

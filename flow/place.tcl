@@ -69,7 +69,11 @@ source flow/scan_stitch.tcl
 # scan_en and test_mode port buffers
 # buffer_ports passes over inputs held by case analysis, so these two get
 # theirs here, once the chains are stitched. repair_design below builds
-# the trees behind them.
+# the trees behind them. The port buffer is held at BUFx2: upsized to BUFx8,
+# it let the repair hang 30 to 59 SE pins on each leaf of the slice's
+# scan_en tree (10 to 19 from the port itself before), and those long
+# leaves across the pin strip under the middle macros left the detailed
+# router 1,000 markers there after twelve passes.
 set buffer_master [[ord::get_db] findMaster [lindex $port_buffer 0]]
 foreach name {scan_en test_mode} {
   set port [$block findBTerm $name]
@@ -95,6 +99,7 @@ foreach name {scan_en test_mode} {
   $buffer setOrient [$anchor getOrient]
   $buffer setLocation {*}[$anchor getLocation]
   $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells ${name}_port_buffer]
 }
 
 # electrical repair
