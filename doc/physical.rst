@@ -673,75 +673,85 @@ the partitions.
 Clock tree
 ----------
 
-Each partition builds its own tree (flow/cts.tcl) from LVT buffers, BUFx24
-at the root and BUFx12f and BUFx16f below, with wires estimated on M5.
+Each partition builds its own tree (flow/cts.tcl) from SLVT buffers,
+BUFx24 at the root and BUFx12f and BUFx16f below, with wires estimated on
+M5, in clusters of at most 30 sinks within 30 um. Its clock gates are
+swapped to SLVT first. Every clock wire over 65 um is then buffered.
 The SRAM clock pins are taken off the net before the tree is built and
 each is then hung on a leaf buffer of its own, fed from the net of the
 nearest register leaf, so that the SRAMs are clocked with the registers.
 Every branch (the registers behind one clock gate, or the ungated ones) is
 then brought within about 10 ps of the mean register arrival by removing a
 delay buffer, changing the gate's size or adding a buffer ahead of the
-gate.
+gate. The partitions' constraints take the clock pin as driven by
+BUFx24_ASAP7_75t_SL, the top's landing buffer beside it.
+
+With LVT buffers, RVT gates and clusters 60 um across, the slice's
+registers were clocked 347 to 405 ps after its pin at SS on placement
+estimates (mean 368 ps), and 176 of its clock pins were over 60 ps of slew
+at TT. The same placement with SLVT buffers and gates and the strong pin
+driver gave 211 to 271 ps (mean 238 ps). Buffering every clock wire over
+65 um took the pins over 60 ps at TT from 170 to 47, and widened the spread
+from 60 to 81 ps; at 50 um none was over and the spread was 105 ps, because
+the buffers fall on some branches of a net and not on others. The trials
+ran the tree stage alone on the third pass's slice placement. The frame
+manager's tree of the fourth pass is clocked 200 ps after its pin at SS,
+with 55 ps of skew and 50.5 ps of clock slew at most at TT (sign-off run of
+the fourth pass, against 259 ps, 49 ps and 111.9 ps in the third).
 
 The top takes the partitions' clock pins off its net in the same way and
-builds the tree of its own registers. A trunk (flow/cts_trunk.tcl) then
-runs from the clock pin at the southwest corner (x = 5.072 on M7) north
-through the west channel to the spine at the height of the frame manager's
-clock pin (y = 121.3) and east along it, with a BUFx24 every 120 um. One tap
-leaves it for each partition and ends 4 um outside the partition's pin
-edge, at x = 111.08 and 323.44 for the slices and y = 121.3 for the frame
-manager. The top's tree is delayed by buffers ahead of its root, and the
-taps that come early are padded, until each partition's pin arrival plus
-its mean insertion delay, taken from its routed view, lies within 10 ps
-of the mean arrival of the top's registers at SS. The tap stage
-(flow/taps.tcl) then routes the top globally and measures each tap again
-on those routes at SS and FF. A pad delays about twice as much at SS as at
-FF, so both corners cannot be balanced at once. A partition clocked early
-is safe for hold on the paths into it, one clocked late on the paths out
-of it. The slices take about 650 inputs from the spine and send 33
-outputs, and are padded until they lie within 8 ps at FF, early at SS. The
-frame manager sends about 630 outputs into the spine and takes about 170;
-padded the same way in the second pass it stayed 39.8 ps early at SS, and
-the top's repair put 1,409 hold cells on the paths from its outputs (run
-record: Top route and the partitions' second repair stage). It is now
-padded while a pad lowers the larger of its offsets at SS and FF. pclk has
-a small tree of its own in the register block and is not balanced against
-clk.
+builds the tree of its own registers. A trunk of BUFx24_ASAP7_75t_SL
+stages (flow/cts_trunk.tcl) then runs from the clock pin at the southwest
+corner (x = 5.072 on M7) north through the west channel to the spine at
+the height of the frame manager's clock pin (y = 121.3) and east along it
+to a branch point, with a stage every 100 um. The branch point stands
+where the longest of the five branches is shortest (x = 258.1). Each
+partition pin gets a branch of the same stages from there: a branch buffer
+on the spine and a landing buffer 4 um outside the pin. Every branch starts
+at the length of the longest, about 173 um; a near partition's runs past
+its landing point along the spine and back. A partition that is early at
+SS (pin arrival plus the mean insertion of its view) has its branch
+lengthened, by moving its branch buffer, until all meet within 5 ps; one
+that would need more than 60 um over the longest length gets another
+stage. The top's own tree hangs on the branch point behind as many like
+stages as it needs, and the buffers that the clock net repair had put on
+the wire from the clock pin to its root are taken out. Trunk and branch
+nets are routed at double width and spacing. The tap stage
+(flow/taps.tcl) then measures each partition again on global routes at SS
+and FF, and may add at most two like stages at a partition's pin. In the
+third pass the taps were balanced by ten delay pads of BUFx2 to BUFx12f,
+which delay about twice as much at SS as at FF, and the partitions came
+13 to 27 ps early at FF and 41 to 76 ps early at SS on global routes.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Plan's budget
-     - At the clock tree stage (SS)
+     - Trial tree stage of the fourth pass (SS, estimates)
    * - clk pin to partition clock pin
      - 300 ps
-     - 340 to 390 ps, 10 trunk buffers, 10 tap pads
+     - 358 to 363 ps to the slices, 398 ps to the frame manager, with two
+       added stages on its branch
    * - partition clock pin to register, slice
-     - 270 ps
-     - 224 ps mean (routed view)
+     - 250 ps
+     - 266 ps mean (the view of the slice's tree stage)
    * - partition clock pin to register, frame manager
-     - 270 ps
-     - 166 ps mean (routed view)
+     - 250 ps
+     - 228 ps mean (the view of its tree stage)
    * - top registers
      -
-     - 563.0 ps mean, 631.1 ps latest, 1 delay buffer ahead of the root
-   * - insertion delay
-     - 570 ps of the 595 ps limit
-     - 631.1 ps (top registers) and 572.7 ps (partitions' mean) on
-       placement estimates
+     - 620.5 ps mean, behind 5 like stages at the branch point
+   * - partitions' registers
+     -
+     - 623.9 to 628.6 ps, within 6 ps of the target of 622.6 ps
 
-Figures are from the third pass's tree stage (run record: Third pass: the
-frame manager's ports, the top's grid and taps). On global routes the
-partitions came 13 to 27 ps early at FF and 41 to 76 ps at SS, and the
-tap stage added 7 pads.
-
-The trunk is estimated on minimum-width M5 wire, at about 0.65 ps/um with
-its buffers, and the plan's 282 ps assumed double-width M6 and M7 at
-0.51 ps/um. The partitions' routed trees are faster than their budget,
-which leaves the insertion delay near the limit. Flat figures across the
-hierarchy from the routed netlists are in the README, from the flat timing
-script's clock report.
+The trial ran the top's tree stage (up to the timing repair) on the fourth
+pass's top placement with the partitions' views of their tree stages,
+which on placement estimates came 75 to 96 ps over the routed views in
+earlier passes, and with the trunk estimated on minimum-width M5. The top
+of the fourth pass was not routed in this pass, so no routed or flat
+figure of the new tree exists yet.
 
 Timing budgets
 --------------

@@ -361,6 +361,27 @@ proc clock_root {iterm} {
   return none
 }
 
+# the chain input of an AND gate whose other input is test_mode, or NULL
+proc gated_input {inst} {
+  set chain_net NULL
+  set gated 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[dict exists $::test_nets [$iterm getNet]]} {
+      set gated 1
+    } else {
+      set chain_net [$iterm getNet]
+    }
+  }
+  return [expr {$gated ? $chain_net : "NULL"}]
+}
+
+proc on_partition {kind item} {
+  return [expr {$kind eq "pin" && [[[$item getInst] getMaster] isBlock]}]
+}
+
 set chain_lengths {}
 set chain_problems {}
 set lockup_latches {}
@@ -378,44 +399,19 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     lappend chain_problems "scan_out\[$k\] is not gated by test_mode"
     continue
   }
-  set chain_net NULL
-  set gated 0
-  foreach iterm [[$item getInst] getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    if {[dict exists $test_nets [$iterm getNet]]} {
-      set gated 1
-    } else {
-      set chain_net [$iterm getNet]
-    }
-  }
-  if {!$gated || $chain_net eq "NULL"} {
+  set chain_net [gated_input [$item getInst]]
+  if {$chain_net eq "NULL"} {
     lappend chain_problems "scan_out\[$k\] is not gated by test_mode"
     continue
   }
-
-  # partitions, from the last
-  set partitions_passed {}
   lassign [scan_source $chain_net] kind item
-  while {$kind eq "pin" && [[[$item getInst] getMaster] isBlock]} {
-    set partition [$item getInst]
-    if {[[$item getMTerm] getName] ne "scan_out\[$k\]"} {
-      lappend chain_problems "chain $k leaves [$partition getName] by [[$item getMTerm] getName]"
-      break
-    }
-    set partitions_passed [linsert $partitions_passed 0 [$partition getName]]
-    lassign [scan_source [[$partition findITerm "scan_in\[$k\]"] getNet]] kind item
-  }
-  if {$partitions_passed ne $partition_order($level)} {
-    lappend chain_problems "chain $k passes the partitions {$partitions_passed}, the plan wants {$partition_order($level)}"
-  }
 
-  # own flops and lockup latches, from the exit back to scan_in
+  # own flops and lockup latches, from the exit back to scan_in, or at the
+  # top to the frame manager's exit
   set length 0
   set clock {}
   set after_latch 0
-  while {1} {
+  while {![on_partition $kind $item]} {
     if {$kind eq "port"} {
       if {$item ne "scan_in\[$k\]"} {
         lappend chain_problems "chain $k starts at $item"
@@ -448,7 +444,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
       break
     }
     set on_chain($name) $k
-    if {$length == 0 && !$after_latch} {
+    if {$length == 0 && !$after_latch && [llength $partition_order($level)] == 0} {
       lappend chain_problems "chain $k leaves from $name without a lockup latch"
     }
     set root [clock_root [$inst findITerm CLK]]
@@ -466,6 +462,31 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set after_latch 0
     incr length
     lassign [scan_source [[$inst findITerm SI] getNet]] kind item
+  }
+
+  # partitions, from the last, each entered through a test_mode gate
+  set partitions_passed {}
+  while {[on_partition $kind $item]} {
+    set partition [$item getInst]
+    if {[[$item getMTerm] getName] ne "scan_out\[$k\]"} {
+      lappend chain_problems "chain $k leaves [$partition getName] by [[$item getMTerm] getName]"
+      break
+    }
+    set partitions_passed [linsert $partitions_passed 0 [$partition getName]]
+    lassign [scan_source [[$partition findITerm "scan_in\[$k\]"] getNet]] kind item
+    if {$kind ne "pin" || ![string match AND2* [[[$item getInst] getMaster] getName]] \
+        || [set chain_net [gated_input [$item getInst]]] eq "NULL"} {
+      lappend chain_problems "scan_in\[$k\] of [$partition getName] is not gated by test_mode"
+      break
+    }
+    lassign [scan_source $chain_net] kind item
+  }
+  if {$partitions_passed ne $partition_order($level)} {
+    lappend chain_problems "chain $k passes the partitions {$partitions_passed}, the plan wants {$partition_order($level)}"
+  }
+  if {[llength $partition_order($level)] > 0 && ($kind ne "port" || $item ne "scan_in\[$k\]")} {
+    set start [expr {$kind eq "pin" ? [[$item getInst] getName] : $item}]
+    lappend chain_problems "chain $k starts at $start"
   }
   lappend chain_lengths $length
 }

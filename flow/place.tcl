@@ -109,6 +109,10 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+set held [get_cells -quiet {scan_en_port_buffer test_mode_port_buffer}]
+if {[llength $held] > 0} {
+  unset_dont_touch $held
+}
 
 # legalization
 # Global placement leaves a few cells of the top's spine regions up to

@@ -15,10 +15,11 @@ name = "shift"
 sdc = ["flow/constraints/kfec_fmgr_shift.sdc"]
 
 # port budgets, as in the SDC
-# The top drives the clock pin from a landing buffer of its trunk beside it.
+# The top drives the clock pin from a BUFx24 landing buffer of its trunk
+# beside it, taken here as the strongest driver that sign-off accepts.
 [[timing.port]]
 name = "clk"
-driver = "BUFx24_ASAP7_75t_SL"
+driver = "BUFx8_ASAP7_75t_SL"
 
 [[timing.port]]
 name = "m_axis_*"
