@@ -94,14 +94,23 @@ repair, which then hung long leaves across the strip; in the second pass
 the port's own BUFx2 driving cell had bounded them. The port buffers of
 scan_en and test_mode are now held at BUFx2 while the trees are built,
 which gave 325 leaf nets of 10 to 19 pins again. The route was stopped
-and the slice rebuilt from placement.
+and the slice rebuilt from placement (commit 5787835). The second route
+did no better: 10,687, 3,796 and 3,666 markers after its first three
+passes, 2,352 of the 3,796 under the middle macros. The scan_en tree was
+therefore not the cause either. The floorplan, grid and cell mix of that
+strip match the second pass's, and its placement density (93% of its nine
+rows) too; what differs there is not yet found. The cells of the slice's
+clock tree and clock gates are SLVT now and were LVT and RVT in the second
+pass, and the kit's SLVT cells can have other pin shapes than their RVT
+twins (a cell swapped to SLVT left nets open in the frame manager's first
+repair stage).
 
 Frame manager
 -------------
 
 The frame manager was rebuilt from its floorplan with the flow of commit
 36191df to 83315d4 (the place stage before the port buffer hold). Its
-first sign-off (SIGNOFF FAIL) found:
+first sign-off (SIGNOFF FAIL, commit 83315d4) found:
 
 - 28 SE pins over the 0.32 ns slew limit, worst 0.380 ns at
   u_solver/rows[195]_reg/SE. The repair stage's shift-mode hold pass puts
@@ -109,8 +118,12 @@ first sign-off (SIGNOFF FAIL) found:
   A delay cell now takes at most four loads, and the repair stage was run
   again.
 - The clock pin's driver, BUFx24_ASAP7_75t_SL in the constraints and
-  BUFx2_ASAP7_75t_R in the configuration; the configuration now names the
-  trunk's landing buffer for clk.
+  BUFx2_ASAP7_75t_R in the configuration. Named in the configuration too,
+  BUFx24 failed the early run ("no mid-size cell (drive 8 at most)"), so
+  the constraints and the configuration now take BUFx8_ASAP7_75t_SL, the
+  strongest that sign-off accepts, for the trunk's BUFx24 landing buffer.
+  The frame manager was built with BUFx24 in its constraints and signed
+  off with BUFx8.
 - One short, VSS to mtx_value[162] on M4 at (0.300, 115.833 um), one M3
   spacing marker (VDD to scan_in[0] at 0.538, 91.800 um) and two M4.AUX.3
   markers at the short, at the west edge pins.
@@ -118,30 +131,49 @@ first sign-off (SIGNOFF FAIL) found:
   failed under them: clock slew at most 50.5 ps at TT (111.9 ps in the
   third pass) and IR drop 0.42% (0.77%).
 
+After the repair stage was run again (commit 5787835) the second sign-off
+(commit dccb1da, with --record) passed timing in both modes, clocks, IR,
+electrical and sdc; it gave SIGNOFF FAIL only because the pending rows of
+clock slew, slew and IR drop had nothing left under them, and the short
+and its markers at the west edge pins were not yet listed. Those rows were
+then replaced. The short's cause: mtx_value[162] sits on M4 at y =
+115.833 um, the height of a row rail, and the first M5 strap pair stands
+at x = 0.3 um with its M2 to M5 via stacks on every rail, across the pin's
+only way in; scan_in[0]'s spacing marker is at the VDD strap of the same
+pair. The pins of the west edge need a keep-out at those via stacks, or
+the first pair must stand further in.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure (sign-off)
      - Third pass
      - Fourth pass, first sign-off
+     - Fourth pass, second sign-off
    * - setup slack at SS
      - +6.5 ps
      - +20.7 ps
+     - +20.5 ps
    * - hold slack (worst of modes and corners)
      - +7.0 ps
      - +7.6 ps
+     - +8.0 ps
    * - clock latency and skew
      - 259 ps, 49 ps
      - 200 ps, 55 ps
+     - 201 ps, 55 ps
    * - clock slew at TT
      - 111.9 ps
+     - 50.5 ps
      - 50.5 ps
    * - IR drop
      - 0.77%
      - 0.42%
+     - 0.42%
    * - placed cells
      - 27,986
      - 27,221
+     - 27,227
 
 Top
 ---

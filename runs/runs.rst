@@ -172,6 +172,47 @@ level has been routed. Area is standard-cell area after placement.
      - 0 router markers; 12 DRC, all the slice's own
      - 2,091 (sign-off cell area)
 
+   * - fourth pass
+     - 83315d4 (repair stage 5787835)
+     - kfec_fmgr
+     - final, sign-off (dccb1da)
+     - +20.5 (shift +281.7)
+     - 0
+     - +8.0 at FF (shift +8.0)
+     - 0
+     - 2 router markers, 1 short; 2 DRC
+     - 4,342 (sign-off cell area)
+   * - fourth pass, first route
+     - 83315d4
+     - kfec_slice
+     - detailed route, stopped after 12 passes
+     - +71.6 (tree stage, estimates)
+     - 0
+     - +10.3 at FF (tree stage)
+     - 0
+     - 1,297 router markers after pass 11, under the middle macros
+     -
+   * - fourth pass, second route
+     - 5787835
+     - kfec_slice
+     - detailed route, 3,666 markers after pass 2
+     - +71.4 (tree stage, estimates)
+     - 0
+     - +10.3 at FF (tree stage)
+     - 0
+     - 3,666 router markers after pass 2, under the middle macros
+     -
+   * - dry-run ECO at 943 ps
+     - 00497e8 (third pass databases)
+     - all
+     - one ECO round each
+     - slice +7.9, frame manager +6.2, top +30.2 at 943 ps
+     - 0
+     - unchanged
+     - 0
+     - slice 2 router markers, frame manager 0
+     - 20, 1 and 0 cells touched
+
 Records
 -------
 
@@ -183,3 +224,5 @@ Records
 * First route of every level
 * Top route and the partitions' second repair stage
 * Third pass: the frame manager's ports, the top's grid and taps
+* Timing ECO dry run at 943 ps
+* Fourth pass: the clock structure, the partitions' grids and pins, scan order

@@ -16,18 +16,18 @@ kfec,timed_endpoints,20956
 kfec,wire_length_um,419197
 kfec_fmgr,bench_egress_words_per_kcycle,1000
 kfec_fmgr,bench_ingress_words_per_kcycle,1000
-kfec_fmgr,cell_area_um2,4449.74
+kfec_fmgr,cell_area_um2,4341.62
 kfec_fmgr,core_area_um2,10435.3
 kfec_fmgr,die_area_um2,10458.8
 kfec_fmgr,excepted_endpoints,0
 kfec_fmgr,exceptions,3
-kfec_fmgr,hold_slack_ns,0.006964
+kfec_fmgr,hold_slack_ns,0.007993
 kfec_fmgr,period_ns,0.98
-kfec_fmgr,power_mw,22.2448
-kfec_fmgr,setup_slack_ns,0.006517
+kfec_fmgr,power_mw,22.7925
+kfec_fmgr,setup_slack_ns,0.020459
 kfec_fmgr,synth_cells,24965
 kfec_fmgr,timed_endpoints,30105
-kfec_fmgr,wire_length_um,185465
+kfec_fmgr,wire_length_um,184724
 kfec_slice,bench_egress_words_per_kcycle,1000
 kfec_slice,bench_ingress_words_per_kcycle,1000
 kfec_slice,cell_area_um2,3855.24

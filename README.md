@@ -20,24 +20,25 @@ pixels with ImageMagick.
 ## Status
 
 Every level has been routed and taken to GDS and views, and a whole
-`signoff run --record` has been made on each, in both modes (run records:
-Top route and the partitions' second repair stage; Third pass: the frame
-manager's ports, the top's grid and taps). No level is signed off: every
-miss stands in signoff/pending and below.
+`signoff run --record` has been made on each, in both modes. No level is
+signed off: every miss stands in signoff/pending and below.
 
-In the third pass the frame manager and the top were rebuilt from
-synthesis with the flow and RTL at commit 81b59f6, and the top's repair
-stage was run again with the flow at commit cf367e1: the frame manager's
-ports moved into the spine window, the top got a new power grid, a longer
-east spine region and a tap balance for both corners, and the RTL change
-owed at freeze was made. The slice was not rebuilt: its synthesized
-netlist is unchanged byte for byte, and its build is the second pass's
-(flow of the second pass; the run records list where the flow has changed
-since, among them the port nets held in timing repair, without which the
-committed flow stopped in the slice's route stage). The figures below
-come from the third pass's runs, each level's sign-off with --record
-(runs/signoff.csv); the slice's run of this pass judged its second-pass
-build and gave the same figures.
+The fourth pass (run record: Fourth pass: the clock structure, the
+partitions' grids and pins, scan order) changed the clock structure of
+every level, the partitions' grids, the slice's pins, the top's grid at
+the die edges, the top's scan chain order and the port buffers of scan_en
+and test_mode. The frame manager was rebuilt with it (flow of commit
+83315d4 through routing, repair stage of 5787835) and signed off again at
+commit dccb1da; the figures of the frame manager below are from that run.
+The slice's rebuild did not converge in its detailed route: its markers
+stayed between 1,300 and 1,800 after twelve passes on the first placement
+and at 3,666 after three passes on the second, nearly all in its pin strip
+under the two middle macros, where the second pass's route had cleared.
+Its cause is not yet found (run record), so the slice's figures below are
+still the third pass's run on its second-pass build. The top was placed
+with the new chain order and its new trunk was tried at the clock tree
+stage, but it was not routed; its figures are the third pass's (flow and
+RTL at commit 81b59f6, repair stage at cf367e1).
 
 ![Routed top: the spine between the two slice rows, the frame manager's
 strip at the east edge, partitions drawn as their abstracts](doc/images/kfec_final.png)
@@ -55,21 +56,21 @@ scaled to 1000 pixels with ImageMagick.
 | Starting utilization, slice and frame manager | 52%, 54% | 51.8%, 53.8% | layout figures (clock-report) |
 | Setup at SS, slice | 0 ps | +8.4 ps (shift +281.8 ps) | signoff slack, kfec_slice run, third pass (second pass's build) |
 | Hold at FF, slice | 0 ps | +9.0 ps | signoff slack, kfec_slice run, third pass (second pass's build) |
-| Setup at SS, frame manager | 0 ps | +6.5 ps (shift +288.8 ps) | signoff slack, kfec_fmgr run, third pass |
-| Hold at FF, frame manager | 0 ps | +7.0 ps (shift +7.0 ps) | signoff slack, kfec_fmgr run, third pass |
+| Setup at SS, frame manager | 0 ps | +20.5 ps (shift +281.7 ps); third pass +6.5 ps | signoff slack, kfec_fmgr run, fourth pass |
+| Hold at FF, frame manager | 0 ps | +8.0 ps (shift +8.0 ps) | signoff slack, kfec_fmgr run, fourth pass |
 | Setup at SS, top (partition views) | 0 ps | +53.0 ps; shift -243.1 ps at scan_out[7] | signoff slack, kfec run, third pass |
 | Hold, top (partition views) | 0 ps | +31.1 ps at SS, +5.1 ps at FF; shift +31.3 ps at SS, +5.1 ps at FF | signoff slack, kfec run, third pass |
 | Flat timing across the hierarchy | 0 ps | setup +2.7 ps at SS; hold -50.8 ps at SS, -72.5 ps at FF (top distribution stage to the slices' port registers) | make flat-timing, third pass |
-| Routing markers, slice / frame manager / top | 0 | 5 / 0 / 0 | signoff routing |
-| DRC, slice / frame manager / top | 0 | 4 / 0 / 12 (the slice's own four, in three of its instances, on the 245 windows drawn) | signoff drc |
-| LVS shorts, slice / frame manager / top | 0 | 1 / 0 / 1 (the slice's own) | signoff lvs |
+| Routing markers, slice / frame manager / top | 0 | 5 / 2 / 0 (frame manager: fourth pass, at its west edge pins; slice and top: third pass) | signoff routing |
+| DRC, slice / frame manager / top | 0 | 4 / 2 / 12 (frame manager: fourth pass; top: the slice's own four, in three of its instances, on the 245 windows drawn, third pass) | signoff drc |
+| LVS shorts, slice / frame manager / top | 0 | 1 / 1 / 1 (frame manager: fourth pass; top: the slice's own, third pass) | signoff lvs |
 | Clock insertion across the hierarchy | at most 595 ps | 663.1 ps at SS, 430.6 ps at FF | make clock-report, third pass |
 | Clock skew across the hierarchy | at most 100 ps | 167.8 ps at SS, 112.3 ps at FF | make clock-report, third pass |
-| Clock latency and skew inside a partition | | slice 338 and 65 ps, frame manager 259 and 49 ps | signoff clocks |
+| Clock latency and skew inside a partition | | slice 338 and 65 ps (third pass); frame manager 201 and 55 ps, clock slew 50.5 ps at TT (fourth pass; third 259, 49 and 111.9 ps) | signoff clocks |
 | SLVT share | at most 28% | 1.6% slice, 3.1% frame manager, 1.8% top | layout figures (clock-report), third pass |
-| Static IR drop, slice and frame manager | 0.5% each (of 3% shared) | 0.61% and 0.51%; 0.69% and 0.77% | signoff ir |
+| Static IR drop, slice and frame manager | 0.5% each (of 3% shared) | slice 0.61% and 0.51% (third pass); frame manager 0.42% (fourth pass; third 0.69% and 0.77%) | signoff ir |
 | Static IR drop, top | 2.5% | 1.78% (VDD) and 1.41% (VSS) | signoff ir, kfec run, third pass |
-| Static IR drop, sum per rail | 3% | 2.46% (VDD) and 2.17% (VSS), top and frame manager | make ir-sum, third pass |
+| Static IR drop, sum per rail | 3% | 2.46% (VDD) and 2.17% (VSS), top and frame manager, third pass builds; not rerun with the fourth pass's frame manager | make ir-sum, third pass |
 | Channels between partitions | at most 12 um | 10.07 to 10.12 um | layout figures (clock-report) |
 | Outline | 2:1 | 482.112 x 241.056 um, 116,216.0 um2 | top floorplan |
 | Scan chains | eight a level, flushed | 8 a level, pass on the final netlists of all three levels | scan shift, 6_final (top: third pass) |
@@ -110,64 +111,72 @@ estimate.
 - The project's own flat timing, clock report, layout figures and IR sum
   have run on the final netlists of all three levels (their misses are
   open, below).
-- The frame manager passes sign-off's routing, LVS, DRC, equivalence,
-  structure, crossings, gate-level simulation, bench, coverage, mutants and
-  timing in the functional mode; the top passes routing, IR, structure,
-  crossings, gate-level simulation, bench, coverage, mutants, power,
-  placement, macros, grid, sdc, constrained, exceptions, its functional
-  timing and its shift-mode hold.
+- The frame manager of the fourth pass passes sign-off's timing in both
+  modes, clocks (clock slew 50.5 ps at TT), IR (0.42%), electrical, sdc,
+  equivalence, RTL proof, structure, crossings, gate-level simulation,
+  bench, coverage, mutants and power; the top of the third pass passes
+  routing, IR, structure, crossings, gate-level simulation, bench,
+  coverage, mutants, power, placement, macros, grid, sdc, constrained,
+  exceptions, its functional timing and its shift-mode hold.
+- The timing ECO stage (eco/, make eco) and its dry run at 943 ps on the
+  third pass's routed databases: the slice met 943 ps with 20 of its
+  30,247 cells swapped to LVT, the frame manager with one, the top with
+  none (run record: Timing ECO dry run at 943 ps).
+- Review of the changed clock structure and scan chain order (design
+  review, R3-1 to R3-6), and the size table by unit in the specification.
 - RTL freeze (below), with the one change owed at freeze made.
 
 ### Open
 
 Each miss below stands in signoff/pending with its figure and cause.
+Several are fixed in the flow but their level has not been rebuilt with
+the fix; the item says so.
 
-- Top scan exits: shift-mode setup -243.1 ps at SS at scan_out[7] (8
-  endpoints; -506.9 ps before the repair stage's second run), and 22 slew
-  misses at SS, worst 0.551 ns on the long segments of the buffered exit
-  wires: the frame manager's scan exits leave from a lockup latch on the
-  falling edge, and the shift constraints give the scan_out ports 4.5 ns
-  of the 10 ns period, about 0.27 ns from the frame manager's pins to the
-  ports, where the wires take about 0.5 ns.
+- Top scan exits: shift-mode setup -243.1 ps at SS at scan_out[7] and 22
+  slew misses at SS, worst 0.551 ns, on the buffered exit wires from the
+  frame manager's falling-edge lockup latches (third pass). The flow now
+  ends every chain on the top's own flop beside its scan_out pin, after
+  the partitions; the top has been placed with it, not routed.
 - Clock across the hierarchy: insertion 663.1 ps at SS against 595 ps and
-  skew 167.8 ps against 100 ps (flat clock report); the top's west-end
-  registers are clocked well before the slices' port registers at SS, and
-  flat timing finds hold -50.8 ps (SS) and -72.5 ps (FF) there, which the
-  partition views do not show. 60 of the top's clock pins are over 60 ps
-  of slew at TT.
-- Top equivalence and RTL proof: the partitions' 40 scan_in pins, stitched
-  after synthesis, differ from the synthesised netlist.
-- scan_en has no port buffer at any level (the port buffers are placed
-  before the chains are stitched).
-- Frame manager: IR drop 0.69% and 0.77% against the partition's 0.5%
-  share; 9 clock pins over 60 ps of slew at TT; 10 pins over the 0.32 ns
-  slew limit at SS by under 10 ps.
-- Slice: five routing markers with one short (VSS to mtx_value[71] on M5)
-  and four DRC markers, all at one spot of the pin strip over channel 0,
-  which the top's LVS and DRC see in the slice instances; 91 slew misses
-  at SS and scan_en without a port buffer; IR drop 0.61% and 0.51%; 94
-  clock pins over 60 ps of slew at TT. The slice's route stage has not been
-  run with the committed flow since the first pass.
-- `make signoff` from a clean checkout (every level rebuilt, then every
-  check) has not been run end to end; of the slice's route stage with the
-  committed flow only a session up to its hold repair has run.
-- The partitions' grids need a strap pair at each edge for their IR share,
-  which changes every partition.
-- The slices' rec_ outputs reach the top's gather stage early at FF (hold
-  cells at the top); the frame manager's spine outputs hold for 50 ps, the
-  slices' for 0.
-- The top's sign-off draws 245 of the 1,225 DRC windows; the others have
-  not been checked. Among the rules that the check does not judge (stock
-  blocks break them too), the top's new M8 grid shows four spacing markers
-  (M8.S.6, M8.S.7, M8.S.8) along the north and south die edges, x = 7.1 to
-  428.9 um; their cause is not yet traced.
+  skew 167.8 ps against 100 ps (flat clock report, third pass), flat hold
+  -50.8 ps (SS) and -72.5 ps (FF) into the slices' port registers, 60 of
+  the top's clock pins over 60 ps at TT. The fourth pass's trunk (like
+  stages to a branch point, branches balanced by length) and SLVT
+  partition trees are in the flow; the frame manager's tree is clocked
+  201 ps after its pin, the top has only been tried at its clock tree
+  stage (estimates in the physical design document, section Clock tree).
+- Top equivalence and RTL proof: the partitions' 40 scan_in pins differ
+  from the synthesised netlist (third pass). Every partition scan_in is
+  now gated by test_mode at the top (in the placed top, not yet routed
+  or checked by sign-off).
+- scan_en without a port buffer in the third pass's slice and top; the
+  flow now buffers scan_en and test_mode at every level.
+- Frame manager (fourth pass): one short, VSS to mtx_value[162] on M4, one
+  M3 spacing marker and two M4.AUX.3 markers at its west edge pins, at the
+  via stacks of the first M5 strap pair 0.3 um from the edge.
+- Slice: its fourth-pass route does not converge (above; cause not found).
+  Its third-pass figures stand: five routing markers with one short and
+  four DRC markers in the pin strip over channel 0, whose cause (pins
+  under M5 straps) is fixed in the floorplan; 91 slew misses at SS; IR
+  drop 0.61% and 0.51% (0.33% and 0.38% with the new grid on the
+  third pass's layout, by sign-off's IR script); 94 clock pins over 60 ps
+  at TT.
+- The top's grid at the die edges: the four M8 spacing markers of the
+  third pass were the grid generator's repair straps; the flow now blocks
+  M7 there while the grid is built (the top has not been routed or
+  checked by DRC with it). The top's sign-off draws 245 of the 1,225 DRC
+  windows; the others have not been checked.
+- The IR sum, flat timing and clock report have not been run with any
+  fourth-pass level.
+- `make signoff` from a clean checkout has not been run end to end.
 - The flow's own shift-mode reports and the flat timing's shift sessions
   leave the registers behind clock gates untimed (OpenSTA passes no clock
   edge through an ICG whose SE is held at 1: 15,914 registers in the flat
   shift sessions); sign-off times them.
 - Four mutants of the frame manager's draw and two of its control draw
   survive the bench: the specification leaves their behaviour free or no
-  input through the top can reach it (the run record First route of every level gives each).
+  input through the top can reach it (the run record First route of every
+  level gives each).
 
 ### RTL freeze
 
