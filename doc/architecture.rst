@@ -274,10 +274,14 @@ at commit 9c7f521, before the last two RTL changes, so its synthesized
 counts of the frame manager and the top differ from these.
 
 The requirements give about 116,000 placed cells for the whole block (four
-slices, the frame manager and the top). The placed count to set against it
-is taken from the final databases of the closing run.
-
-.. placed-cells: to be filled
+slices, the frame manager and the top). Sign-off counts 27,657 placed cells
+in the slice (third pass), 27,227 in the frame manager (fourth pass) and
+13,154 at the top (third pass), with tap cells and the buffers of repair
+and the clock trees, which makes 151,009 for the whole block; its logic
+cells across all levels, buffers and taps aside, were 110,454 in the
+third pass's top run (sign-off figure all_levels_cells). Both figures are
+from the sign-off runs named; the closing run will give them for one
+build.
 
 Cells by unit
 ~~~~~~~~~~~~~
