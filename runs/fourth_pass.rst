@@ -136,7 +136,10 @@ After the repair stage was run again (commit 5787835) the second sign-off
 electrical and sdc; it gave SIGNOFF FAIL only because the pending rows of
 clock slew, slew and IR drop had nothing left under them, and the short
 and its markers at the west edge pins were not yet listed. Those rows were
-then replaced. The short's cause: mtx_value[162] sits on M4 at y =
+then replaced, and a run of the checks concerned (--only ir, clocks,
+electrical, lvs, routing, drc, at commit 25ff3f3) passed ir, clocks and
+electrical and left routing, drc and lvs open under the new rows (SIGNOFF
+PARTIAL); the whole run was not repeated. The short's cause: mtx_value[162] sits on M4 at y =
 115.833 um, the height of a row rail, and the first M5 strap pair stands
 at x = 0.3 um with its M2 to M5 via stacks on every rail, across the pin's
 only way in; scan_in[0]'s spacing marker is at the VDD strap of the same

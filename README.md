@@ -30,6 +30,9 @@ the die edges, the top's scan chain order and the port buffers of scan_en
 and test_mode. The frame manager was rebuilt with it (flow of commit
 83315d4 through routing, repair stage of 5787835) and signed off again at
 commit dccb1da; the figures of the frame manager below are from that run.
+With the pending rows updated after it, its remaining misses (one short
+and three markers at its west edge pins) are all listed, as a run of
+those checks at commit 25ff3f3 showed.
 The slice's rebuild did not converge in its detailed route: its markers
 stayed between 1,300 and 1,800 after twelve passes on the first placement
 and at 3,666 after three passes on the second, nearly all in its pin strip
