@@ -455,19 +455,19 @@ keep-out it crosses and one pin pitch more at each cut.
 
    * - Channel
      - Pins
-     - Window (um)
+     - Span of the pins (um), fourth pass
    * - 0
      - 177
-     - x = 15.51 to 35.05
+     - x = 15.42 to 35.87
    * - 1
      - 177
-     - x = 66.07 to 85.61
+     - x = 66.97 to 85.21
    * - 2
      - 169
-     - x = 117.07 to 135.72
+     - x = 116.89 to 134.94
    * - 3
      - 169
-     - x = 167.62 to 186.28
+     - x = 167.48 to 186.88
 
 The frame manager's west ports all face the spine. In its own
 coordinates the spine meets the west edge between y = 90.8 and 149.8 um,
