@@ -102,8 +102,12 @@ strip match the second pass's, and its placement density (93% of its nine
 rows) too; what differs there is not yet found. The cells of the slice's
 clock tree and clock gates are SLVT now and were LVT and RVT in the second
 pass, and the kit's SLVT cells can have other pin shapes than their RVT
-twins (a cell swapped to SLVT left nets open in the frame manager's first
-repair stage).
+twins. A third route, of the second tree stage's database with every SLVT
+cell (741) swapped to LVT, gave 11,818 markers after its first pass and
+4,586 after its second, 2,272 of them under the middle macros, so the
+SLVT cells are not the cause either. Left to test are the route stage's
+new slew repair on global routes, the slice's new pins and the recovered
+lanes' hold budget.
 
 Frame manager
 -------------
