@@ -209,9 +209,9 @@ It runs the model's self-test, the macro model test, `signoff run
 signoff/kfec.toml --only lock,design,bench,mutants,coverage`, the flow of
 every level through placement with the stage and floorplan checks and their
 fault tests, `signoff run --early` on every level, and the four-state reset
-simulation of the RTL with its fault run. It took 11.1 minutes on this
-machine's 15 cores, with a top sign-off running beside it (clean clone of
-cf367e1).
+simulation of the RTL with its fault run. It took 12.6 minutes on this
+machine's 15 cores, with a partition's route running beside it (clean
+clone of e32610a; the later commits change only documents and records).
 
 `make -k signoff` builds every level from a clean checkout to GDS and its
 views and runs `signoff run` on each, then the project's own checks. It
