@@ -107,7 +107,11 @@ cell (741) swapped to LVT, gave 11,818 markers after its first pass and
 4,586 after its second, 2,272 of them under the middle macros, so the
 SLVT cells are not the cause either. Left to test are the route stage's
 new slew repair on global routes, the slice's new pins and the recovered
-lanes' hold budget.
+lanes' hold budget. A route of the second pass's tree-stage database with
+this pass's route stage and constraints, which would have separated the
+route stage from the floorplan, stopped in its hold repair (RSZ-3009,
+insert_buffer with no loads, at u_drain/_13091_/Y, after 1,264 hold
+endpoints down to -74.8 ps were found) and gave no figure.
 
 Frame manager
 -------------
