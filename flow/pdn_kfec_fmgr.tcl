@@ -11,7 +11,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
-set strap_offset 0.3
+# The first pair stands about 1 um in from the west edge. At 0.3 um its
+# M2 to M5 via stacks, with their M4 pads, stood 0.16 um east of the ends
+# of the west edge's M4 pins, which sit on every other track; a pin at a
+# rail's height had no way in, and the route left a short there (VSS to
+# mtx_value[162] at 0.300, 115.833 um, fourth pass).
+set strap_offset 1.02
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
