@@ -61,3 +61,4 @@ report-kfec: $(foreach block,kfec_slice kfec_fmgr,$(foreach corner,$(CORNERS),bu
 -include flow/backend.mk
 -include flow/signoff.mk
 -include eco/eco.mk
+-include flow/handoff.mk

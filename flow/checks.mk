@@ -45,7 +45,7 @@ early-kfec: abstract
 $(addprefix early-,$(LEVELS)): early-%: build/%/3_place.odb
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/3_place.odb --out build/signoff/$*.early -j $(THREADS) $(if $(filter kfec,$*),-D views=abstract)
 
-checks: $(addprefix check-stage-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS)) check-faults
+checks: $(addprefix check-stage-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS)) check-faults check-frozen-fault
 
 early: $(addprefix early-,$(LEVELS))
 

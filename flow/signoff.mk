@@ -15,6 +15,9 @@ signoff-kfec_slice: build/kfec_slice/6_final.gds build/kfec_slice/1_synth.v view
 signoff-kfec_fmgr: build/kfec_fmgr/6_final.gds build/kfec_fmgr/1_synth.v views-kfec_fmgr
 signoff-kfec: build/kfec/6_final.gds build/kfec/1_synth.v abstract views-kfec_slice views-kfec_fmgr
 
+# The top's levels check reads the partitions' runs, so they go first.
+signoff-kfec: | signoff-kfec_slice signoff-kfec_fmgr
+
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_RUN_JOBS) > build/signoff/$*.log 2>&1; \

@@ -3,7 +3,8 @@ set_thread_count $threads
 
 set level $::env(LEVEL)
 set corner $::env(CORNER)
-set out_dir build/$level
+set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/$level"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "flow/constraints/${level}_func.sdc"}]
 set view_dir $out_dir/views
 file mkdir $view_dir
 
@@ -14,7 +15,11 @@ if {![info exists std_libs($corner)]} {
 foreach lib [concat $std_libs($corner) $macro_lib] {
   read_liberty $lib
 }
+# BLOCK_DIR names another build folder for the partitions' views (build/eco)
 foreach block $blocks($level) {
+  if {[info exists ::env(BLOCK_DIR)]} {
+    set block_lib($block,$corner) $::env(BLOCK_DIR)/$block/views/${block}_$corner.lib
+  }
   read_liberty $block_lib($block,$corner)
 }
 read_db $out_dir/6_final.odb
@@ -23,7 +28,7 @@ read_db $out_dir/6_final.odb
 # write_timing_model would count an input's driving cell into every arc and
 # hide about 25 ps of hold at the top, so the model is written from a copy
 # of the SDC without set_driving_cell.
-set source [open flow/constraints/${level}_func.sdc]
+set source [open $sdc]
 set copy [open $view_dir/${level}_${corner}_model.sdc w]
 set skipping 0
 while {[gets $source line] >= 0} {

@@ -18,8 +18,10 @@ set_case_analysis 1 [get_ports test_mode]
 
 # boundary
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-# The top drives the clock pin from a landing buffer of its trunk beside it.
-set_driving_cell -lib_cell BUFx24_ASAP7_75t_SL -pin Y [get_ports clk]
+# The top drives the clock pin from a BUFx24 landing buffer of its trunk
+# beside it. Sign-off takes port drivers up to drive 8, so it stands here
+# as BUFx8.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_SL -pin Y [get_ports clk]
 set_load 5 [get_ports {scan_out* coef_* mtx_* drn_* sts_*}]
 set_load 10 [get_ports {m_axis_tdata* m_axis_tuser* m_axis_tvalid m_axis_tlast}]
 
