@@ -37,6 +37,26 @@ set_routing_layers -signal $min_routing_layer-$top_layer -clock M5-$top_layer
 # the real track count.
 set_global_routing_layer_adjustment $min_routing_layer-$top_layer 0.0
 
+# The slice's pin strip under its macros keeps 70% of M2 to M4 for the
+# global router. At the full track count the detailed router stalled there
+# at 1,300 to 4,600 markers (fourth pass, three placements). Note that the
+# router then reports about 15 million M3 and M4 resources, since the
+# reduction wraps in gcells that the macros already block.
+if {$level eq "kfec_slice"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macro_bottom [[$block getDieArea] yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
+    }
+  }
+  set strip [list 0 0 [expr {[[$block getDieArea] xMax] / double($dbu)}] [expr {$macro_bottom / double($dbu)}]]
+  foreach layer {M2 M3 M4} {
+    set_global_routing_region_adjustment $strip -layer $layer -adjustment 0.3
+  }
+}
+
 # global route
 # The slice's first route overflowed by 65 in a few gcells where its first
 # channel meets the pin strip (x 15 to 17 um, y 1 to 6 um). The detailed
