@@ -196,6 +196,14 @@ set_io_pin_constraint -region right:[expr {$middle - $egress_span / 2}]-[expr {$
 
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks {*}[strap_exclusions M6 0.2]
 
+# cells clear of the west pins' first strap pair
+# The pins there stand on every other track. With lockup latches, scan
+# gates and port buffers packed between them and the first strap pair, the
+# router left a short and spacing markers at the pair's via stacks (fourth
+# and fifth pass), so only the row-end taps stand west of 1.62 um along
+# the pin window.
+odb::dbBlockage_create $block [$tap_master getWidth] [expr {round(($west_low - 1.0) * $dbu)}] [expr {round(1.62 * $dbu)}] [expr {round(($west_high + 1.0) * $dbu)}]
+
 # report
 set core_area [expr {$width * $core_height}]
 set memory_area [expr {2 * $memory_width * $memory_height}]

@@ -1,0 +1,76 @@
+Fifth pass: the slice's pin strip and the rebuilt levels
+=========================================================
+
+The fourth pass left the slice's detailed route stalled in its pin strip,
+the frame manager with a short at its west edge pins, and the top placed
+but not routed. This pass found what the slice's route needed, moved the
+frame manager's first strap pair, and rebuilt every level with the
+committed flow.
+
+The slice's pin strip
+---------------------
+
+Four routes of the slice's tree-stage databases, each stopped after its
+first passes, separated the suspects that the fourth pass had left open.
+Each ran at four threads on a copy of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Database and constraints
+     - Route stage
+     - Markers after passes 1, 2, 3 ...
+   * - fourth pass, second placement
+     - fourth pass
+     - committed
+     - 10,687, 3,796, 3,666
+   * - LVT trial (fourth pass)
+     - fourth pass, every SLVT cell as LVT
+     - committed
+     - 11,818, 4,586
+   * - second pass's database
+     - second pass, its own constraints (no rec_ hold budget)
+     - committed
+     - 10,018, 3,095
+   * - no slew repair on global routes
+     - fourth pass
+     - without repair_design on global routes
+     - 10,207
+   * - strip reduction
+     - fourth pass
+     - M2 to M4 at 70% in the pin strip for the global router
+     - 7,712, 1,162, 785, 20, 3, 3, 0
+
+The second pass's own database, routed by the current route stage, stalled
+as the fourth pass's did, so neither the new placement, pins, grid and
+clock tree nor the rec_ hold budget was the cause. The slew repair on
+global routes added 26 buffers and was not the cause either. The strip
+under the macros holds ten rows at 85 to 90% after the tree stage, and 627
+of its cells are hold cells, 454 of them on scan links (SI pins). Without
+a reduction the global router counted the strip's full track count and
+sent through-routes between the two halves along it on M2 and M4, where
+the detailed router then had no room for the pins of that many cells.
+
+With 70% of M2 to M4 kept there, the route cleared in seven passes. The
+global router then reports about 15.5 million M3 and M4 resources against
+0.29 million at the full count: the reduction wraps in the gcells at the
+macros' lower edge, which the macros already block. The demand on M5 and M6
+rose from 8.3% and 34.9% to 11.5% and 37.3%, which is the shift of
+through-routes out of the strip. A reduction of M2 alone gives the
+expected resources (214,873 on M2, the rest unchanged), but no detailed
+route was run with it. The route stage now applies the three-layer
+reduction to the slice (commit 2f901f0).
+
+A tree stage with the scan links' hold repaired at 5 ps of margin instead
+of 15 ps (first pass at 15 ps with the SI pins excluded) inserted 2,935
+hold cells against 3,133, so the margin is not what fills the strip: the
+scan links' hold at FF was down to -41.4 ps before repair. That change
+was not taken.
+
+Frame manager's west edge
+-------------------------
+
+The first M5 strap pair now stands 0.96 um in from the west edge (strap
+offset 1.02 um, 0.3 um before), so that the M2 to M5 via stacks with their
+M4 pads leave the west pins' way in clear (commit 5c1976f).
