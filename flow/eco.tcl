@@ -44,88 +44,10 @@ foreach inst [$block getInsts] {
 # it with the kit's two shorter delay cells.
 source flow/port_buffers.tcl
 global_route -start_incremental
-
-# clock leaves
-# A leaf of a gated subtree could hang 31 registers over 60 um, or stand
-# 40 um from its registers, which gave 100 ps of clock slew at TT (the
-# fifth pass's slice, limit 60 ps). The registers of a leaf whose slew at
-# SS is over 55 ps are split by x into groups at most 25 um wide, each
-# behind a new buffer at its centre. Buffering each such clock pin alone
-# once put 108 buffers into the slice's tree, spread its register arrivals
-# from 58 to 175 ps and cost 285 ps of setup.
-set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt_suffix(SLVT)]
-set group_width [expr {25.0 * [$block getDbUnitsPerMicron]}]
-set leaf_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set sinks {}
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} {
-      continue
-    }
-    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq ""} {
-      continue
-    }
-    set vertex [lindex [$pin vertices] 0]
-    set worst [expr {max($worst, [$vertex slew rise max], [$vertex slew fall max])}]
-    lassign [$inst getLocation] x y
-    lappend sinks [list $x $y $iterm]
-  }
-  if {$worst < 55e-12 || [llength $sinks] < 2} {
-    continue
-  }
-  set sinks [lsort -integer -index 0 $sinks]
-  set left [lindex $sinks 0 0]
-  set span [expr {[lindex $sinks end 0] - $left + 1}]
-  set count [expr {int(ceil($span / $group_width))}]
-  set groups {}
-  foreach sink $sinks {
-    dict lappend groups [expr {int(($count * ([lindex $sink 0] - $left)) / $span)}] $sink
-  }
-  # made by odb, as the shift-mode hold cells below
-  dict for {index members} $groups {
-    set buffer [odb::dbInst_create $block $leaf_master clock_leaf_$leaf_buffers]
-    set leaf_net [odb::dbNet_create $block clock_leaf_net_$leaf_buffers]
-    $leaf_net setSigType CLOCK
-    incr leaf_buffers
-    set x 0
-    set y 0
-    foreach member $members {
-      set x [expr {$x + [lindex $member 0]}]
-      set y [expr {$y + [lindex $member 1]}]
-      set iterm [lindex $member 2]
-      $iterm disconnect
-      $iterm connect $leaf_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf_net
-    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-  }
-  utl::info FLW 97 "clock leaf [$net getName]: [format %.1f [expr {$worst * 1e12}]] ps at SS, [llength $sinks] registers in [dict size $groups] groups"
-}
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set_dont_use $dont_use
-
-# slew on the extracted wires
-# Repaired on placement estimates alone, the fifth pass's slice kept 35
-# pins over the limit at sign-off (worst 0.375 ns), on long scan links and
-# the drain's select nets, which the extracted wires show as sign-off
-# does. The wires that this adds are estimated by wire load until routed.
-unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
-if {[llength $blocks($level)] > 0} {
-  unset_case_analysis [get_pins {u_slice*/scan_out* u_fmgr/scan_out*}]
-}
-repair_design -slew_margin 10 -cap_margin 10
-read_sdc flow/constraints/${level}_func.sdc
-
 # repair_design cannot build trees from the incremental global routes of a
 # database read from file (RSZ-0074), so it works on placement estimates.
 # The scan inputs are held at 0 in this mode too, and the top's run from
@@ -230,6 +152,9 @@ for {set round 0} {$round < 5} {incr round} {
 set_dont_use $dont_use
 read_sdc flow/constraints/${level}_func.sdc
 
+# Clock pin slew is not repaired here. Buffering every clock pin over
+# 60 ps at SS put 108 buffers into the slice's tree, spread its register
+# arrivals from 58 to 175 ps and cost 285 ps of setup.
 
 # changed cells
 # A cell swapped to another Vt keeps its footprint, so it stays in place,
