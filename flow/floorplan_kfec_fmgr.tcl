@@ -200,9 +200,10 @@ place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_t
 # The pins there stand on every other track. With lockup latches, scan
 # gates and port buffers packed between them and the first strap pair, the
 # router left a short and spacing markers at the pair's via stacks (fourth
-# and fifth pass), so only the row-end taps stand west of 1.62 um along
-# the pin window.
-odb::dbBlockage_create $block [$tap_master getWidth] [expr {round(($west_low - 1.0) * $dbu)}] [expr {round(1.62 * $dbu)}] [expr {round(($west_high + 1.0) * $dbu)}]
+# and fifth pass), so only the row-end taps stand west of 1.62 um. With
+# the pin window alone kept clear, 87 cells crowded just below it.
+set core [$block getCoreArea]
+odb::dbBlockage_create $block [$tap_master getWidth] [$core yMin] [expr {round(1.62 * $dbu)}] [$core yMax]
 
 # report
 set core_area [expr {$width * $core_height}]
