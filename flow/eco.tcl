@@ -196,12 +196,23 @@ if {[llength $moved] > 0} {
 # it, the router left 70 spacing markers at M1 and M2 pins of clock nets
 # near the changes and did not clear them in 20 passes. The wires as routed
 # keep at least the default spacing.
+# The top's trunk nets, routed at double width, left 105 'rect only'
+# markers on M5 and M6 after the route stage (fifth pass), so every net that
+# carried a rule is routed again too.
+set rule_nets {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
+    lappend rule_nets $net
   }
 }
-if {[llength $changed] > 0} {
+if {[llength $changed] > 0 || [llength $rule_nets] > 0} {
+  foreach net $rule_nets {
+    dict set rerouted [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
