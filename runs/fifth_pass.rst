@@ -74,3 +74,44 @@ Frame manager's west edge
 The first M5 strap pair now stands 0.96 um in from the west edge (strap
 offset 1.02 um, 0.3 um before), so that the M2 to M5 via stacks with their
 M4 pads leave the west pins' way in clear (commit 5c1976f).
+
+Its route and repair stages of this pass at the old strap offset left
+five and then four markers, all M3 spacing and shorts at the via stacks
+of the pair at 0.96 um beside the scan pins (y = 90.2 to 93.2 um), where
+the lockup latches, the scan_out gates and the port buffers of scan_en and
+test_mode stood between the pins and the pair (87 cells west of 1.62 um
+between y = 80 and 90.8 um alone). A placement blockage now keeps every
+cell but the row-end taps west of 1.62 um over the whole height of the
+core (commit ce1057b), and the frame manager was rebuilt from its
+floorplan with it: its route cleared in 13 passes (11,186, 1,824, 1,528,
+27, 5, 4, 4 ... 1, 1, 0 markers).
+
+The slice's sign-off and its repair stage
+-----------------------------------------
+
+The slice was rebuilt from placement with the route stage's strip
+reduction. Its route cleared in seven passes (8,112, 1,308, 844, 38, 3, 3,
+0 markers) and its repair stage's route in four (1,263, 98, 54, 0). The
+first sign-off of that build (SIGNOFF FAIL, flow of commit 2f901f0)
+passed routing, DRC, LVS and IR, whose pending rows from the third pass
+now fail only because nothing fails under them, and left two misses:
+
+- 35 pins over the 0.32 ns slew limit at SS, worst 0.375 ns at
+  u_drain/_12832_/A2, on the drain's select nets and on long scan links
+  from an SDFHx1 QN pin. The repair stage repairs slew on placement
+  estimates, which undercount those wires.
+- 46 clock pins over 60 ps at TT, worst 105.9 ps at
+  g_set[0].u_set/iss_data[29]_reg/CLK. They hang on three leaves of
+  gated subtrees: a BUFx24 leaf 38 um from its 11 registers
+  (clknet_3_7__leaf of iss_clk) and two BUFx16f leaves of 31 registers
+  each spread over 59 um (next_clk and current_clk of the drain).
+
+A repair stage that split such leaves behind new buffers and repaired slew
+on the extracted wires (commit c59525e) made both worse, and was reverted
+(commit ee98599): repair_design on the extracted wires estimates the new
+nets by wire load, so a BUFx2 that it added was legalized 97 um from its
+load (0.52 ns of slew at u_drain/_12891_/B1); one split leaf moved
+u_drain/s3_last_reg to 403 ps of clock arrival; a hold miss of -7.0 ps at
+FF appeared on a scan link; and at the top the same repair stopped on
+incremental global routes (RSZ-0074). The two misses stand in
+signoff/pending with these causes.

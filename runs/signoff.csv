@@ -16,29 +16,29 @@ kfec,timed_endpoints,20956
 kfec,wire_length_um,419197
 kfec_fmgr,bench_egress_words_per_kcycle,1000
 kfec_fmgr,bench_ingress_words_per_kcycle,1000
-kfec_fmgr,cell_area_um2,4341.62
+kfec_fmgr,cell_area_um2,4414.91
 kfec_fmgr,core_area_um2,10435.3
 kfec_fmgr,die_area_um2,10458.8
 kfec_fmgr,excepted_endpoints,0
 kfec_fmgr,exceptions,3
-kfec_fmgr,hold_slack_ns,0.007993
+kfec_fmgr,hold_slack_ns,0.005304
 kfec_fmgr,period_ns,0.98
-kfec_fmgr,power_mw,22.7925
-kfec_fmgr,setup_slack_ns,0.020459
+kfec_fmgr,power_mw,22.7983
+kfec_fmgr,setup_slack_ns,0.006039
 kfec_fmgr,synth_cells,24965
 kfec_fmgr,timed_endpoints,30105
-kfec_fmgr,wire_length_um,184724
+kfec_fmgr,wire_length_um,187522
 kfec_slice,bench_egress_words_per_kcycle,1000
 kfec_slice,bench_ingress_words_per_kcycle,1000
-kfec_slice,cell_area_um2,3855.24
+kfec_slice,cell_area_um2,3822.34
 kfec_slice,core_area_um2,17695.8
 kfec_slice,die_area_um2,17805
 kfec_slice,excepted_endpoints,0
 kfec_slice,exceptions,3
-kfec_slice,hold_slack_ns,0.00904
+kfec_slice,hold_slack_ns,0.00561
 kfec_slice,period_ns,0.98
-kfec_slice,power_mw,62.3585
-kfec_slice,setup_slack_ns,0.008414
+kfec_slice,power_mw,62.8494
+kfec_slice,setup_slack_ns,0.031243
 kfec_slice,synth_cells,21644
 kfec_slice,timed_endpoints,19916
-kfec_slice,wire_length_um,263650
+kfec_slice,wire_length_um,266091
