@@ -203,6 +203,13 @@ macros.
      - 51.8%
      - 3,272.2 um2 of cells and 2,582 taps (75.3 um2)
 
+The strip under the macros holds ten rows across the whole width, with
+every port register, the hold cells of the inputs and the scan links
+between them, at 85 to 90% after the clock tree stage. Signals between
+the two halves also pass through it. The global router therefore keeps
+70% of M2 to M4 there, which sends the through-routes over the macros on
+M5 and M6 and leaves the strip's tracks to the pins of its own cells.
+
 Frame manager
 ~~~~~~~~~~~~~
 
@@ -246,6 +253,13 @@ W = (A / 0.54 + 2 x 1,404.48) / 239.76.
    * - utilization as built
      - 53.8%
      - 4,015.3 um2 of cells and 2,222 taps (64.8 um2)
+
+No cell but the row-end taps stands west of x = 1.62 um, over the whole
+height of the core. The west edge carries a pin on every other track, and
+the first M5 strap pair stands 0.96 um in from it. With lockup latches,
+scan gates and port buffers packed between the pins and that pair, the
+router left shorts and spacing markers at the pair's via stacks. The
+keep-out takes 363 um2 of the free area.
 
 Spine
 ~~~~~

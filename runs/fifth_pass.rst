@@ -83,8 +83,8 @@ test_mode stood between the pins and the pair (87 cells west of 1.62 um
 between y = 80 and 90.8 um alone). A placement blockage now keeps every
 cell but the row-end taps west of 1.62 um over the whole height of the
 core (commit ce1057b), and the frame manager was rebuilt from its
-floorplan with it: its route cleared in 13 passes (11,186, 1,824, 1,528,
-27, 5, 4, 4 ... 1, 1, 0 markers).
+floorplan with it: its route cleared in ten passes (11,186, 1,824, 1,528,
+27, 5, 4, 4, 1, 1, 0 markers) and its repair stage's route in two (34, 0).
 
 The slice's sign-off and its repair stage
 -----------------------------------------
@@ -115,3 +115,98 @@ u_drain/s3_last_reg to 403 ps of clock arrival; a hold miss of -7.0 ps at
 FF appeared on a scan link; and at the top the same repair stopped on
 incremental global routes (RSZ-0074). The two misses stand in
 signoff/pending with these causes.
+
+The second sign-off of the rebuilt levels, with the pending rows of the
+partitions restated (commit 5cb3ea0), gave SIGNOFF PASS for the frame
+manager (27 checks passed; setup +6.0 ps at SS, hold +5.3 ps at FF, clock
+slew 42.6 ps at TT, IR drop 0.34% and 0.35%) and SIGNOFF OPEN for the
+slice (25 passed; setup +31.2 ps at SS, hold +5.6 ps at FF, IR drop 0.44%
+and 0.47%, open: the clock slew and slew rows).
+
+Top
+---
+
+The top was placed again with the current place stage and the slices'
+and the frame manager's placed views of this pass (their pins and LEF
+were unchanged), and its tree, tap stage, route and repair stage run
+against the routed views of the slice's first build and the frame
+manager's first build of this pass. The trunk report of the tree stage:
+
+::
+
+    trunk and branches 21 buffers, branch point at x 258.1 um on the spine at y 121.3 um
+    target 541.0 ps, top register mean arrival 541.0 ps at SS
+    u_fmgr     branch  222.0 um, 1 added stages, pin  395.1 ps + insertion  145.7 ps =  540.8 ps
+    u_slice0   branch  224.9 um, 0 added stages, pin  365.2 ps + insertion  176.6 ps =  541.8 ps
+
+The route stage stopped after its five passes with 108 markers, 105 of
+them 'rect only' on M5 along the spine, on the trunk's double-width
+wires. The repair stage now routes every net that carried a non-default
+rule again without it (commit 91a02d7), and its route cleared in two
+passes (35, 0). A first run of that repair stage stopped in the slew
+repair on extracted wires of commit c59525e (RSZ-0074 on incremental
+global routes) and was run again after the revert.
+
+The frame manager's rebuild then replaced the build that the top had
+been repaired against. The top's sign-off (commit 5cb3ea0 with the
+partitions' final builds) found:
+
+- hold -8.0 ps at FF from u_gather/gat_data[2]_reg to u_fmgr/gat_data[2]
+  (4 endpoints), the rebuilt frame manager's hold need at its gat_data
+  pins;
+- port skew 55.7 ps against 49 ps at SS at the top's ingress port
+  registers by the west pins (4 of 150);
+- 4 pins over the slew limit at SS, worst 0.338 ns at place6259/Y;
+- equivalence and RTL proof still failing on the 40 partition scan_in
+  pins: in the synthesised netlist and the RTL they are the top's
+  scan_in ports, which are free inputs there, while the layout holds them
+  at 0 through the test_mode gates;
+- the rows of the third pass for the scan exits' shift setup, the top's
+  clock slew and the slice's short had nothing under them: the chain
+  order, the port buffers and the slice's pins fixed them.
+
+The functional constraints hold scan_in at 0 by case analysis, so the
+sign-off configuration now holds scan_in at 0 for the comparison as well
+(hold = scan_en, test_mode and scan_in at 0 under [[inserted]]). A run of
+the equivalence check with it passed (SIGNOFF PARTIAL, equiv 6 of 6).
+
+Flat timing and clock figures
+-----------------------------
+
+``make flat-timing clock-report`` on the final netlists of all three
+levels (partitions by sign-off's extraction, the top by the flow's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third pass
+     - Fifth pass
+   * - setup, func, SS
+     - +2.7 ps
+     - +6.0 ps
+   * - hold, func, TT / FF
+     - -59.8 / -72.5 ps
+     - -22.7 / -49.0 ps
+   * - clock insertion, SS
+     - 663.1 ps
+     - 625.3 ps
+   * - clock skew, SS / TT / FF
+     - 167.8 / 133.3 / 112.3 ps
+     - 194.0 / 162.5 / 146.7 ps
+
+The hold misses are still on the paths from the top's u_distribution
+ing_data registers into the slices' ing_data_q port registers. The
+insertion and skew misses have one cause that the records had not named:
+the trunk balances each partition by the midpoint of the earliest and the
+latest register in its view (slice 133.1 and 220.2 ps rise at SS, 176.6 ps),
+while most of the slice's registers arrive late in that span (its mean
+register arrival is 252.6 ps after the clock port at SS by sign-off). The
+slices' registers therefore land about 75 ps after the top's own
+registers, which the trunk put at 541 ps. The partition's mean arrival,
+not the midpoint, is what the trunk must balance.
+
+Scan shift through every chain of the final netlists passed at all three
+levels (2,832 to 2,838 flops a chain at the top), and failed on the
+faulty netlist as it should. The four-state reset simulation of the final
+netlists passed.

@@ -212,6 +212,46 @@ level has been routed. Area is standard-cell area after placement.
      - 0
      - slice 2 router markers, frame manager 0
      - 20, 1 and 0 cells touched
+   * - fifth pass, strip trial
+     - 2f901f0 (fourth pass's tree database)
+     - kfec_slice
+     - detailed route, seven passes
+     - 
+     - 
+     - 
+     - 0
+     - 0 router markers after pass 7
+     - 
+   * - fifth pass
+     - 2f901f0 to 91a02d7
+     - kfec_slice
+     - sign-off (SIGNOFF OPEN, 5cb3ea0)
+     - +31.2 (sign-off)
+     - 0
+     - +5.6 at FF (sign-off)
+     - 0
+     - 0 router markers, 0 DRC
+     - 3,822 (sign-off cell area)
+   * - fifth pass
+     - 5c1976f to 91a02d7
+     - kfec_fmgr
+     - sign-off (SIGNOFF PASS, 5cb3ea0)
+     - +6.0 (sign-off)
+     - 0
+     - +5.3 at FF (sign-off)
+     - 0
+     - 0 router markers, 0 DRC
+     - 4,415 (sign-off cell area)
+   * - fifth pass
+     - 2f901f0 to 91a02d7
+     - kfec
+     - repair stage, two runs; sign-off
+     - +104.6 (flow's extraction, repair stage)
+     - 0
+     - +3.0 at FF (flow's extraction, repair stage)
+     - 0
+     - 0 router markers after the repair stage
+     - 
 
 Records
 -------
@@ -226,3 +266,5 @@ Records
 * Third pass: the frame manager's ports, the top's grid and taps
 * Timing ECO dry run at 943 ps
 * Fourth pass: the clock structure, the partitions' grids and pins, scan order
+* Fifth pass: the slice's pin strip and the rebuilt levels
+* Project status before the fifth pass (the README's earlier account)

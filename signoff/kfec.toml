@@ -50,10 +50,10 @@ gds = "build/kfec_fmgr/6_final.gds"
 lib = { slow = "build/kfec_fmgr/$views/kfec_fmgr_ss.lib", typical = "build/kfec_fmgr/$views/kfec_fmgr_tt.lib", fast = "build/kfec_fmgr/$views/kfec_fmgr_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after synthesis, and scan_out is tied low in the RTL; the stitched scan_out is gated by test_mode"
+reason = "scan flops are swapped in and the chains stitched after synthesis, and scan_out is tied low in the RTL; the stitched scan_out is gated by test_mode. The RTL wires the scan_in ports to the partitions' scan_in, which the layout gates with test_mode, so scan_in is held at 0 as the functional constraints hold it"
 
 # resets
 [[crossing]]
