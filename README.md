@@ -41,7 +41,7 @@ made.
 | Setup, SS | 0 ps | slice +31.2, frame manager +6.0, top +100.1 | signoff slack |
 | Hold, SS / FF | 0 ps | slice +38.8 / +5.6, frame manager +44.7 / +5.3, top +46.1 / +2.4 | signoff slack |
 | Shift mode setup and hold | 0 ps | slice +303.5 / +5.6, frame manager +288.0 / +5.3, top +1,478.5 / +2.4 | signoff slack |
-| Flat timing, func | 0 ps | setup +6.0 ps at SS; hold -22.7 ps at TT, -49.0 ps at FF (top's distribution registers to the slices' ing_data_q) | make flat-timing |
+| Flat timing, func | 0 ps | top's first repair-stage build: setup +6.0 ps at SS; hold -22.7 ps at TT, -49.0 ps at FF (top's distribution registers to the slices' ing_data_q) | make flat-timing |
 | Clock insertion, flat | at most 595 ps | 625.3 ps at SS (u_slice1/u_drain/s3_sum[58]_reg), 512.9 at TT, 456.1 at FF | make clock-report |
 | Clock skew, flat | at most 100 ps | 194.0 ps at SS, 162.5 at TT, 146.7 at FF | make clock-report |
 | Clock slew at TT | at most 60 ps | slice 105.9 ps (46 of 3,526 pins over), frame manager 42.6 ps, top 49.4 ps | signoff clocks |
@@ -50,9 +50,9 @@ made.
 | Static IR drop, top, and sum per rail | 2.5%, 3% | top 1.79% VDD, 1.42% VSS; with the slice 2.24% and 1.89% | signoff ir, make ir-sum |
 | Routing, DRC and LVS | 0 | slice 0, 0, pass; frame manager 0, 0, pass; top 0, 0 on the 245 of 1,225 windows that the deck drew, pass | signoff routing, drc, lvs |
 | Throughput | 1000 words per kcycle | 1000 ingress, 1000 egress (each level's bench) | signoff bench |
-| Mutants caught (draw, control) | 85%, 70% | slice 93.3%, 95%; frame manager 86.7%, 90% | signoff mutants |
-| Coverage, lines and branches | 90% | slice 100%, 95.2%; frame manager 98.8%, 98.4% | signoff coverage |
-| Placed cells, whole block | about 116,000 | 147,739 (4 x 26,908 slice, 27,523 frame manager, 12,584 top); 110,454 logic cells without buffers and ties | signoff placement figures |
+| Mutants caught (draw, control) | 85%, 70% | slice 93.3%, 95%; frame manager 86.7%, 90%; top 93.3%, 85% | signoff mutants |
+| Coverage, lines and branches | 90% | slice 100%, 95.2%; frame manager 98.8%, 98.4%; top 99.3%, 97.8% | signoff coverage |
+| Placed cells, whole block | about 116,000 | 147,739 (4 x 26,908 slice, 27,523 frame manager, 12,584 top); 110,454 logic cells of all levels after synthesis, buffers and ties aside | signoff placement figures |
 | SLVT share | at most 28% | slice 2.9%, frame manager 4.2%, top 5.5% | stage reports of the repair stage |
 | Scan chains | eight a level, flushed | pass on the final netlists of all three levels (2,832 to 2,838 flops a chain at the top) | make scan-shift-final |
 | Four-state reset | no unknown control output | pass (no control output unknown after reset) | make four-state-6_final |
