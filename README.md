@@ -118,8 +118,9 @@ It runs the model's self-test, the macro model test, `signoff run
 signoff/kfec.toml --only lock,design,bench,mutants,coverage`, the flow of
 every level through placement with the stage, floorplan and frozen-structure
 checks and their fault tests, `signoff run --early` on every level, and the
-four-state reset simulation of the RTL with its fault run. It took 12.6
-minutes on this machine (clean clone of e32610a).
+four-state reset simulation of the RTL with its fault run. It took 16.7
+minutes on this machine, with a sign-off run beside it (clean clone of
+5634ffc).
 
 `make -k signoff` builds every level from a clean checkout to GDS and
 views, runs `signoff run` on each (partitions first), the project's own
