@@ -248,3 +248,31 @@ the slices' ing_valid_q registers.
 
 What was not run: `make signoff` from a clean checkout; the ECO round at
 943 ps on these databases; `signoff run --release` on the frame manager.
+
+ECO round at 943 ps, stopped
+----------------------------
+
+One ECO round (make eco-kfec_fmgr eco-kfec_slice, eco/round.tcl, four
+threads each) was started on the fifth pass's final databases. Its edits,
+on the flow's extraction of each base at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before, at 943 ps
+     - Edits
+     - After the edits, before routing
+   * - frame manager
+     - -31.0 ps, 15 endpoints (u_solver/solve_set_reg to table_value)
+     - 23 cells RVT to LVT of 29,747 (limit 1,487), SLVT 4.2%
+     - +6.2 ps; hold +5.3 ps at FF
+   * - slice
+     - -5.8 ps, 2 endpoints (iss_data[25] to r1_data[200])
+     - 5 cells RVT to LVT of 29,498 (limit 1,474)
+     - +22.7 ps; hold +5.6 ps at FF
+
+The round's detailed route then started at 382,589 markers on the frame
+manager and 428,870 on the slice in its first pass, where the dry run on
+the third pass's databases had started at 0 to 6. Both were stopped; the
+cause was not found. No ECO database, view or sign-off exists.

@@ -32,9 +32,12 @@ was rebuilt from the stage that changed, as the run record says.
 | kfec | SIGNOFF OPEN | port skew, data slew, the slice's level (below) |
 
 The timing ECO revision at 943 ps has its sign-off configurations, frozen
-check and hand-off rules (make eco, make handoff), but no round has run on
-the fifth pass's databases, so it has no figures yet. Release 1.0 is not
-made.
+check and hand-off rules (make eco, make handoff). One round was started on
+the fifth pass's partitions: its Vt swaps took the frame manager from
+-31.0 to +6.2 ps (23 cells) and the slice from -5.8 to +22.7 ps (5 cells)
+at SS on the flow's extraction, but its detailed route began with about
+400,000 markers and was stopped (run record). The ECO revision has no
+routed database or sign-off yet. Release 1.0 is not made.
 
 | Target | Limit | Measured, base (980 ps) | Run |
 |---|---|---|---|
@@ -94,7 +97,7 @@ Each item stands in signoff/pending with its figure and cause.
 - The top's DRC is judged on the 245 of its 1,225 windows that the deck
   draws; the others have not been checked.
 - `make signoff` from a clean checkout has not been run end to end, and
-  the timing ECO revision has not been run on the fifth pass's databases.
+  the timing ECO revision's round does not yet route (above).
 - Four mutants of the frame manager's draw and two of its control draw
   survive the bench: the specification leaves their behaviour free or no
   input through the top can reach it (run record First route of every
