@@ -246,8 +246,9 @@ again on the final build with sign-off's extraction of all three levels:
 the same figures to 0.3 ps, with hold -25.4 ps at FF in shift mode into
 the slices' ing_valid_q registers.
 
-What was not run: `make signoff` from a clean checkout; the ECO round at
-943 ps on these databases; `signoff run --release` on the frame manager.
+What was not run: `make signoff` from a clean checkout. `signoff run
+--release` on the frame manager, the one level with nothing open, gave
+SIGNOFF PASS (28 checks passed, the record check among them).
 
 ECO round at 943 ps, stopped
 ----------------------------

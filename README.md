@@ -27,7 +27,7 @@ was rebuilt from the stage that changed, as the run record says.
 
 | Level | Sign-off verdict | Open |
 |---|---|---|
-| kfec_fmgr | SIGNOFF PASS | nothing |
+| kfec_fmgr | SIGNOFF PASS; `signoff run --release` also SIGNOFF PASS (28 checks) | nothing |
 | kfec_slice | SIGNOFF OPEN | clock slew and data slew (below) |
 | kfec | SIGNOFF OPEN | port skew, data slew, the slice's level (below) |
 
