@@ -114,8 +114,8 @@ tree of its own. The trial figures of this structure are in Killinite-FEC
 physical design, section Clock tree.
 
 The targets across the hierarchy are at most 595 ps of clock insertion and
-at most 100 ps of skew. The insertion of the current build is not yet
-measured (section Figures below).
+at most 100 ps of skew. The fifth pass misses both (section Figures
+below).
 
 Resets
 ------
@@ -193,9 +193,9 @@ The frame manager's exit latch gives its path to the top's first flop half
 a shift period. Every chain then leaves the block from a rising-edge flop
 beside its scan_out pin. Each partition gates its own scan_out with
 test_mode, and the top gates every partition scan_in, so that both are
-constant outside test. At the first stitching the chains held 2,832 to
-2,838 flops (run record: Scan chains at every level). The chains of the
-current build have not been counted in a run record.
+constant outside test. The chains of the fifth pass's top hold 2,832 to 2,838 flops each, and
+shift through every chain of the final netlists passes (run record: Fifth
+pass, section Flat timing and clock figures).
 
 Power
 -----
@@ -401,48 +401,43 @@ interfaces).
 Figures
 -------
 
-No level is signed off. The current flow's top has been placed with the
-trunk and chain order described above but not routed (run record: Fourth
-pass: the clock structure, the partitions' grids and pins, scan order,
-section Top), so none of the figures below is yet measured for the current
-build. The last measurements were made on the third pass's top, whose trunk
-was balanced by delay pads and whose chains began with the top's own
-segment.
+The frame manager is signed off, the slice and the top are open (each
+open item stands in signoff/pending). The figures below are those of the
+fifth pass (run record: Fifth pass: the slice's pin strip and the rebuilt
+levels, sign-off at commits 5cb3ea0 and 5634ffc), which routed every level
+with the trunk and chain order described above.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - Third pass
-     - Run record, section
+     - Fifth pass
    * - clock insertion across the hierarchy, SS
      - at most 595 ps
-     - 663.1 ps
-     - Third pass: the frame manager's ports, the top's grid and taps,
-       Top sign-off
+     - 625.3 ps (flat clock report)
    * - clock skew across the hierarchy, SS
      - at most 100 ps
-     - 167.8 ps
-     - the same
+     - 194.0 ps (flat clock report)
    * - static IR drop of the top
      - 2.5% per rail
-     - 1.78% on VDD, 1.41% on VSS
-     - the same
+     - 1.79% on VDD, 1.42% on VSS
    * - static IR drop, top and worst partition
      - 3% per rail
-     - 2.46% on VDD, 2.17% on VSS
-     - the same record, Repair stage run again for the scan exits
+     - 2.24% on VDD, 1.89% on VSS
    * - shift-mode setup at the scan_out ports, SS
      - 0 ps
-     - -243.1 ps at scan_out[7]
-     - the same
+     - met (top's shift setup +1,478.5 ps)
    * - functional setup of the top, SS
      - 0 ps
-     - +53.0 ps
-     - the same
+     - +100.1 ps
+   * - flat hold across the partition boundary, FF
+     - 0 ps
+     - -49.0 ps, top distribution registers to the slices' ing_data_q
 
 No GDS or view of the ECO revision has been written. One round on the
 third pass's routed databases met 943 ps at every level on the flow's own
-extraction, and sign-off was not run on its result (run record: Timing ECO
-dry run at 943 ps, sections The round and What was not run or failed).
+extraction (run record: Timing ECO dry run at 943 ps). A round on the
+fifth pass's partitions met 943 ps before routing and was stopped in its
+detailed route (run record of the fifth pass, section ECO round at 943 ps,
+stopped).
