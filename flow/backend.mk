@@ -28,7 +28,7 @@ $(foreach level,$(LEVELS),$(eval route-$(level): build/$(level)/5_route.odb))
 $(foreach level,$(LEVELS),$(eval final-$(level): build/$(level)/6_final.gds))
 
 # clock tree and repair at both corners
-build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/cts_trunk.tcl flow/constraints/%_func.sdc $(STAGE_SCRIPTS)
+build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/cts_leaves.tcl flow/cts_trunk.tcl flow/constraints/%_func.sdc $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
 	LEVEL=$* BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/4_cts.log flow/cts.tcl
 
@@ -39,9 +39,13 @@ build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/cts_trunk.tcl flow/cons
 # global route met 788 hold misses down to -82.8 ps at FF on the paths from
 # the partitions into the spine (1,341 hold cells, which overflowed it).
 build/kfec/4_cts.odb: $(foreach block,$(PARTITIONS),$(foreach corner,$(ABSTRACT_CORNERS),build/$(block)/views/$(block)_$(corner).lib))
+# The trunk and the tap stage balance each partition by the mean clock
+# arrival of its registers, which its views stage writes beside each view.
+PARTITION_CLOCKS := $(foreach block,$(PARTITIONS),$(foreach corner,$(ABSTRACT_CORNERS),build/$(block)/views/$(block)_$(corner)_clock.txt))
+build/kfec/4_cts.odb: $(PARTITION_CLOCKS) flow/partition_clock.tcl
 
 # the top's clock taps measured again and padded on global routes
-build/kfec/4_1_taps.odb: build/kfec/4_cts.odb flow/taps.tcl flow/tap_balance.tcl $(COMMON)
+build/kfec/4_1_taps.odb: build/kfec/4_cts.odb flow/taps.tcl flow/tap_balance.tcl flow/partition_clock.tcl $(PARTITION_CLOCKS) $(COMMON)
 	mkdir -p build/kfec/logs build/kfec/reports
 	LEVEL=kfec BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/kfec/logs/4_1_taps.log flow/taps.tcl
 
@@ -55,7 +59,7 @@ build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/port_buffers.tcl $(ST
 
 # timing repair on the extracted routed database, with the changed nets
 # routed again
-build/%/5_1_eco.odb: build/%/5_route.odb flow/eco.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)
+build/%/5_1_eco.odb: build/%/5_route.odb flow/eco.tcl flow/eco_slew.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
 	LEVEL=$* BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_1_eco.log flow/eco.tcl
 
@@ -111,6 +115,7 @@ build/$(1)/views/$(1)_$(2).spef: build/$(1)/views/$(1)_$(2).lib
 	test -f $$@
 endef
 $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
+$(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval build/$(level)/views/$(level)_$(corner)_clock.txt: build/$(level)/views/$(level)_$(corner).lib ; test -f $$@)))
 $(foreach level,$(LEVELS),$(eval build/$(level)/views/$(level).lef: build/$(level)/views/$(level)_ss.lib))
 $(foreach corner,$(VIEW_CORNERS),$(eval build/kfec/views/kfec_$(corner).lib: $(foreach block,$(PARTITIONS),build/$(block)/views/$(block)_$(corner).lib)))
 

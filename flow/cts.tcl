@@ -73,6 +73,19 @@ clock_tree_synthesis \
 # over 65 um left 53, and spread the slice's register arrivals from 60 to
 # 81 ps; at 50 um it left 14 and spread them to 105 ps.
 repair_clock_nets -max_wire_length 65
+
+# Wide leaves below the clock gates are split where the level gives a
+# diameter (flow/cts_leaves.tcl). The slice's leaves of up to 59 um reached
+# 106 ps of clock slew at TT after routing, while placement estimates put
+# every clock pin under 60 ps at SS; leaves of at most 20 um on each side
+# leave that margin to the routed wires. The frame manager and the top
+# passed the clock slew limit without it.
+array set cts_leaf_diameter {kfec_slice 20.0}
+if {[info exists cts_leaf_diameter($level)]} {
+  source flow/cts_leaves.tcl
+  lassign [split_clock_leaves $cts_leaf_diameter($level)] split copies
+  utl::info FLW 98 "clock leaves: $split leaves wider than $cts_leaf_diameter($level) um split, $copies leaf buffers added"
+}
 adopt_region_cells
 detailed_placement
 
@@ -313,6 +326,89 @@ dict for {branch offset} [branch_offsets $branch_pins] {
   puts $report [format "%-50s %5d registers, %+6.1f ps from the mean" $name [llength [dict get $branch_pins $branch]] $offset]
 }
 close $report
+
+# leaf balance
+# At the top, the tree builder left a leaf of seven ingress port registers
+# by the west pins 63 ps before the registers' mean at SS on placement
+# estimates (45 ps on the routed fifth pass), and sign-off found port skew
+# of 55.7 ps against 49 there. At the levels that give a tolerance, every
+# leaf (a buffer that drives register clock pins only) whose registers are
+# clocked earlier than the mean of all registers by more than it gets a
+# delay buffer in front of its leaf buffer, of the size that brings it
+# nearest the mean.
+array set cts_leaf_balance {kfec 20.0}
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || [lsearch -exact [concat $::macros $::blocks($::level)] $master] >= 0} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+if {[info exists cts_leaf_balance($level)]} {
+  estimate_parasitics -placement
+  set all_pins [register_clock_pins]
+  set leaf_pins {}
+  foreach pin $all_pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict lappend leaf_pins [[$driver getInst] getName] $pin
+  }
+  set leaf_delays 0
+  dict for {leaf pins} $leaf_pins {
+    set offset [expr {[mean_arrival $pins] - [mean_arrival $all_pins]}]
+    set first $offset
+    set stages {}
+    set inst [$block findInst $leaf]
+    lassign [$inst getLocation] x y
+    # at most three stages a leaf
+    while {$offset < -$cts_leaf_balance($level) && [llength $stages] < 3} {
+      set buffer [sta::sta_to_db_inst [insert_buffer \
+        -buffer_cell [[lindex $delay_cells 0] getName] \
+        -load_pins [get_pins $leaf/A] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_leaf_delay_$leaf_delays \
+        -net_name clock_leaf_delay_net_$leaf_delays]]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      incr leaf_delays
+      set best ""
+      set best_offset inf
+      foreach master $delay_cells {
+        replace_cell [$buffer getName] [$master getName]
+        estimate_parasitics -placement
+        set trial [expr {[mean_arrival $pins] - [mean_arrival $all_pins]}]
+        if {abs($trial) < abs($best_offset)} {
+          set best $master
+          set best_offset $trial
+        }
+      }
+      replace_cell [$buffer getName] [$best getName]
+      estimate_parasitics -placement
+      lappend stages [$best getName]
+      set offset $best_offset
+    }
+    if {[llength $stages] > 0} {
+      utl::info FLW 107 [format "leaf %s: %d registers %+.1f ps from the mean at SS, delayed by %s to %+.1f ps" \
+        $leaf [llength $pins] $first [join $stages " and "] $offset]
+    }
+  }
+  adopt_region_cells
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # the top's trunk to the partitions' clock pins
 if {[llength $partition_clocks] > 0} {

@@ -7,7 +7,8 @@
 # branch buffer on the spine and a landing buffer 4 um outside the pin.
 # Every branch has the length of the longest, a near partition's as a
 # detour along the spine, and an early partition's branch is lengthened
-# until every partition's registers meet one arrival at SS.
+# until every partition's registers meet one arrival at SS: the mean of
+# its registers, as its views give it, meets the top's registers' mean.
 # Balanced by wire and like stages, the taps track from SS to FF, where the
 # delay pads of the third pass did not. The top's own tree hangs on the
 # branch point too, behind as many like stages as it needs.
@@ -54,21 +55,11 @@ proc trunk_line {in_net points} {
   return $net
 }
 
-# clock insertion of a partition at SS, from its view
+# clock insertion of a partition at SS: the mean late arrival of its
+# registers after its pin, from its views (flow/partition_clock.tcl)
+source flow/partition_clock.tcl
 proc partition_insertion {master} {
-  set file $::block_lib($master,ss)
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set values {}
-  foreach kind {min max} {
-    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(.(\[0-9.\]+)"
-    if {![regexp $pattern $text all value]} {
-      utl::error FLW 71 "$file gives no ${kind}_clock_tree_path for the clock pin"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  return [partition_clock_mean $master ss late]
 }
 
 proc top_register_mean {} {

@@ -152,6 +152,12 @@ for {set round 0} {$round < 5} {incr round} {
 set_dont_use $dont_use
 read_sdc flow/constraints/${level}_func.sdc
 
+# slew on the extracted wires: stronger drivers, or a buffer beside the
+# driver (flow/eco_slew.tcl)
+source flow/eco_slew.tcl
+lassign [eco_repair_slew $eco_slew_target] slew_nets slew_resized slew_buffered slew_left
+utl::info FLW 106 "slew over $eco_slew_target ps at SS on the extracted wires: $slew_nets nets, $slew_resized drivers resized, $slew_buffered buffered, $slew_left left"
+
 # Clock pin slew is not repaired here. Buffering every clock pin over
 # 60 ps at SS put 108 buffers into the slice's tree, spread its register
 # arrivals from 58 to 175 ps and cost 285 ps of setup.

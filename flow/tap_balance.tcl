@@ -8,26 +8,16 @@
 # were clocked well before the spine registers that take their outputs.
 # Hold at FF binds those paths; setup has hundreds of picoseconds on them.
 # Here each tap is measured again at SS and FF on the global routes: the
-# partition's registers, at its pin arrival plus the insertion of its view,
-# against the top registers' mean arrival at the same corner.
+# partition's registers, at its pin arrival plus the mean arrival of its
+# registers after the pin (late at SS, early at FF, from its views), against
+# the top registers' mean arrival at the same corner.
 
 set tap_tolerance 8.0
 set tap_pad_limit 2
 
+source flow/partition_clock.tcl
 proc tap_view_insertion {master corner} {
-  set file $::block_lib($master,$corner)
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set values {}
-  foreach kind {min max} {
-    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(.(\[0-9.\]+)"
-    if {![regexp $pattern $text all value]} {
-      utl::error FLW 91 "$file gives no ${kind}_clock_tree_path for the clock pin"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  return [partition_clock_mean $master $corner [expr {$corner eq "ff" ? "early" : "late"}]]
 }
 
 # Mean clock arrival of the top's own registers: the late arrival at SS

@@ -54,6 +54,11 @@ source $rc_script
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $view_dir/${level}_$corner.spef
+# Extraction does not annotate the timer: until the sixth pass the models
+# were written without any wire (the slice's registers clocked 202.9 ps
+# after its pin at SS in place of 265.9 ps), and the top was repaired
+# against them.
+read_spef $view_dir/${level}_$corner.spef
 
 # timing model
 # The model carries any source latency into its arcs, and the top adds its
@@ -66,4 +71,42 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}
+
+# mean clock arrival of the registers
+# The top's trunk (flow/cts_trunk.tcl) and tap stage (flow/tap_balance.tcl)
+# balance each partition by where its registers are clocked. The model's
+# min and max clock_tree_path give only the span: in the fifth pass the
+# slice's view gave 133.1 and 220.2 ps at SS (written without wires, see
+# above), whose midpoint the trunk took, while its registers were clocked
+# 252.6 ps after the pin on average, and the slices landed about 75 ps after
+# the top's registers. The mean is
+# measured here with the top's landing buffer (a BUFx24 of the trunk)
+# driving the clock pin, over the registers' clock pins (the clock gates
+# and the SRAMs left out), late and early.
+if {[llength $blocks($level)] == 0} {
+  set_driving_cell -lib_cell BUFx24_ASAP7_75t_$vt_suffix(SLVT) -pin Y [get_ports clk]
+  set sums {0.0 0.0}
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || [lsearch -exact $macros $master] >= 0} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9} {
+      utl::error FLW 99 "register clock pin [get_full_name $pin] has no clock arrival"
+    }
+    set sums [list [expr {[lindex $sums 0] + $late}] [expr {[lindex $sums 1] + $early}]]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 100 "no register clock pin in $level"
+  }
+  set channel [open $view_dir/${level}_${corner}_clock.txt w]
+  puts $channel "# $level, corner $corner: mean clock arrival of $count registers after the clock pin, ps, driven by BUFx24_ASAP7_75t_$vt_suffix(SLVT) (flow/views.tcl)"
+  puts $channel [format "late %.2f" [expr {[lindex $sums 0] / $count}]]
+  puts $channel [format "early %.2f" [expr {[lindex $sums 1] / $count}]]
+  close $channel
 }
