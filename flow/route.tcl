@@ -92,11 +92,14 @@ set_dont_use $dont_use
 source flow/region_holds.tcl
 
 # The hold cells of the repair crowd the slice's strip again, and the
-# incremental router gives up there (GRT-0232). A full global route is run
-# in its place and may leave some overflow, which the detailed router clears.
-# At the top the incremental router ran single-threaded for 40 minutes on
-# the 1,341 hold cells, so the top is routed again in full, which took 2.
-if {[llength $blocks($level)] > 0 || [catch {global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt}]} {
+# incremental router gave up there (GRT-0232) or, in the sixth pass, maze
+# routed single-threaded for 55 minutes without an end. A full global route
+# is run in its place and may leave some overflow, which the detailed router
+# clears. At the top the incremental router ran single-threaded for 40
+# minutes on the 1,341 hold cells, so the top is routed again in full,
+# which took 2. The frame manager keeps the incremental route.
+array set full_reroute {kfec 1 kfec_slice 1}
+if {[info exists full_reroute($level)] || [catch {global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt}]} {
   tee -file $report_dir/route_global_repair.rpt \
     [list global_route -congestion_report_file $report_dir/route_congestion_repair.rpt -allow_congestion -verbose]
 }
