@@ -7,7 +7,7 @@ ECO_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),eco/constraints/$(l
 
 .PHONY: eco eco-sdc eco-views signoff-eco check-frozen-fault
 .PHONY: $(addprefix eco-,$(LEVELS)) $(addprefix eco-views-,$(LEVELS)) $(addprefix signoff-eco-,$(LEVELS)) $(addprefix check-frozen-,$(LEVELS))
-.PRECIOUS: build/eco/%/6_final.odb build/eco/%/6_final.def build/eco/%/6_final.v build/eco/%/6_final.gds
+.PRECIOUS: build/eco/%/eco_input.spef build/eco/%/6_final.odb build/eco/%/6_final.def build/eco/%/6_final.v build/eco/%/6_final.gds
 
 eco: $(addprefix eco-,$(LEVELS))
 eco-sdc: $(ECO_SDC)
@@ -20,7 +20,12 @@ eco/constraints/%.sdc: flow/constraints/%.sdc eco/scale_period.py
 # one round on each level's final database
 $(foreach level,$(LEVELS),$(eval eco-$(level): build/eco/$(level)/6_final.odb))
 
-build/eco/%/6_final.odb: build/%/6_final.odb eco/round.tcl eco/constraints/%_func.sdc flow/port_buffers.tcl $(STAGE_SCRIPTS)
+# the input's parasitics, extracted in a session of their own
+build/eco/%/eco_input.spef: build/%/6_final.odb eco/extract.tcl $(COMMON)
+	mkdir -p build/eco/$*/logs
+	ECO_INPUT=build/$*/6_final.odb ECO_SPEF_OUT=$@ timeout $(PNR_TIMEOUT) $(ECO_RUN) -log build/eco/$*/logs/eco_extract.log eco/extract.tcl
+
+build/eco/%/6_final.odb: build/%/6_final.odb build/eco/%/eco_input.spef eco/round.tcl eco/constraints/%_func.sdc flow/port_buffers.tcl $(STAGE_SCRIPTS)
 	mkdir -p build/eco/$*/logs build/eco/$*/reports
 	LEVEL=$* timeout $(PNR_TIMEOUT) $(ECO_RUN) -log build/eco/$*/logs/eco_round.log eco/round.tcl
 

@@ -56,21 +56,20 @@ set_dont_use $dont_use
 
 # parasitics
 # ECO_SPEF_SS and ECO_SPEF_FF name extracted parasitics of the input, such
-# as sign-off's. A corner without one gets the flow's own extraction.
+# as sign-off's. A corner without one reads the flow's own extraction of
+# the input, made in a session of its own (eco/extract.tcl): an extraction
+# in this session would leave the routed database unreadable to the
+# detailed router (386,688 markers at the start of the route, run record
+# Sixth pass).
 define_process_corner -ext_model_index 0 X
 proc extract_spef {file} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $file
 }
-set extracted ""
 foreach corner $corners {
-  set spef [setting ECO_SPEF_[string toupper $corner] ""]
-  if {$spef eq ""} {
-    if {$extracted eq ""} {
-      set extracted $out_dir/eco_input.spef
-      extract_spef $extracted
-    }
-    set spef $extracted
+  set spef [setting ECO_SPEF_[string toupper $corner] $out_dir/eco_input.spef]
+  if {![file exists $spef]} {
+    utl::error FLW 108 "no parasitics for the round's input at $spef (eco/extract.tcl writes them)"
   }
   set input_spef($corner) $spef
   read_spef -corner $corner $spef
