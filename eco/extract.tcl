@@ -7,6 +7,9 @@
 # extracts before its route.
 source flow/common.tcl
 set_thread_count $threads
+foreach lib [concat $std_libs(ss) $macro_lib] {
+  read_liberty $lib
+}
 read_db $::env(ECO_INPUT)
 source $rc_script
 define_process_corner -ext_model_index 0 X
