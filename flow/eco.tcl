@@ -247,6 +247,10 @@ if {[llength $changed] > 0 || [llength $rule_nets] > 0} {
     }
     detailed_route {*}$route_arguments
   }
+  # nets under markers that the router's last passes left (the slice's
+  # pin strip, sixth pass) are routed again (flow/reroute_markers.tcl)
+  source flow/reroute_markers.tcl
+  reroute_marker_nets $report_dir/eco_drc.rpt $route_arguments
 }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
