@@ -44,6 +44,18 @@ foreach inst [$block getInsts] {
 # it with the kit's two shorter delay cells.
 source flow/port_buffers.tcl
 global_route -start_incremental
+
+# slew on the extracted wires: stronger drivers, or a buffer beside the
+# driver (flow/eco_slew.tcl). It runs first, while every net still has its
+# own extracted wire. Run after repair_design, whose buffers split nets
+# that then keep the parasitics of the whole wire, it read 588 nets over
+# the target at the top and 92 in the slice (sixth pass), against 42 on
+# the slice's fifth-pass repaired and extracted database. The hold repair
+# below sees its buffers.
+source flow/eco_slew.tcl
+lassign [eco_repair_slew $eco_slew_target] slew_nets slew_resized slew_buffered slew_left
+utl::info FLW 106 "slew over $eco_slew_target ps at SS on the extracted wires: $slew_nets nets, $slew_resized drivers resized, $slew_buffered buffered, $slew_left left"
+
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
@@ -72,21 +84,6 @@ read_sdc flow/constraints/${level}_func.sdc
 foreach corner $corners {
   read_spef -corner $corner $out_dir/5_route.spef
 }
-
-# slew on the extracted wires: stronger drivers, or a buffer beside the
-# driver (flow/eco_slew.tcl)
-source flow/eco_slew.tcl
-lassign [eco_repair_slew $eco_slew_target] slew_nets slew_resized slew_buffered slew_left
-utl::info FLW 106 "slew over $eco_slew_target ps at SS on the extracted wires: $slew_nets nets, $slew_resized drivers resized, $slew_buffered buffered, $slew_left left"
-
-# The slew pass speeds up the paths it buffers: in the sixth pass a scan
-# link of the slice that the hold repair above had met came out 31.9 ps
-# short at FF once a buffer beside its QN pin took the long wire. Hold is
-# repaired again after it; the new nets carry no extracted wire yet, so
-# they read fast, which errs on the side of hold.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-set_dont_use $dont_use
 
 # shift-mode hold
 # The flow times the functional mode, where scan_en is held at 0, so its
