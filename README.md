@@ -19,28 +19,56 @@ ImageMagick.
 
 ## Status
 
-The figures below come from the fifth pass (run record: Fifth pass: the
-slice's pin strip and the rebuilt levels), built with the flow of commits
-2f901f0 to 91a02d7 and signed off at commit 5cb3ea0 (partitions) and
-5634ffc (top). The fifth pass was not a clean `make signoff`: each level
-was rebuilt from the stage that changed, as the run record says.
+This landing is the middle of the sixth pass (run record: Sixth pass:
+the partitions' views, the clock across the hierarchy, slew on routed
+wires). It found four causes behind the fifth pass's misses and changed
+the flow for each (commits 4b58425 to 60c014e):
 
-| Level | Sign-off verdict | Open |
-|---|---|---|
-| kfec_fmgr | SIGNOFF PASS; `signoff run --release` also SIGNOFF PASS (28 checks) | nothing |
-| kfec_slice | SIGNOFF OPEN | clock slew and data slew (below) |
-| kfec | SIGNOFF OPEN | port skew, data slew, the slice's level (below) |
+- the partitions' timing views had been written without any wire (the
+  views stage never read its own extraction), so the top's tree, routing
+  and repair read the slice's registers clocked 63 ps early and did not see
+  the hold needs at its ports; the views now carry their wires;
+- the top's trunk balanced each partition by the midpoint of its view's
+  clock span; it now takes the mean arrival of the partition's registers,
+  which the views stage writes;
+- the ECO round's detailed route started at about 400,000 markers because
+  the round extracted in its own session; it now reads parasitics
+  extracted in a session of their own, and the frame manager's ECO
+  revision is signed off;
+- the slice's clock slew misses sit on leaves wider than the tree
+  builder's clustering, and its data slew on wires that estimates
+  undercount.
 
-The timing ECO revision at 943 ps has its sign-off configurations, frozen
-check and hand-off rules (make eco, make handoff). One round was started on
-the fifth pass's partitions: its Vt swaps took the frame manager from
--31.0 to +6.2 ps (23 cells) and the slice from -5.8 to +22.7 ps (5 cells)
-at SS on the flow's extraction, but its detailed route began with about
-400,000 markers and was stopped (run record). The ECO revision has no
-routed database or sign-off yet. Release 1.0 is not made.
+The slice's rebuild with a leaf split and a slew pass on extracted wires
+came out worse than the fifth pass (below), and the top's rebuild had
+reached its repair stage at this landing. So the frame manager is the one
+level signed off with the current flow; the fifth pass's sign-off figures
+for the slice and the top (commits 5cb3ea0 and 5634ffc) are the last
+complete set for those levels and are kept in the table, but that slice
+cannot be rebuilt from the current flow.
+
+| Level | Revision | Sign-off verdict | Run | Open |
+|---|---|---|---|---|
+| kfec_fmgr | base, 980 ps | SIGNOFF PASS (27 checks) | sixth pass, commit 4b58425, `--record` | nothing |
+| kfec_fmgr | ECO, 943 ps | SIGNOFF PASS (28 checks) | sixth pass, commit 90f5907, `--record` | nothing |
+| kfec_slice | base | SLICE_VERDICT | SLICE_RUN | SLICE_OPEN |
+| kfec_slice | base, fifth pass | SIGNOFF OPEN | commit 5cb3ea0 | clock slew, data slew |
+| kfec | base, fifth pass | SIGNOFF OPEN | commit 5634ffc | port skew, data slew, the slice's level; the sixth pass's rebuild was not signed off |
+| kfec_slice, kfec | ECO, 943 ps | not run | | each needs its rebuilt base |
+
+The frame manager's repair stage was run with the slew pass placed after
+the shift-mode hold pass (commit 4b58425, one driver resized); the flow
+now runs that pass first (commit 60c014e), so a rebuild of the frame
+manager may differ from its signed-off build by that order. Release 1.0 is
+not made, and `make signoff` has not been run from a clean checkout.
+
+The table below holds the fifth pass's figures for the slice, the top and
+the hierarchy, and the sixth pass's for the frame manager where they
+differ (run named in each row).
 
 | Target | Limit | Measured, base (980 ps) | Run |
 |---|---|---|---|
+| Setup and hold, ECO revision at 943 ps | 0 ps | frame manager +6.9 ps at SS, +5.3 ps at FF; slice and top not run | signoff/kfec_fmgr_eco.toml, sixth pass |
 | Setup, SS | 0 ps | slice +31.2, frame manager +6.0, top +100.1 | signoff slack |
 | Hold, SS / FF | 0 ps | slice +38.8 / +5.6, frame manager +44.7 / +5.3, top +46.1 / +2.4 | signoff slack |
 | Shift mode setup and hold | 0 ps | slice +303.5 / +5.6, frame manager +288.0 / +5.3, top +1,478.5 / +2.4 | signoff slack |
@@ -67,37 +95,40 @@ estimate (Killinite-FEC integration notes, section Estimates).
 
 ### Open
 
-Each item stands in signoff/pending with its figure and cause.
+Each miss of a signed-off run stands in signoff/pending with its figure
+and cause; the sixth pass's findings are in its run record.
 
-- Slice clock slew: 46 clock pins over 60 ps at TT, on three leaves of
-  gated subtrees that the tree builder left long or far from their
-  registers (a BUFx24 leaf 38 um from its 11 registers, two BUFx16f
-  leaves of 31 registers spread over 59 um).
-- Slice data slew: 35 pins over 0.32 ns at SS, on the drain's select nets
-  and long scan links. The repair stage repairs slew on placement
-  estimates, which undercount those wires; a repair on the extracted
-  wires was tried and made it worse (run record).
-- Clock across the hierarchy: insertion 625.3 ps against 595 ps and skew
-  194.0 ps against 100 ps at SS (flat clock report). The top's own
-  registers are clocked up to 194 ps before the slices' latest.
-- Flat hold: -49.0 ps at FF and -22.7 ps at TT from the top's
-  distribution registers into the slices' ing_data_q port registers,
-  which the partitions' timing views do not show.
-- Flat timing in shift mode: hold -25.4 ps at FF into the slices'
-  ing_valid_q registers, and 15,909 registers behind clock gates left
-  without a clock (OpenSTA passes no edge through an ICG whose SE is held
-  at 1); sign-off times them.
-- Top port skew: 55.7 ps against 49 ps at SS at the ingress port
-  registers by the west pins (4 of 150), which hang on early leaves of
-  the top's tree.
-- Top data slew: 4 pins over 0.32 ns at SS (worst 0.338 ns at
-  place6259/Y), placement buffers driving long spine wires, for the same
-  reason as the slice's.
-- The top's level check stays open while the slice is OPEN.
+- Slice (sixth pass rebuild): SLICE_MISSES The leaf split left the two
+  widest leaves alone because each also drives an inverter, and the slew
+  pass's buffer beside the driver adds delay without shortening the wire.
+  The next rebuild splits every leaf that drives no buffer or clock gate,
+  and keeps the slew pass to resizing (or buffers part-way along the
+  routed wire).
+- Slice (fifth pass, last signed off): 46 clock pins over 60 ps at TT and
+  35 pins over 0.32 ns at SS.
+- Top: its sixth-pass tree (trunk on the partitions' mean register
+  arrival, early leaves delayed) and route were built; the repair stage
+  hit DRT-1231 and was routing every signal net again at this landing.
+  Its fifth-pass sign-off stays OPEN on port skew (55.7 ps against 49 ps),
+  4 slew pins and the slice's level.
+- Clock across the hierarchy (fifth pass, flat clock report): insertion
+  625.3 ps against 595 ps, skew 194.0 ps against 100 ps at SS. With the
+  views' wires the slices' registers sit 258.5 ps after their pins (up to
+  327.9 ps), the top's own registers spread from 431.3 to 564.2 ps, and
+  the slice's internal spread alone exceeds the plan's 50 ps; a trunk
+  balance cannot close skew without shallower, balanced partition trees.
+- Flat hold (fifth pass): -49.0 ps at FF into the slices' ing_data_q port
+  registers, from views written without wires; not measured again.
+- Flat timing in shift mode: 15,909 registers behind clock gates have no
+  clock in the script (OpenSTA passes no edge through an ICG whose SE is
+  held at 1); sign-off times them.
 - The top's DRC is judged on the 245 of its 1,225 windows that the deck
   draws; the others have not been checked.
+- ECO revision: the slice's and the top's rounds wait for their rebuilt
+  bases; hand-off views of the ECO revision exist for the frame manager
+  only.
 - `make signoff` from a clean checkout has not been run end to end, and
-  the timing ECO revision's round does not yet route (above).
+  release 1.0 is not made.
 - Four mutants of the frame manager's draw and two of its control draw
   survive the bench: the specification leaves their behaviour free or no
   input through the top can reach it (run record First route of every
