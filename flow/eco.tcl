@@ -47,11 +47,12 @@ global_route -start_incremental
 
 # slew on the extracted wires: stronger drivers, or a buffer beside the
 # driver (flow/eco_slew.tcl). It runs first, while every net still has its
-# own extracted wire. Run after repair_design, whose buffers split nets
-# that then keep the parasitics of the whole wire, it read 588 nets over
-# the target at the top and 92 in the slice (sixth pass), against 42 on
-# the slice's fifth-pass repaired and extracted database. The hold repair
-# below sees its buffers.
+# own extracted wire, and the hold repair below sees its buffers. On the
+# route stage's wires it read 588 nets over the target at the top and 95 in
+# the slice (sixth pass). The buffer beside the driver adds delay without
+# shortening the wire (the slice's repair stage ended 28.1 ps short at SS
+# behind one, run record Sixth pass); resizing alone or a buffer part-way
+# along the routed wire is what this pass should do.
 source flow/eco_slew.tcl
 lassign [eco_repair_slew $eco_slew_target] slew_nets slew_resized slew_buffered slew_left
 utl::info FLW 106 "slew over $eco_slew_target ps at SS on the extracted wires: $slew_nets nets, $slew_resized drivers resized, $slew_buffered buffered, $slew_left left"

@@ -195,4 +195,10 @@ views. The top's repair stage was run against the rebuilt slice's views.
   before any change, and read the same 588 nets (271 drivers resized, 317
   buffered): the count is the route's own, not an effect of split nets as
   the commit message supposed. The fifth pass's top had 4 pins over the
-  limit at sign-off after its repair stage's repair_design.
+  limit at sign-off after its repair stage's repair_design. Its
+  detailed route of the changed nets went 9,819 and 234 markers, then
+  stopped on DRT-1231 (no access point at
+  u_counters/each_counter[2].high[7]_reg/SE); the stage then took up every
+  signal wire and routed again from the guides: 5,346, 702, 433, 188 and
+  then 184 markers in each of the next 17 passes. It was stopped there for
+  this landing, so the top has no sixth-pass final database or sign-off.
