@@ -359,6 +359,8 @@ kfec_fmgr and kfec. None of the views is committed.
      - timing model of the boundary, from the final database with extracted
        wires and propagated clocks. scan_en and test_mode are left free, so
        the chain arcs are in it. Setup is checked at SS, hold at SS and FF.
+       Views written before the sixth pass carried no wires (the views
+       stage did not read its own extraction); rebuild them before use.
    * - gate netlist
      -
      - Verilog without tap and filler cells. The top's netlist instantiates
@@ -377,6 +379,12 @@ kfec_fmgr and kfec. None of the views is committed.
        hold at SS and FF before and after, the instances touched against
        the 5% limit, the SLVT share and the round's verdict, and the list
        of changed instances with their old and new cells
+
+Besides these, each partition's build folder holds
+views/<level>_<corner>_clock.txt for SS, TT and FF: the mean late and early
+clock arrival of its registers after its clock pin, in ps, with a BUFx24
+driving the pin. The top's trunk and tap stage balance each partition by
+it. It is not part of the hand-off.
 
 Estimates
 ---------
