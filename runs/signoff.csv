@@ -44,15 +44,15 @@ kfec_fmgr_eco,timed_endpoints,30105
 kfec_fmgr_eco,wire_length_um,187522
 kfec_slice,bench_egress_words_per_kcycle,1000
 kfec_slice,bench_ingress_words_per_kcycle,1000
-kfec_slice,cell_area_um2,3822.34
+kfec_slice,cell_area_um2,3879.17
 kfec_slice,core_area_um2,17695.8
 kfec_slice,die_area_um2,17805
 kfec_slice,excepted_endpoints,0
 kfec_slice,exceptions,3
-kfec_slice,hold_slack_ns,0.00561
+kfec_slice,hold_slack_ns,-0.027274
 kfec_slice,period_ns,0.98
-kfec_slice,power_mw,62.8494
-kfec_slice,setup_slack_ns,0.031243
+kfec_slice,power_mw,63.1852
+kfec_slice,setup_slack_ns,-0.028061
 kfec_slice,synth_cells,21644
 kfec_slice,timed_endpoints,19916
-kfec_slice,wire_length_um,266091
+kfec_slice,wire_length_um,280385

@@ -202,3 +202,43 @@ views. The top's repair stage was run against the rebuilt slice's views.
   signal wire and routed again from the guides: 5,346, 702, 433, 188 and
   then 184 markers in each of the next 17 passes. It was stopped there for
   this landing, so the top has no sixth-pass final database or sign-off.
+
+Sign-off of the rebuilt slice
+-----------------------------
+
+`signoff run signoff/kfec_slice.toml --out build/signoff/kfec_slice -j 6
+--record` at commit 09acad0, on the third run of the repair stage: SIGNOFF
+FAIL, 23 checks passed; failed: routing, slack, clocks; open: electrical.
+
+- setup -28.1 ps at SS (g_set[0] iss_data[25]_reg to r1_data[200]_reg, 3
+  endpoints); hold -27.3 ps at FF and -2.1 ps at TT (scan links, 2
+  endpoints at FF);
+- clock slew 118.5 ps at TT at u_drain/next_matrix[341]_reg/CLK, 29 of
+  3,526 pins over 60 ps (fifth pass: 105.9 ps, 46 pins);
+- port skew 56.2 ps against 49 ps at SS, 36 of 677 port registers: the
+  registers' mean arrival is 270.6 ps (252.6 ps in the fifth pass) while
+  the port registers stand at 214.4 ps (212.2 ps); clock skew 128.2 ps
+  (107.8 ps);
+- data slew 16 pins over 0.32 ns at SS (worst 0.478 ns at
+  u_drain/_12769_/A), 11 at TT and 11 at FF (fifth pass: 35 at SS, none
+  at TT or FF);
+- one M2 spacing marker between eco_slew_buffer_55's net and the SRAM
+  g_set[0] bank 0 half 0 at x 16.73 um, y 10.99 um;
+- IR drop 0.430% VDD and 0.418% VSS; equivalence, RTL proof, LVS, DRC,
+  bench, coverage, gate simulation and the rest passed; 27,486 placed
+  cells.
+
+The rebuild is worse than the fifth pass on every figure that it set out
+to fix. Its misses stand in signoff/pending as the sixth pass's. What the
+next rebuild changes, from what this one showed:
+
+- the leaf split takes every leaf that drives no buffer and no clock gate
+  (an inverter or a lockup latch on a leaf is a sink like a register);
+- the slew pass resizes only, and where no stronger cell meets the target
+  it leaves the net to a buffer placed part-way along the routed wire, or
+  to repair_design;
+- the slice's port registers' leaves are balanced against its mean as the
+  top's early leaves now are.
+
+Top, flat figures, ECO rounds of the slice and the top, and a clean
+`make signoff` were not run in this pass.

@@ -51,7 +51,7 @@ cannot be rebuilt from the current flow.
 |---|---|---|---|---|
 | kfec_fmgr | base, 980 ps | SIGNOFF PASS (27 checks) | sixth pass, commit 4b58425, `--record` | nothing |
 | kfec_fmgr | ECO, 943 ps | SIGNOFF PASS (28 checks) | sixth pass, commit 90f5907, `--record` | nothing |
-| kfec_slice | base | SLICE_VERDICT | SLICE_RUN | SLICE_OPEN |
+| kfec_slice | base, sixth pass | SIGNOFF FAIL (23 checks passed) | commit 09acad0, `--record` | setup -28.1 ps at SS, hold -27.3 ps at FF, clock slew 118.5 ps at TT, port skew 56.2 ps, data slew 0.478 ns at SS, one routing marker |
 | kfec_slice | base, fifth pass | SIGNOFF OPEN | commit 5cb3ea0 | clock slew, data slew |
 | kfec | base, fifth pass | SIGNOFF OPEN | commit 5634ffc | port skew, data slew, the slice's level; the sixth pass's rebuild was not signed off |
 | kfec_slice, kfec | ECO, 943 ps | not run | | each needs its rebuilt base |
@@ -98,7 +98,12 @@ estimate (Killinite-FEC integration notes, section Estimates).
 Each miss of a signed-off run stands in signoff/pending with its figure
 and cause; the sixth pass's findings are in its run record.
 
-- Slice (sixth pass rebuild): SLICE_MISSES The leaf split left the two
+- Slice (sixth pass rebuild, SIGNOFF FAIL): setup -28.1 ps at SS and hold
+  -27.3 ps at FF, 29 clock pins over 60 ps at TT (118.5 ps), port skew
+  56.2 ps against 49 ps at SS, 16 data slew pins at SS (0.478 ns) and 11
+  each at TT and FF, and one M2 spacing marker at an SRAM; equivalence,
+  RTL proof, LVS, DRC, IR drop (0.43% / 0.42%), bench and coverage pass.
+  The leaf split left the two
   widest leaves alone because each also drives an inverter, and the slew
   pass's buffer beside the driver adds delay without shortening the wire.
   The next rebuild splits every leaf that drives no buffer or clock gate,
@@ -153,9 +158,8 @@ It runs the model's self-test, the macro model test, `signoff run
 signoff/kfec.toml --only lock,design,bench,mutants,coverage`, the flow of
 every level through placement with the stage, floorplan and frozen-structure
 checks and their fault tests, `signoff run --early` on every level, and the
-four-state reset simulation of the RTL with its fault run. It took 16.7
-minutes on this machine, with a sign-off run beside it (clean clone of
-5634ffc).
+four-state reset simulation of the RTL with its fault run. It took 13.1
+minutes on this machine on a clean clone of 7a4c270 (sixth pass).
 
 `make -k signoff` builds every level from a clean checkout to GDS and
 views, runs `signoff run` on each (partitions first), the project's own
