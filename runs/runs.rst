@@ -252,6 +252,36 @@ level has been routed. Area is standard-cell area after placement.
      - 0
      - 0 router markers after the repair stage
      - 
+   * - sixth pass
+     - 4b58425 to 60c014e
+     - kfec_fmgr
+     - repair stage with the slew pass; sign-off (SIGNOFF PASS, 4b58425); ECO round 1 and its sign-off (SIGNOFF PASS, 90f5907)
+     - +6.0 (sign-off); +6.9 at 943 ps (ECO sign-off)
+     - 0
+     - +5.3 at FF (sign-off)
+     - 0
+     - 0 router markers, 0 DRC
+     - 4,415 (sign-off cell area)
+   * - sixth pass
+     - 4b58425 to 60c014e
+     - kfec_slice
+     - tree, route, three repair-stage runs; sign-off (SIGNOFF FAIL, 09acad0)
+     - -28.1 (sign-off)
+     - -38.3 (flow's extraction, repair stage)
+     - -27.3 at FF (sign-off)
+     - 28 after the repair's full global route
+     - 1 router marker, 0 DRC
+     - 3,879 (sign-off cell area)
+   * - sixth pass
+     - 7df29ce to 60c014e
+     - kfec
+     - tree, taps, route; repair stage stopped (DRT-1231, then 184 markers)
+     - +77.5 (flow's extraction, route stage)
+     - 0
+     - -7.6 at FF (flow's extraction, route stage)
+     - 
+     - 108 router markers after five passes
+     - 
 
 Records
 -------
@@ -267,4 +297,6 @@ Records
 * Timing ECO dry run at 943 ps
 * Fourth pass: the clock structure, the partitions' grids and pins, scan order
 * Fifth pass: the slice's pin strip and the rebuilt levels
+* Sixth pass: the partitions' views, the clock across the hierarchy, slew on routed wires
+* Timing ECO rounds at 943 ps (the round table)
 * Project status before the fifth pass (the README's earlier account)
