@@ -158,8 +158,8 @@ It runs the model's self-test, the macro model test, `signoff run
 signoff/kfec.toml --only lock,design,bench,mutants,coverage`, the flow of
 every level through placement with the stage, floorplan and frozen-structure
 checks and their fault tests, `signoff run --early` on every level, and the
-four-state reset simulation of the RTL with its fault run. It took 13.1
-minutes on this machine on a clean clone of 7a4c270 (sixth pass).
+four-state reset simulation of the RTL with its fault run. It took 11.5
+minutes on this machine on a clean clone of f902b63 (sixth pass).
 
 `make -k signoff` builds every level from a clean checkout to GDS and
 views, runs `signoff run` on each (partitions first), the project's own
