@@ -336,7 +336,13 @@ close $report
 # clocked earlier than the mean of all registers by more than it gets a
 # delay buffer in front of its leaf buffer, of the size that brings it
 # nearest the mean.
-array set cts_leaf_balance {kfec 20.0}
+# In the slice's sixth pass the port registers' leaves stood from -43.0 to
+# +29.5 ps of the mean at SS on placement estimates, and sign-off found
+# mtx_value_q[237]_reg (leaf 20 of the ungated tree) 56.2 ps before the
+# mean against 49. Its leaves are balanced to 15 ps; on the routed wires
+# (sign-off's parasitics) the port registers' leaves came out 11 to 31 ps
+# later against the mean than on the estimates.
+array set cts_leaf_balance {kfec 20.0 kfec_slice 15.0}
 proc register_clock_pins {} {
   set pins {}
   foreach pin [all_registers -clock clk -clock_pins] {

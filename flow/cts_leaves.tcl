@@ -7,13 +7,18 @@
 # current_clk drove 31 registers over 59 um, 100 to 106 ps of clock slew
 # at TT against 60 after routing, and the same wide leaves came out 20 to
 # 50 ps late against the rest of the tree.
-# Each leaf net (a buffer that drives register clock pins only) whose
-# registers spread over more than the diameter in x or y is cut by
-# bisection along its longer side until every part fits. The first part
+# Each leaf net (a buffer that drives register clock pins and no clock
+# buffer or gate) whose registers spread over more than the diameter in x
+# or y is cut by bisection along its longer side until every part fits. The first part
 # keeps the leaf buffer, moved to the part's centre; every other part gets
 # a copy of that buffer at its centre, driven from the same net, so the
 # registers stay at the same depth of the tree.
 
+# A net that drives a clock buffer or gate is no leaf. Other loads that are
+# not registers (the drain's next_clk and current_clk leaves also drive an
+# inverter) stay on the leaf buffer and are not counted in its spread: in
+# the sixth pass those two leaves, 31 registers over 56 to 57 um, were
+# skipped and reached 118.0 and 102.8 ps of clock slew at TT.
 proc leaf_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -21,8 +26,12 @@ proc leaf_sinks {net} {
       continue
     }
     set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+    set name [$master getName]
+    if {[string match ICG* $name] || [regexp {^BUFx} $name] || [$master isBlock]} {
       return {}
+    }
+    if {![$master isSequential]} {
+      continue
     }
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $iterm $x $y]

@@ -45,21 +45,23 @@ foreach inst [$block getInsts] {
 source flow/port_buffers.tcl
 global_route -start_incremental
 
-# slew on the extracted wires: stronger drivers, or a buffer beside the
-# driver (flow/eco_slew.tcl). It runs first, while every net still has its
-# own extracted wire, and the hold repair below sees its buffers. On the
-# route stage's wires it read 588 nets over the target at the top and 95 in
-# the slice (sixth pass). The buffer beside the driver adds delay without
-# shortening the wire (the slice's repair stage ended 28.1 ps short at SS
-# behind one, run record Sixth pass); resizing alone or a buffer part-way
-# along the routed wire is what this pass should do.
+# slew on the extracted wires: stronger drivers, or a buffer half way to
+# the far loads (flow/eco_slew.tcl). It runs first, while every net still
+# has its own extracted wire, and the hold repair below sees its buffers.
+# On the route stage's wires it read 588 nets over the target at the top and
+# 95 in the slice (sixth pass), where the buffer then stood beside the
+# driver, added delay without shortening the wire and left the slice's
+# repair stage 28.1 ps short at SS (run record Sixth pass).
 source flow/eco_slew.tcl
 lassign [eco_repair_slew $eco_slew_target] slew_nets slew_resized slew_buffered slew_left
 utl::info FLW 106 "slew over $eco_slew_target ps at SS on the extracted wires: $slew_nets nets, $slew_resized drivers resized, $slew_buffered buffered, $slew_left left"
 
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+# The partitions keep 10 ps: the slice's sixth pass ended its repair stage
+# at -27.3 ps at FF on a scan link that the repair had met before its
+# wires were routed again.
+repair_timing -hold -hold_margin [expr {[llength $blocks($level)] > 0 ? 5 : 10}] -max_buffer_percent 5
 set_dont_use $dont_use
 # repair_design cannot build trees from the incremental global routes of a
 # database read from file (RSZ-0074), so it works on placement estimates.
@@ -123,7 +125,7 @@ set hold_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_$primary_suffix]
 set shift_holds 0
 for {set round 0} {$round < 5} {incr round} {
   set short_loads {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 5] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max [expr {[llength $blocks($level)] > 0 ? 5 : 10}]] {
     set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue

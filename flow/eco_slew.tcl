@@ -9,7 +9,7 @@
 # eco_slew_target at SS on the extracted wires gets a stronger driver of
 # the same function, Vt and kind, timed on those wires; where there is
 # none (the scan flops are kept out of sizing, the largest size reached),
-# a buffer beside the driver takes the wire. The target leaves margin for
+# a buffer half way to the far loads takes them. The target leaves margin for
 # the wires that the repair stage routes again.
 
 set eco_slew_target 290.0
@@ -151,16 +151,29 @@ proc eco_repair_slew {target} {
     if {[$inst getMaster] ne $original} {
       replace_cell [$inst getName] [$original getName]
     }
-    # A buffer beside the driver takes the far loads, those within 40 ps
-    # of the target, over the long wire; the near ones stay on the driver.
+    # A buffer half way along the wire from the driver to the far loads
+    # (those within 40 ps of the target) takes those loads; the near ones
+    # stay on the driver. In the sixth pass the buffer stood beside the
+    # driver and drove the same long wire: it added 64.5 ps on the slice's
+    # worst setup path (-28.1 ps at SS) and did not meet the limit on wires
+    # of 40 to 110 um. Half way, each of the two wires carries about a
+    # quarter of the wire's own delay.
     set driver [$net getFirstOutput]
-    lassign [$driver getAvgXY] ok x y
+    lassign [$driver getAvgXY] ok driver_x driver_y
     set loads {}
+    set load_x 0
+    set load_y 0
     foreach pin $pins {
       if {[eco_pins_slew [list $pin]] > $target - 40.0} {
-        lappend loads [sta::sta_to_db_pin $pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend loads $iterm
+        lassign [$iterm getAvgXY] ok px py
+        set load_x [expr {$load_x + $px}]
+        set load_y [expr {$load_y + $py}]
       }
     }
+    set x [expr {($driver_x + $load_x / [llength $loads]) / 2}]
+    set y [expr {($driver_y + $load_y / [llength $loads]) / 2}]
     set name eco_slew_buffer_$buffered
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set out [odb::dbNet_create $block ${name}_net]
