@@ -59,7 +59,7 @@ build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/port_buffers.tcl $(ST
 
 # timing repair on the extracted routed database, with the changed nets
 # routed again
-build/%/5_1_eco.odb: build/%/5_route.odb flow/eco.tcl flow/eco_slew.tcl flow/reroute_markers.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)
+build/%/5_1_eco.odb: build/%/5_route.odb flow/eco.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/reroute_markers.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
 	LEVEL=$* BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_1_eco.log flow/eco.tcl
 

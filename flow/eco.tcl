@@ -244,18 +244,10 @@ if {[llength $changed] > 0 || [llength $rule_nets] > 0} {
   global_route -end_incremental -allow_congestion
 
   # The router can stop on a pin without an access point (DRT-1231) on a
-  # net that was not touched. Every signal wire is then taken up and the
-  # design routed again from its guides.
+  # net that was not touched (flow/eco_route.tcl).
+  source flow/eco_route.tcl
   set route_arguments [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1]
-  if {[catch {detailed_route {*}$route_arguments} message]} {
-    utl::warn FLW 81 "detailed_route stopped ($message); routing every signal net again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route {*}$route_arguments
-  }
+  eco_detailed_route $route_arguments $out_dir/logs/5_1_eco.log
   # nets under markers that the router's last passes left (the slice's
   # pin strip, sixth pass) are routed again (flow/reroute_markers.tcl)
   source flow/reroute_markers.tcl
