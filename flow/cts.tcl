@@ -332,8 +332,8 @@ close $report
 # by the west pins 63 ps before the registers' mean at SS on placement
 # estimates (45 ps on the routed fifth pass), and sign-off found port skew
 # of 55.7 ps against 49 there. At the levels that give a tolerance, every
-# leaf (a buffer that drives register clock pins only) whose registers are
-# clocked earlier than the mean of all registers by more than it gets a
+# leaf (a buffer that drives registers and no clock buffer or gate) whose
+# registers are clocked earlier than the mean of all registers by more than it gets a
 # delay buffer in front of its leaf buffer, of the size that brings it
 # nearest the mean.
 # In the slice's sixth pass the port registers' leaves stood from -43.0 to
@@ -364,24 +364,53 @@ proc mean_arrival {pins} {
 if {[info exists cts_leaf_balance($level)]} {
   estimate_parasitics -placement
   set all_pins [register_clock_pins]
+  # A buffer that also drives clock buffers or gates is no leaf: in the
+  # slice's first trial of this balance, the registers hung directly on an
+  # inner buffer of g_set[1]'s r2_clk tree were early, and three delay
+  # stages in front of that buffer made its whole subtree 100 ps late.
   set leaf_pins {}
+  set inner {}
   foreach pin $all_pins {
     set net [[sta::sta_to_db_pin $pin] getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    dict lappend leaf_pins [[$driver getInst] getName] $pin
+    set name [[$driver getInst] getName]
+    if {![dict exists $inner $name]} {
+      dict set inner $name 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUFx|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+          dict set inner $name 1
+        }
+      }
+    }
+    if {![dict get $inner $name]} {
+      dict lappend leaf_pins $name $pin
+    }
   }
+  # The early leaves are delayed together, a stage at a time (at most
+  # three): each gets a delay buffer in front of its leaf buffer, every
+  # size is timed on all of them at once, and each keeps the size that
+  # brings it nearest the mean. Timed one leaf at a time, five timings a
+  # stage, the slice's first trial took 40 minutes for 79 leaves.
+  set tolerance $cts_leaf_balance($level)
   set leaf_delays 0
+  set offsets {}
+  set stages {}
+  set mean [mean_arrival $all_pins]
   dict for {leaf pins} $leaf_pins {
-    set offset [expr {[mean_arrival $pins] - [mean_arrival $all_pins]}]
-    set first $offset
-    set stages {}
-    set inst [$block findInst $leaf]
-    lassign [$inst getLocation] x y
-    # at most three stages a leaf
-    while {$offset < -$cts_leaf_balance($level) && [llength $stages] < 3} {
+    dict set offsets $leaf [expr {[mean_arrival $pins] - $mean}]
+    dict set stages $leaf {}
+  }
+  set first $offsets
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set buffers {}
+    dict for {leaf offset} $offsets {
+      if {$offset >= -$tolerance} {
+        continue
+      }
+      lassign [[$block findInst $leaf] getLocation] x y
       set buffer [sta::sta_to_db_inst [insert_buffer \
         -buffer_cell [[lindex $delay_cells 0] getName] \
         -load_pins [get_pins $leaf/A] \
@@ -390,25 +419,44 @@ if {[info exists cts_leaf_balance($level)]} {
         -net_name clock_leaf_delay_net_$leaf_delays]]
       [[$buffer findITerm Y] getNet] setSigType CLOCK
       incr leaf_delays
+      dict set buffers $leaf $buffer
+    }
+    if {[dict size $buffers] == 0} {
+      break
+    }
+    set trials {}
+    foreach master $delay_cells {
+      dict for {leaf buffer} $buffers {
+        replace_cell [$buffer getName] [$master getName]
+      }
+      estimate_parasitics -placement
+      set mean [mean_arrival $all_pins]
+      dict for {leaf buffer} $buffers {
+        dict set trials $leaf [$master getName] [expr {[mean_arrival [dict get $leaf_pins $leaf]] - $mean}]
+      }
+    }
+    dict for {leaf buffer} $buffers {
       set best ""
       set best_offset inf
-      foreach master $delay_cells {
-        replace_cell [$buffer getName] [$master getName]
-        estimate_parasitics -placement
-        set trial [expr {[mean_arrival $pins] - [mean_arrival $all_pins]}]
+      dict for {master trial} [dict get $trials $leaf] {
         if {abs($trial) < abs($best_offset)} {
           set best $master
           set best_offset $trial
         }
       }
-      replace_cell [$buffer getName] [$best getName]
-      estimate_parasitics -placement
-      lappend stages [$best getName]
-      set offset $best_offset
+      replace_cell [$buffer getName] $best
+      dict lappend stages $leaf $best
     }
-    if {[llength $stages] > 0} {
+    estimate_parasitics -placement
+    set mean [mean_arrival $all_pins]
+    dict for {leaf pins} $leaf_pins {
+      dict set offsets $leaf [expr {[mean_arrival $pins] - $mean}]
+    }
+  }
+  dict for {leaf masters} $stages {
+    if {[llength $masters] > 0} {
       utl::info FLW 107 [format "leaf %s: %d registers %+.1f ps from the mean at SS, delayed by %s to %+.1f ps" \
-        $leaf [llength $pins] $first [join $stages " and "] $offset]
+        $leaf [llength [dict get $leaf_pins $leaf]] [dict get $first $leaf] [join $masters " and "] [dict get $offsets $leaf]]
     }
   }
   adopt_region_cells
