@@ -7,6 +7,17 @@ set out_dir build/$level
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
+# The repair stage runs twice (flow/backend.mk): 5_1_eco on the route
+# stage's database, then 5_2_eco on its own result. In the seventh pass the
+# slice's first repair left one setup endpoint at -2.0 ps and 42 pins of
+# one net over the slew limit (0.618 ns): that net, u_drain/net3320, was
+# routed again for a changed load and came back with 48.5 fF and 9.1 kohm
+# in place of 30.5 fF and 6.6 kohm, which only the stage's last extraction
+# shows. The second run reads that extraction and repairs what is left.
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_1_eco"}]
+set eco_tag [expr {$eco_out eq "5_1_eco" ? "eco" : "eco2"}]
+
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib [concat $std_libs($corner) $macro_lib] {
@@ -16,15 +27,15 @@ foreach corner $corners {
     read_liberty -corner $corner $block_lib($block,$corner)
   }
 }
-read_db $out_dir/5_route.odb
+read_db $out_dir/$eco_in.odb
 set clock_tree_built 1
 read_sdc flow/constraints/${level}_func.sdc
 source $rc_script
 set_dont_use $dont_use
 foreach corner $corners {
-  read_spef -corner $corner $out_dir/5_route.spef
+  read_spef -corner $corner $out_dir/$eco_in.spef
 }
-stage_summary eco_before $report_dir/eco_summary_before.rpt
+stage_summary ${eco_tag}_before $report_dir/${eco_tag}_summary_before.rpt
 
 set block [ord::get_db_block]
 set top_layer $max_routing_layer($level)
@@ -85,7 +96,7 @@ read_sdc flow/constraints/${level}_func.sdc
 # in both modes at FF), put 656 hold cells into its pin strip, and the
 # wires that reached them cost 232 ps of setup at SS.
 foreach corner $corners {
-  read_spef -corner $corner $out_dir/5_route.spef
+  read_spef -corner $corner $out_dir/$eco_in.spef
 }
 
 # shift-mode hold
@@ -246,12 +257,12 @@ if {[llength $changed] > 0 || [llength $rule_nets] > 0} {
   # The router can stop on a pin without an access point (DRT-1231) on a
   # net that was not touched (flow/eco_route.tcl).
   source flow/eco_route.tcl
-  set route_arguments [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1]
-  eco_detailed_route $route_arguments $out_dir/logs/5_1_eco.log
+  set route_arguments [list -output_drc $report_dir/${eco_tag}_drc.rpt -droute_end_iter 20 -verbose 1]
+  eco_detailed_route $route_arguments $out_dir/logs/$eco_out.log
   # nets under markers that the router's last passes left (the slice's
   # pin strip, sixth pass) are routed again (flow/reroute_markers.tcl)
   source flow/reroute_markers.tcl
-  reroute_marker_nets $report_dir/eco_drc.rpt $route_arguments
+  reroute_marker_nets $report_dir/${eco_tag}_drc.rpt $route_arguments
 }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -260,9 +271,9 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-write_db $out_dir/5_1_eco.odb
+write_db $out_dir/$eco_out.odb
 
-set report [open $report_dir/eco_changes.rpt w]
+set report [open $report_dir/${eco_tag}_changes.rpt w]
 puts $report "[llength $changed] cells changed of [llength [$block getInsts]], [llength $moved] new or resized, [dict size $rerouted] nets routed again"
 foreach inst $changed {
   set name [$inst getName]
@@ -274,9 +285,9 @@ close $report
 # reports on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_1_eco.spef
+write_spef $out_dir/$eco_out.spef
 foreach corner $corners {
-  read_spef -corner $corner $out_dir/5_1_eco.spef
+  read_spef -corner $corner $out_dir/$eco_out.spef
 }
-stage_summary eco $report_dir/eco_summary.rpt
-stage_timing $report_dir/eco_timing.rpt
+stage_summary $eco_tag $report_dir/${eco_tag}_summary.rpt
+stage_timing $report_dir/${eco_tag}_timing.rpt

@@ -7,7 +7,7 @@ set out_dir build/$level
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-read_db $out_dir/5_1_eco.odb
+read_db $out_dir/5_2_eco.odb
 
 # filler
 # Decap goes in first, widest first, and plain filler closes the gaps. The
