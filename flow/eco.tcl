@@ -17,6 +17,8 @@ file mkdir $report_dir
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_1_eco"}]
 set eco_tag [expr {$eco_out eq "5_1_eco" ? "eco" : "eco2"}]
+# names of the cells and nets that the second run adds
+set eco_name_prefix [expr {$eco_out eq "5_1_eco" ? "" : "eco2_"}]
 
 define_corners {*}$corners
 foreach corner $corners {
@@ -156,8 +158,8 @@ for {set round 0} {$round < 5} {incr round} {
   }
   foreach {net_name iterms} $groups {
     set net [$block findNet $net_name]
-    set cell [odb::dbInst_create $block $hold_master shift_hold_$shift_holds]
-    set load_net [odb::dbNet_create $block shift_hold_net_$shift_holds]
+    set cell [odb::dbInst_create $block $hold_master ${eco_name_prefix}shift_hold_$shift_holds]
+    set load_net [odb::dbNet_create $block ${eco_name_prefix}shift_hold_net_$shift_holds]
     incr shift_holds
     set x 0
     set y 0

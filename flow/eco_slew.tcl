@@ -174,7 +174,9 @@ proc eco_repair_slew {target} {
     }
     set x [expr {($driver_x + $load_x / [llength $loads]) / 2}]
     set y [expr {($driver_y + $load_y / [llength $loads]) / 2}]
-    set name eco_slew_buffer_$buffered
+    # The second repair stage names its cells apart (eco_name_prefix in
+    # flow/eco.tcl): odb gives no cell a name that another has.
+    set name ${::eco_name_prefix}eco_slew_buffer_$buffered
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set out [odb::dbNet_create $block ${name}_net]
     foreach iterm $loads {

@@ -1,0 +1,107 @@
+Seventh pass: leaves, slew buffers half way, and the rebuilt slice
+==================================================================
+
+The sixth pass left the slice at SIGNOFF FAIL (setup -28.1 ps, hold
+-27.3 ps, clock slew 118.5 ps, port skew 56.2 ps, 16 data slew pins, one
+marker) and named three causes in its record: the leaf split skipped the
+leaves that also drive an inverter, the slew pass's buffer beside the
+driver added delay without shortening the wire, and the slice's port
+registers were not balanced against its mean. This pass fixed each in
+the flow and rebuilt every level from the stage that changed: the slice
+from its clock tree stage, the frame manager from its repair stage, the
+top from its clock tree stage. Threads: seven a stage (the flow's
+BACKEND_THREADS), four for sign-off.
+
+Changes
+-------
+
+- Clock leaf split (flow/cts_leaves.tcl, commit 8a91d43): a leaf is any
+  buffer that drives register clock pins and no clock buffer, clock gate
+  or macro; other loads (the inverters on the drain's next_clk and
+  current_clk leaves) stay on the leaf buffer. The slice's tree stage
+  split 57 leaves (26 in the sixth pass) and added 110 leaf buffers (47).
+- Clock leaf balance at the slice (flow/cts.tcl, commits 8a91d43 and
+  84f7502): every leaf more than 15 ps before the registers' mean at SS on
+  placement estimates gets up to three delay stages in front of its leaf
+  buffer. The first trial also counted an inner buffer of g_set[1]'s
+  r2_clk tree as a leaf, because a few registers hang on it directly; its
+  three delay stages made that buffer's subtree 100 ps late (spread 134.1
+  ps on estimates, max 381.9 ps). That run's route stage was stopped; a
+  leaf now drives no clock buffer or gate. The balance also times every
+  size on all early leaves together, a stage at a time: one leaf at a
+  time it had taken 40 minutes for 79 leaves, together it took under
+  two.
+- Slew pass (flow/eco_slew.tcl, commit 8a91d43): where no stronger cell
+  of the same family meets 290 ps at SS on the extracted wires, the
+  buffer now stands half way between the driver and the far loads, not
+  beside the driver.
+- Repair stage (flow/eco.tcl): the partitions' hold margin is 10 ps (5 at
+  the top), for the slice's scan link that the repair had met before its
+  wires were routed again (commit 8a91d43). On DRT-1231 the stage takes
+  up the wires of the nets on the instance named in the error and routes
+  again, up to four times, before it takes up every signal wire
+  (flow/eco_route.tcl, commit 7516c3c).
+
+Frame manager
+-------------
+
+Rebuilt from its repair stage with commit 8a91d43 (its tree and route
+stages are unchanged by this pass's changes; their make dates were
+brought forward with `make -t` after the content was checked). The
+repair stage resized one driver for slew, put two shift-mode hold cells
+in, and routed to 0 markers; setup +6.0 ps at SS, hold +8.8 ps at FF on
+its own extraction.
+
+- `signoff run signoff/kfec_fmgr.toml --out build/signoff/kfec_fmgr -j 4
+  --record` at commit 7516c3c: SIGNOFF PASS, 27 checks; setup +6.0 ps,
+  hold +9.1 ps.
+- ECO round at 943 ps (`make eco-kfec_fmgr`): 23 RVT-to-LVT swaps on the
+  solver's table paths, setup -31.0 to +7.1 ps at SS, 0.08% of instances
+  touched, SLVT 4.2%. `signoff run signoff/kfec_fmgr_eco.toml --out
+  build/signoff/eco/kfec_fmgr -j 4 --record`: SIGNOFF PASS, 28 checks;
+  setup +7.1 ps, hold +9.1 ps. `make check-frozen-kfec_fmgr`: FROZEN
+  CHECK PASS.
+
+Slice
+-----
+
+Rebuilt from its clock tree stage at commit 84f7502.
+
+- Clock tree stage: 57 leaves split (110 leaf buffers), 83 leaves
+  delayed by the balance (8 of them by two stages). On placement
+  estimates at SS: setup +87.8 ps, hold +41.9 ps; registers clocked 215.8
+  to 314.2 ps after the pin (spread 98.4 ps, mean 279.0 ps); the port
+  registers' leaves from -7.7 to +18.3 ps of the mean (sixth pass: -43.0
+  to +29.5 ps). The earliest registers are two that the tree builder hung
+  directly on inner buffers (g_set[1] r2_data[200]_reg at -63.2 ps,
+  g_set[0] r1_data[225]_reg at -33.0 ps), which the balance does not
+  take, since those buffers are no leaves.
+- Route stage: no global-route overflow after the repair (full reroute);
+  the detailed route went 9,052, 1,387, 939, 11, 3, 3, 0 markers and
+  ended clean in its seventh pass (sixth pass: 16 left after 20 passes in
+  the pin strip). On its extraction: setup -1.9 ps at SS, hold -53.6 ps at
+  FF before the repair stage; registers clocked 235.3 to 388.6 ps, mean
+  287.6 ps.
+- Repair stage, first run: the slew pass read 56 nets over 290 ps (13
+  drivers resized, 43 buffers half way); hold repair met 110 endpoints
+  with 167 cells; 223 cells changed, 466 nets routed again, 1,765, 174,
+  130, 8, 0 markers. On its extraction: setup -2.0 ps at SS, hold +7.5
+  ps at FF.
+
+  `signoff run signoff/kfec_slice.toml --out build/signoff/kfec_slice -j 4
+  --record` at commit 34f62e3 on that build: SIGNOFF FAIL, 23 checks
+  passed. Clock slew, port skew, hold, routing, DRC, LVS and the rest
+  pass (the pending rows of the sixth pass for clock slew, port skew and
+  routing were then removed, as sign-off asked). Left:
+
+  - setup -2.0 ps at SS at one endpoint (g_set[1] iss_coef[4]_reg to
+    r1_data[194]_reg), a path that met the repair's 5 ps margin before its
+    nets were routed again;
+  - 42 pins over 0.32 ns of slew at every corner (0.618 ns at SS), all
+    loads of one net, u_drain/net3320 (a BUFx6f over 54 by 18 um). The
+    repair stage took it up for a changed load and routed it again: its
+    extraction went from 30.5 fF and 6.6 kohm (route stage) to 48.5 fF and
+    9.1 kohm. Nothing after the stage's route looks at slew.
+
+  The repair stage now runs a second time on its own extraction (5_2_eco,
+  commit 3b5f3e5).
