@@ -105,3 +105,52 @@ Rebuilt from its clock tree stage at commit 84f7502.
 
   The repair stage now runs a second time on its own extraction (5_2_eco,
   commit 3b5f3e5).
+- Repair stage, second run (5_2_eco, commits 3b5f3e5 and 6fb9427): the
+  first attempt stopped on ODB-0440, since odb gives no new cell a name
+  that the first run had used; the second run now names its cells with
+  an eco2\_ prefix. The slew pass read 5 nets over 290 ps (net3320 at
+  621.6 ps behind a buffer half way to its 42 loads, one driver resized);
+  setup repair met the one endpoint, hold repair 8 endpoints with 8
+  cells; its route went 223, 30, 21, 14, 14, 0 markers. On its
+  extraction: setup +44.2 ps at SS, hold +9.2 ps at FF. (Its make date
+  of the first run was brought forward with `make -t` after the scripts
+  gained the second run's parameters, which leave the first run's
+  behaviour and names unchanged.)
+
+Top
+---
+
+Rebuilt from its clock tree stage at commit 84f7502, against the
+frame manager's final views and the slice's views of its first repair
+stage.
+
+- Clock tree stage: 11 early leaves delayed (the balance now delays them
+  together). Trunk report: 25 buffers, the top's tree behind six like
+  stages, target 649.9 ps at SS (the slice's registers now 285.5 ps after
+  its pin, 265.9 ps in the sixth pass; the balance delayed its early
+  leaves); every partition within -3.5 and +0.6 ps of it on placement
+  estimates.
+- Tap stage, on global routes: the partitions stood 33.9 to 45.7 ps
+  before the top's mean at SS; after six pads, -1.7 ps (frame manager)
+  and -11.6 to -18.5 ps (slices) at SS, -5.0 to +6.4 ps at FF.
+- Route stage: 6,630, 856, 632, 156, 136 markers in its five passes (all
+  of the sixth pass's were double-width trunk wires, which the repair
+  stage routes again); on its extraction setup +66.2 ps at SS, hold
+  +5.6 ps at FF, the top's registers (clk) clocked up to 659.9 ps.
+- Repair stage, first run: the slew pass read 565 nets over 290 ps (253
+  drivers resized, 312 buffers half way); no setup or hold endpoint was
+  left to repair; the route went 7,635, 143, 65, 0 markers, without
+  DRT-1231. The stage wrote its database and then stopped with STA-0341
+  (incomplete command at end of file): flow/eco.tcl had been edited for
+  the second repair run while this session was reading it. The database
+  (312 slew buffers, no cell left locked) was extracted in a session of
+  its own with eco/extract.tcl into build/kfec/5_1_eco.spef; the stage's
+  change list and summary were not written for this run.
+- The slice's views changed after the top's tree, route and first repair
+  stage (its second repair stage); its mean register arrival at SS stayed
+  285.50 ps after the pin, which is all that the trunk and tap stages
+  read, so the make dates of those top stages were brought forward with
+  `make -t`. The top's second repair stage, final stage and sign-off read
+  the slice's final views. A clean `make` builds the top's tree against
+  those final views and may differ from this build in the tree stage's
+  timing repair.
