@@ -46,6 +46,30 @@ ECO revision is in the last column where it was run.
      - 23 of 29,747 (1,487)
      - 4.2% (1,146 of 27,523 cells)
      - SIGNOFF PASS (signoff/kfec_fmgr_eco.toml, --record, 28 checks; setup +6.9 ps at SS, hold +5.3 ps at FF)
+   * - 1 (seventh pass)
+     - kfec_fmgr, base rebuilt from its repair stage at commit 8a91d43 (SIGNOFF PASS)
+     - the same 23 cells RVT to LVT on the solver's table paths (worst -31.0 ps at u_solver/table_value[35]_reg/D)
+     - -31.0 / -191.9 to +7.1 / 0
+     - +39.2 / +10.2
+     - 23 of 29,751 (1,487)
+     - 4.2% (1,146 of 27,527 cells)
+     - SIGNOFF PASS (signoff/kfec_fmgr_eco.toml, --record, 28 checks; setup +7.1 ps at SS, hold +9.1 ps at FF); frozen check passes
+   * - 1 (seventh pass)
+     - kfec_slice, base of this pass (SIGNOFF PASS)
+     - none: every endpoint met 943 ps on the base (worst +7.2 ps at SS)
+     - +7.2 / 0, unchanged
+     - +32.9 / +9.2
+     - 0 of 29,991 (1,499)
+     - 3.5% (947 of 27,401 cells)
+     - SIGNOFF FAIL (signoff/kfec_slice_eco.toml, --record, 27 checks passed): IR drop 0.505% VDD against 0.5% at the SRAM clock buffers in the pin strip (base 0.486% at 980 ps); frozen check passes
+   * - 1 (seventh pass)
+     - kfec, base of this pass
+     - none: every endpoint met 943 ps on the base with the partitions' ECO views (worst +50.4 ps at SS)
+     - +50.4 / 0, unchanged
+     - +40.2 / +4.2
+     - 0 of 21,053 (1,052)
+     - 5.5% (711 of 12,882 cells)
+     - TOP_ECO_ROW
 
 Round 1 (sixth pass), frame manager
 -----------------------------------
