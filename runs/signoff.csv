@@ -1,19 +1,19 @@
 name,figure,value
 kfec,bench_egress_words_per_kcycle,1000
 kfec,bench_ingress_words_per_kcycle,1000
-kfec,cell_area_um2,2058.4
+kfec,cell_area_um2,2114.74
 kfec,core_area_um2,115852
 kfec,die_area_um2,116216
 kfec,excepted_endpoints,592
 kfec,exceptions,17
-kfec,hold_slack_ns,0.002447
+kfec,hold_slack_ns,-0.010074
 kfec,max_delays_ns,10.98
 kfec,period_ns,0.98
-kfec,power_mw,280.541
-kfec,setup_slack_ns,0.100092
+kfec,power_mw,285.051
+kfec,setup_slack_ns,0.08738
 kfec,synth_cells,7691
 kfec,timed_endpoints,20926
-kfec,wire_length_um,411715
+kfec,wire_length_um,413302
 kfec_fmgr,bench_egress_words_per_kcycle,1000
 kfec_fmgr,bench_ingress_words_per_kcycle,1000
 kfec_fmgr,cell_area_um2,4415.23
