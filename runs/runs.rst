@@ -282,6 +282,36 @@ level has been routed. Area is standard-cell area after placement.
      - 
      - 108 router markers after five passes
      - 
+   * - seventh pass
+     - 8a91d43 to 7516c3c
+     - kfec_fmgr
+     - repair stage (twice); sign-off (SIGNOFF PASS, 7516c3c); ECO round 1 and its sign-off (SIGNOFF PASS, 84f7502)
+     - +6.0 (sign-off); +7.1 at 943 ps (ECO sign-off)
+     - 0
+     - +9.1 at FF (sign-off)
+     - 0
+     - 0 router markers, 0 DRC
+     - 4,415 (sign-off cell area)
+   * - seventh pass
+     - 84f7502 to 045e7d2
+     - kfec_slice
+     - tree (leaf split and balance), route, repair stage twice; sign-off of the first repair (SIGNOFF FAIL, 34f62e3) and of the second (SIGNOFF PASS, 045e7d2); ECO round and sign-off (SIGNOFF FAIL on IR, 045e7d2)
+     - +44.2 (sign-off); +7.2 at 943 ps
+     - 0
+     - +9.1 at FF (sign-off)
+     - 0 after the repair's full global route
+     - 0 router markers, 0 DRC
+     - 3,902 (sign-off cell area)
+   * - seventh pass
+     - 84f7502 to f24a8a9
+     - kfec
+     - tree, taps, route, repair stage twice; sign-off (TOP_RUNS_VERDICT, f24a8a9); ECO round (no change) and sign-off (TOP_RUNS_ECO)
+     - +87.4 (sign-off)
+     - 0
+     - -10.1 at FF (sign-off), one endpoint
+     - 
+     - 0 router markers after the repair stage
+     - 
 
 Records
 -------
@@ -298,5 +328,6 @@ Records
 * Fourth pass: the clock structure, the partitions' grids and pins, scan order
 * Fifth pass: the slice's pin strip and the rebuilt levels
 * Sixth pass: the partitions' views, the clock across the hierarchy, slew on routed wires
+* Seventh pass: leaves, slew buffers half way, and the rebuilt slice
 * Timing ECO rounds at 943 ps (the round table)
 * Project status before the fifth pass (the README's earlier account)

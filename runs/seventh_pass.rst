@@ -154,3 +154,67 @@ stage.
   the slice's final views. A clean `make` builds the top's tree against
   those final views and may differ from this build in the tree stage's
   timing repair.
+- Repair stage, second run (5_2_eco), against the slice's final views:
+  on the first run's extraction setup +84.1 ps at SS and hold -16.7 ps at
+  FF (44 endpoints, most at the slices' ports, which the slice's final
+  views moved); the slew pass read 81 nets over 290 ps (70 drivers
+  resized, 11 buffers); hold repair put 45 cells in; the route went
+  2,623, 37, 20, 0 markers. On its extraction: setup +87.4 ps at SS, hold
+  -9.3 ps at FF at one endpoint (m_axis_tready into the frame manager's
+  pin); one pin at 321 ps of slew at SS.
+
+Sign-off probes of the top (`signoff run signoff/kfec.toml --only
+slack,clocks,electrical,routing --out build/signoff/kfec_probe -j 6`, and
+the same for signoff/kfec_eco.toml without routing): hold -10.1 ps at FF
+in both modes at that one endpoint, data slew 0.3211 ns at
+u_gather/u_middle_stage.data_out[42]_reg/D, port skew and clock slew
+passing (the fifth pass's port skew row was removed), routing clean. The
+pending rows for the top and its ECO revision were written from these
+probes before the whole runs.
+
+ECO rounds
+----------
+
+`make eco-<level>` on each final database at 943 ps (four threads):
+
+- kfec_fmgr: 23 RVT-to-LVT swaps, setup -31.0 to +7.1 ps at SS, as in the
+  sixth pass.
+- kfec_slice: no endpoint failed at 943 ps (worst +7.2 ps at SS, hold
+  +9.2 ps at FF), so the round changed nothing. Its sign-off (`signoff
+  run signoff/kfec_slice_eco.toml --out build/signoff/eco/kfec_slice -j 4
+  --record`) gave SIGNOFF FAIL on one check: IR drop 0.505% VDD against
+  0.5% (0.496% VSS) at g_set[1] macro_clock_buffer_44315 by the SRAMs'
+  pins in the pin strip, where the base reads 0.486% at 980 ps. The drop
+  follows the clock rate, and the ECO may change neither the grid nor the
+  clock tree: the base's grid needs a strap pair at the SRAM clock
+  buffers (issue of the earlier passes' IR class), which means a slice
+  rebuild from its floorplan. `make check-frozen-kfec_slice`: pass.
+- kfec: no endpoint failed at 943 ps on the partitions' ECO views (worst
+  +50.4 ps at SS, hold +4.2 ps at FF on the round's own figures), no
+  change.
+
+Project's own checks
+--------------------
+
+`make -k -j4 own-signoff scan-shift-final` on the final netlists of this
+pass (before the top's sign-off had written its report):
+
+- flat timing, func: setup +6.0 ps at SS; hold +33.4 ps at SS, +4.7 ps at
+  TT, -23.6 ps at FF (tns -290.3 ps) into the slices' ing_data_q port
+  registers and -13.4 ps into the frame manager's gather_data_in
+  registers (fifth pass: -49.0 ps at FF); shift: the sessions fail
+  because 15,909 registers behind clock gates have no clock in the
+  script (as before);
+- clock report: insertion 723.1 ps at SS (605.8 at TT, 546.2 at FF)
+  against 595 ps, skew 179.5 ps at SS (159.9, 151.3) against 100 ps
+  (fifth pass 625.3 ps and 194.0 ps). The slice's mean rose 20 ps with
+  its leaf balance, and the trunk and the top's own tree rose with it;
+- layout figures: pass (widest plain channel 10.12 um);
+- scan shift on the final netlists: pass on all three levels (504, 765
+  and 2,902 cycles), and its fault run fails as it must;
+- four-state reset simulation of the RTL, the synthesised and the final
+  netlists: pass, with its fault run caught;
+- IR sum: failed to run, since the top's sign-off report did not exist
+  yet; run again below.
+
+The own checks were not run on the ECO revision's netlists.
