@@ -409,43 +409,47 @@ interfaces).
 Figures
 -------
 
-The frame manager is signed off, the slice and the top are open (each
-open item stands in signoff/pending). The figures below are those of the
-fifth pass (run record: Fifth pass: the slice's pin strip and the rebuilt
-levels, sign-off at commits 5cb3ea0 and 5634ffc), which routed every level
-with the trunk and chain order described above.
+The slice and the frame manager are signed off in the base revision; the
+top is open on one hold endpoint and one slew pin, and the slice's ECO
+revision on its IR drop (each open item stands in signoff/pending). The
+figures below are those of the seventh pass (run record: Seventh pass:
+leaves, slew buffers half way, and the rebuilt slice; the top's sign-off
+at commit f24a8a9).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - Fifth pass
+     - Seventh pass
    * - clock insertion across the hierarchy, SS
      - at most 595 ps
-     - 625.3 ps (flat clock report)
+     - 723.1 ps (flat clock report)
    * - clock skew across the hierarchy, SS
      - at most 100 ps
-     - 194.0 ps (flat clock report)
+     - 179.5 ps (flat clock report)
    * - static IR drop of the top
      - 2.5% per rail
-     - 1.79% on VDD, 1.42% on VSS
+     - 1.82% on VDD, 1.44% on VSS
    * - static IR drop, top and worst partition
      - 3% per rail
-     - 2.24% on VDD, 1.89% on VSS
-   * - shift-mode setup at the scan_out ports, SS
+     - 2.31% on VDD, 1.92% on VSS
+   * - shift-mode setup of the top, SS
      - 0 ps
-     - met (top's shift setup +1,478.5 ps)
+     - +1,067.3 ps
    * - functional setup of the top, SS
      - 0 ps
-     - +100.1 ps
+     - +87.4 ps
+   * - hold of the top, FF
+     - 0 ps
+     - -10.1 ps at one endpoint (m_axis_tready into the frame manager)
    * - flat hold across the partition boundary, FF
      - 0 ps
-     - -49.0 ps, top distribution registers to the slices' ing_data_q
+     - -23.6 ps, top distribution registers to the slices' ing_data_q
 
-No GDS or view of the ECO revision has been written. One round on the
-third pass's routed databases met 943 ps at every level on the flow's own
-extraction (run record: Timing ECO dry run at 943 ps). A round on the
-fifth pass's partitions met 943 ps before routing and was stopped in its
-detailed route (run record of the fifth pass, section ECO round at 943 ps,
-stopped).
+The ECO revision at 943 ps has GDS and views for every level (make
+eco-views). Its rounds changed 23 cells in the frame manager and none in
+the slice or the top, whose bases met 943 ps (run record: Timing ECO rounds at 943 ps). The
+ECO revision differs from the base only in those 23 cells of the frame
+manager; the slice's ECO revision misses the partition IR limit (0.505%
+on VDD), since its power rises with the clock rate on the same grid.

@@ -15,7 +15,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: cts route final views
-.PRECIOUS: build/%/4_cts.odb build/kfec/4_1_taps.odb build/%/5_route.odb build/%/5_1_eco.odb build/%/5_2_eco.odb build/%/6_final.odb build/%/6_final.def build/%/6_final.v
+.PRECIOUS: build/%/4_cts.odb build/kfec/4_1_taps.odb build/%/5_route.odb build/%/5_1_eco.odb build/%/5_2_eco.odb build/kfec/5_3_eco.odb build/%/6_final.odb build/%/6_final.def build/%/6_final.v
 .PHONY: $(foreach stage,cts route final,$(addprefix $(stage)-,$(LEVELS))) $(addprefix views-,$(LEVELS))
 
 cts: $(addprefix cts-,$(PARTITIONS))
@@ -68,10 +68,19 @@ build/%/5_2_eco.odb: build/%/5_1_eco.odb flow/eco.tcl flow/eco_slew.tcl flow/eco
 	mkdir -p build/$*/logs build/$*/reports
 	LEVEL=$* ECO_IN=5_1_eco ECO_OUT=5_2_eco BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_2_eco.log flow/eco.tcl
 
+# The top runs the repair stage a third time: in the seventh pass its
+# second run left one hold endpoint at -9.3 ps at FF (m_axis_tready into
+# the frame manager's pin) and one pin at 321 ps of slew after its route.
+build/kfec/5_3_eco.odb: build/kfec/5_2_eco.odb flow/eco.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/reroute_markers.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)
+	mkdir -p build/kfec/logs build/kfec/reports
+	LEVEL=kfec ECO_IN=5_2_eco ECO_OUT=5_3_eco BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/kfec/logs/5_3_eco.log flow/eco.tcl
+build/kfec/6_final.odb: build/kfec/5_3_eco.odb
+FINAL_INPUT_kfec := 5_3_eco
+
 # filler, final database, DEF and netlist
 build/%/6_final.odb: build/%/5_2_eco.odb flow/final.tcl $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
-	LEVEL=$* timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/6_final.log flow/final.tcl
+	LEVEL=$* FINAL_INPUT=$(or $(FINAL_INPUT_$*),5_2_eco) timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/6_final.log flow/final.tcl
 build/%/6_final.def build/%/6_final.v: build/%/6_final.odb
 	test -f $@
 

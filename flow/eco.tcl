@@ -16,9 +16,14 @@ file mkdir $report_dir
 # shows. The second run reads that extraction and repairs what is left.
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_1_eco"}]
-set eco_tag [expr {$eco_out eq "5_1_eco" ? "eco" : "eco2"}]
-# names of the cells and nets that the second run adds
-set eco_name_prefix [expr {$eco_out eq "5_1_eco" ? "" : "eco2_"}]
+# The top runs it a third time (5_3_eco): its second run left one hold
+# endpoint at -9.3 ps at FF and one pin at 321 ps of slew after its route.
+if {![regexp {^5_([0-9])_eco$} $eco_out all eco_run]} {
+  utl::error FLW 114 "repair stage output $eco_out is not named 5_N_eco"
+}
+set eco_tag [expr {$eco_run == 1 ? "eco" : "eco$eco_run"}]
+# names of the cells and nets that a later run adds
+set eco_name_prefix [expr {$eco_run == 1 ? "" : "eco${eco_run}_"}]
 
 define_corners {*}$corners
 foreach corner $corners {

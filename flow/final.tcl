@@ -7,7 +7,8 @@ set out_dir build/$level
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-read_db $out_dir/5_2_eco.odb
+# the last run of the repair stage (flow/backend.mk: FINAL_INPUT)
+read_db $out_dir/$::env(FINAL_INPUT).odb
 
 # filler
 # Decap goes in first, widest first, and plain filler closes the gaps. The
