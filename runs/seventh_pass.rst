@@ -218,3 +218,34 @@ pass (before the top's sign-off had written its report):
   yet; run again below.
 
 The own checks were not run on the ECO revision's netlists.
+
+Sign-off of the top
+-------------------
+
+- `signoff run signoff/kfec.toml --out build/signoff/kfec -j 6 --record`
+  at commit f24a8a9: SIGNOFF OPEN, 27 checks passed; open: slack (hold
+  -10.1 ps at FF in both modes, one endpoint, m_axis_tready into the
+  frame manager's pin) and electrical (one pin at 0.3211 ns at SS,
+  u_gather/u_middle_stage.data_out[42]_reg/D). Setup +87.4 ps at SS,
+  shift setup +1,067.3 ps, clock slew 50.2 ps at TT, port skew within
+  limits, IR drop 1.82% VDD and 1.44% VSS (make ir-sum with the slice:
+  2.31% and 1.92%, IR SUM PASS), 0 router markers, DRC passing on the 245
+  windows that the deck drew (258 rules), LVS, equivalence, RTL proof and
+  levels (both partitions PASS) passing; 12,882 placed cells.
+- `signoff run signoff/kfec_eco.toml --out build/signoff/eco/kfec -j 4
+  --record` at commit 5afec39: SIGNOFF OPEN, 27 checks passed; open:
+  the same hold endpoint and slew pin, and levels (the slice's ECO
+  revision fails on IR). Setup +50.4 ps at SS, IR 1.86% VDD, 1.47% VSS.
+  `make check-frozen-kfec`: pass.
+
+Top, third repair run
+---------------------
+
+The flow then gained a third run of the top's repair stage (5_3_eco,
+commit 9c1d099). Read in a session of its own from the second run's
+SPEF, the top showed hold +5.7 ps at FF, so the run repaired no hold
+endpoint: the second run's own final report (-9.3 ps) and sign-off
+(-10.1 ps) see a path that the fresh session does not. The cause was not
+found in this pass. The run resized 9 drivers and buffered one net for
+slew and routed to 0 markers. Its build had not been signed off when this
+record was written.

@@ -32,37 +32,41 @@ top from its clock tree stage.
 |---|---|---|---|---|
 | kfec_slice | base, 980 ps | SIGNOFF PASS (27 checks) | seventh pass, commit 045e7d2, `--record` | nothing |
 | kfec_fmgr | base, 980 ps | SIGNOFF PASS (27 checks) | seventh pass, commit 7516c3c, `--record` | nothing |
-| kfec | base, 980 ps | TOP_BASE_VERDICT | seventh pass, commit f24a8a9, `--record` | TOP_BASE_OPEN |
+| kfec | base, 980 ps | SIGNOFF OPEN (27 passed) | seventh pass, commit f24a8a9, `--record` | hold -10.1 ps at FF at one port endpoint; one data slew pin at 0.3211 ns |
 | kfec_slice | ECO, 943 ps | SIGNOFF FAIL (27 passed; ir) | seventh pass, commit 045e7d2, `--record` | IR drop 0.505% VDD against 0.5% |
 | kfec_fmgr | ECO, 943 ps | SIGNOFF PASS (28 checks) | seventh pass, commit 84f7502, `--record` | nothing |
-| kfec | ECO, 943 ps | TOP_ECO_VERDICT | seventh pass | TOP_ECO_OPEN |
+| kfec | ECO, 943 ps | SIGNOFF OPEN (27 passed) | seventh pass, commit 5afec39, `--record` | as the base, and the slice's ECO level |
 
 Release 1.0 is not made, and `make signoff` has not been run from a clean
 checkout: the figures come from the stage-by-stage rebuilds named in the
-run record, at the commits in the table. The top's tree, tap, route and
-first repair stages were built against the slice's views of its first
-repair stage, whose mean register arrival (285.50 ps at SS) the slice's
-final views repeat; a clean `make` builds them against the final views.
+run record, at the commits in the table. After those runs the flow gained
+a third run of the top's repair stage (commit 9c1d099) for its one hold
+endpoint and its one slew pin; that build had not been signed off at this
+landing, and the top's figures here are those of the build before it.
+The top's tree, tap, route and first repair stages were built against
+the slice's views of its first repair stage, whose mean register arrival
+(285.50 ps at SS) the slice's final views repeat; a clean `make` builds
+them against the final views.
 
 | Target | Limit | Measured, base (980 ps) | Measured, ECO (943 ps) | Run |
 |---|---|---|---|---|
-| Setup, SS | 0 ps | slice +44.2, frame manager +6.0, top TOP_SETUP | slice +7.2, frame manager +7.1, top TOP_ECO_SETUP | signoff slack |
-| Hold, FF | 0 ps | slice +9.1, frame manager +9.1, top TOP_HOLD | slice +9.1, frame manager +9.1, top TOP_ECO_HOLD | signoff slack |
-| Shift mode setup, SS | 0 ps | slice +286.7, frame manager +288.3, top TOP_SHIFT | not listed | signoff slack |
-| Clock slew at TT | at most 60 ps | slice 58.1, frame manager 42.6, top TOP_CSLEW | as the base (clock tree frozen) | signoff clocks |
+| Setup, SS | 0 ps | slice +44.2, frame manager +6.0, top +87.4 | slice +7.2, frame manager +7.1, top +50.4 | signoff slack |
+| Hold, FF | 0 ps | slice +9.1, frame manager +9.1, top -10.1 (one endpoint, m_axis_tready into the frame manager) | slice +9.1, frame manager +9.1, top -10.1 (the same endpoint) | signoff slack |
+| Shift mode setup, SS | 0 ps | slice +286.7, frame manager +288.3, top +1,067.3 | not listed | signoff slack |
+| Clock slew at TT | at most 60 ps | slice 58.1, frame manager 42.6, top 50.2 | as the base (clock tree frozen) | signoff clocks |
 | Port registers against the mean | at most 49 ps | pass at every level | pass at every level | signoff clocks |
-| Data slew | at most 0.32 ns | slice and frame manager pass, top TOP_DSLEW | TOP_ECO_DSLEW | signoff electrical |
+| Data slew | at most 0.32 ns | slice and frame manager pass, top 0.3211 ns at one pin (u_gather/u_middle_stage.data_out[42]_reg/D) | slice and frame manager pass, top the same pin at 0.3211 ns | signoff electrical |
 | Static IR drop, partitions | 0.5% | slice 0.486% VDD, 0.478% VSS; frame manager 0.347% (worst rail) | slice 0.505% VDD, 0.496% VSS | signoff ir |
-| Static IR drop, top, and sum per rail | 2.5%, 3% | TOP_IR | not run | signoff ir, make ir-sum |
-| Routing, DRC and LVS | 0 | slice and frame manager 0, 0, pass; top TOP_ROUTE | as the base | signoff routing, drc, lvs |
-| Flat timing, func | 0 ps | FLAT_TIMING | not run | make flat-timing |
-| Clock insertion and skew, flat | 595 ps, 100 ps | CLOCK_REPORT | not run | make clock-report |
-| Placed cells, whole block | about 116,000 | PLACED | | signoff placement figures |
+| Static IR drop, top, and sum per rail | 2.5%, 3% | top 1.82% VDD, 1.44% VSS; with the slice 2.31% and 1.92% (IR SUM PASS) | top 1.86% VDD, 1.47% VSS; sum not run | signoff ir, make ir-sum |
+| Routing, DRC and LVS | 0 | slice and frame manager 0, 0, pass; top 0, 0 (258 rules), pass | as the base | signoff routing, drc, lvs |
+| Flat timing, func | 0 ps | setup +6.0 ps at SS; hold +4.7 ps at TT and -23.6 ps at FF (top distribution into the slices' ing_data_q port registers); shift sessions cannot time 15,909 gated registers | not run | make flat-timing |
+| Clock insertion and skew, flat | 595 ps, 100 ps | insertion 723.1 ps at SS (605.8 TT, 546.2 FF), skew 179.5 ps at SS (159.9, 151.3) | not run | make clock-report |
+| Placed cells, whole block | about 116,000 | 150,013 (4 x 27,401 slice, 27,527 frame manager, 12,882 top); 110,454 logic cells of all levels after synthesis | | signoff placement figures |
 | SLVT share | at most 28% | slice 3.5%, frame manager 4.2%, top 5.5% | unchanged (slice 3.5%, frame manager 4.2%, top 5.5%) | repair stage and ECO round reports |
-| Scan chains | eight a level, flushed | SCAN_SHIFT | not run | make scan-shift-final |
+| Scan chains | eight a level, flushed | pass on the final netlists of all three levels (504, 765 and 2,902 shift cycles) | not run | make scan-shift-final |
 | Throughput | 1000 words per kcycle | 1000 ingress, 1000 egress | 1000, 1000 | signoff bench |
-| Mutants caught (draw, control) | 85%, 70% | slice 93.3%, 95%; frame manager 86.7%, 90%; top TOP_MUT | as the base | signoff mutants |
-| Coverage, lines and branches | 90% | slice 100%, 95.2%; frame manager 98.8%, 98.4%; top TOP_COV | as the base | signoff coverage |
+| Mutants caught (draw, control) | 85%, 70% | slice 93.3%, 95%; frame manager 86.7%, 90%; top 93.3%, 85% | as the base | signoff mutants |
+| Coverage, lines and branches | 90% | slice 100%, 95.2%; frame manager 98.8%, 98.4%; top 99.3%, 97.8% | as the base | signoff coverage |
 
 Timing figures are sign-off's, on extracted wires in every mode and
 corner, except the project's own flat timing and clock report. The SRAMs
@@ -74,10 +78,52 @@ estimate (Killinite-FEC integration notes, section Estimates).
 Each miss stands in signoff/pending with its figure and cause; the run
 record has the rest.
 
-OPEN_LIST
+- Top, both revisions: hold -10.1 ps at FF in both modes at one
+  endpoint (the input m_axis_tready into the frame manager's pin, through
+  its held port buffer) and one data slew pin at 0.3211 ns against 0.32
+  ns (u_gather/u_middle_stage.data_out[42]_reg/D). The second repair
+  stage met both on its own figures before its route; the route moved
+  them. Everything else at the top passes, DRC and LVS included. A third
+  run of the repair stage, read in a session of its own, saw the hold
+  endpoint at +5.7 ps and left it; why a fresh session and sign-off
+  disagree there by 16 ps was not found.
+- Slice, ECO revision: static IR drop 0.505% VDD against 0.5% at the SRAM
+  clock buffers in the pin strip (the base reads 0.486% at 980 ps, and
+  the drop follows the clock rate). The ECO may change neither grid nor
+  clock tree, so the strap pair by those buffers has to come in the base's
+  grid, with a slice rebuild from its floorplan.
+- Clock across the hierarchy (make clock-report): insertion 723.1 ps
+  against 595 ps and skew 179.5 ps against 100 ps at SS. The trunk takes
+  361 to 431 ps to the partitions' pins, the slice's registers sit
+  285.5 ps after its pin with about 150 ps of spread inside, and the top's
+  own registers are delayed to meet them. The plan's budget (trunk 300
+  ps, partition 250 ps with 50 ps inside) needs a shallower trunk on the
+  upper metals and balanced partition trees.
+- Flat hold (make flat-timing): -23.6 ps at FF into the slices'
+  ing_data_q port registers and -13.4 ps into the frame manager's
+  gather_data_in registers, which the partitions' views put inside their
+  margins (fifth pass: -49.0 ps). The shift-mode sessions cannot time the
+  15,909 registers behind clock gates (OpenSTA passes no edge through a
+  clock gate whose SE is held at 1); sign-off times them at each level.
+- The top's tree, taps, route and first repair stage were built against
+  the slice's views of its first repair stage (same mean register
+  arrival); a clean `make` builds them against the final views. The top's
+  first repair stage stopped after writing its database (its script was
+  edited during the run), so its change list was not written and its
+  extraction was made in a session of its own.
+- The top's DRC is judged on the 245 windows that the deck draws; the
+  rest of the die has not been checked by it.
+- The project's own checks (flat timing, clock report, IR sum, scan shift,
+  four-state) were not run on the ECO revision's netlists.
+- `make signoff` from a clean checkout has not been run end to end, and
+  release 1.0 is not made.
+- Four mutants of the frame manager's draw and two of its control draw
+  survive the bench: the specification leaves their behaviour free or no
+  input through the top can reach it (run record First route of every
+  level).
 
-What was closed and open before this pass is kept in runs/history.rst and
-the records of the earlier passes.
+What was closed and open before this pass is kept in the record Project
+status before the fifth pass and in the records of the earlier passes.
 
 ## Building and testing
 
@@ -95,8 +141,9 @@ It runs the model's self-test, the macro model test, `signoff run
 signoff/kfec.toml --only lock,design,bench,mutants,coverage`, the flow of
 every level through placement with the stage, floorplan and frozen-structure
 checks and their fault tests, `signoff run --early` on every level, and the
-four-state reset simulation of the RTL with its fault run. It took 11.5
-minutes on this machine on a clean clone of f902b63 (sixth pass).
+four-state reset simulation of the RTL with its fault run. It took 10.9
+minutes on this machine on a clean clone of 82d8a80 (seventh pass),
+with an empty HOME, and passed.
 
 `make -k signoff` builds every level from a clean checkout to GDS and
 views, runs `signoff run` on each (partitions first), the project's own
