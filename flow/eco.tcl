@@ -35,16 +35,71 @@ foreach corner $corners {
   }
 }
 read_db $out_dir/$eco_in.odb
+
+# nets that bear an instance's name
+# The top's tap pads share one name between the cell and its output net.
+# OpenSTA reads such a net's inner nodes in the SPEF (name:8) as pins of
+# the instance, drops them (STA-1652, 594 times in each of the top's repair
+# runs of the seventh pass), and so timed the clock to the partitions
+# behind the pads on a broken network: the second run's own final report
+# and sign-off read -9.3 and -10.1 ps of hold at the frame manager's pin,
+# where a third run, reading the same SPEF, saw +5.7 ps and left it. Those
+# nets are renamed here as the final stage renames them, and the SPEF is
+# read through a copy whose name map is renamed alike.
+set block [ord::get_db_block]
+set renamed_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    dict set renamed_nets $name $new_name
+  }
+}
+set eco_spef $out_dir/$eco_in.spef
+if {[dict size $renamed_nets] > 0} {
+  set eco_spef $out_dir/${eco_in}_renamed.spef
+  # The name map gives the instance and the net one name each; only the
+  # net's index (the one that a D_NET names) is renamed.
+  set source [open $out_dir/$eco_in.spef]
+  set lines [split [read $source] \n]
+  close $source
+  set net_indices {}
+  foreach line $lines {
+    if {[regexp {^\*D_NET (\*[0-9]+) } $line all index]} {
+      dict set net_indices $index 1
+    }
+  }
+  set copy [open $eco_spef w]
+  set in_map 0
+  foreach line $lines {
+    if {[string match {\*NAME_MAP*} $line]} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^\*(PORTS|D_NET|POWER_NETS|GROUND_NETS)} $line]} {
+      set in_map 0
+    }
+    if {$in_map && [regexp {^(\*[0-9]+) (\S+)$} $line all index name]
+        && [dict exists $renamed_nets $name] && [dict exists $net_indices $index]} {
+      set line "$index [dict get $renamed_nets $name]"
+    }
+    puts $copy $line
+  }
+  close $copy
+  utl::info FLW 115 "[dict size $renamed_nets] nets renamed apart from instances, read from $eco_spef"
+}
+
 set clock_tree_built 1
 read_sdc flow/constraints/${level}_func.sdc
 source $rc_script
 set_dont_use $dont_use
 foreach corner $corners {
-  read_spef -corner $corner $out_dir/$eco_in.spef
+  read_spef -corner $corner $eco_spef
 }
 stage_summary ${eco_tag}_before $report_dir/${eco_tag}_summary_before.rpt
 
-set block [ord::get_db_block]
 set top_layer $max_routing_layer($level)
 set_routing_layers -signal $min_routing_layer-$top_layer -clock M5-$top_layer
 set_global_routing_layer_adjustment $min_routing_layer-$top_layer 0.0
@@ -103,7 +158,7 @@ read_sdc flow/constraints/${level}_func.sdc
 # in both modes at FF), put 656 hold cells into its pin strip, and the
 # wires that reached them cost 232 ps of setup at SS.
 foreach corner $corners {
-  read_spef -corner $corner $out_dir/$eco_in.spef
+  read_spef -corner $corner $eco_spef
 }
 
 # shift-mode hold
