@@ -74,6 +74,10 @@ foreach corner $corners {
   set input_spef($corner) $spef
   read_spef -corner $corner $spef
 }
+# The port budgets count from the registers' mean clock arrival, taken
+# when the constraints are read: they are read again on the extracted
+# wires (flow/eco.tcl, repair stage, says what reading them before cost).
+read_sdc $sdc_dir/${level}_func.sdc
 
 # figures
 proc flavour_count {vt} {
@@ -460,6 +464,7 @@ if {$route_mode eq "detailed"} {
   foreach corner $corners {
     read_spef -corner $corner $out_dir/6_final.spef
   }
+  read_sdc $sdc_dir/${level}_func.sdc
   set after_stage "after, extracted"
 } else {
   set after_stage "after, global route"

@@ -98,6 +98,13 @@ set_dont_use $dont_use
 foreach corner $corners {
   read_spef -corner $corner $eco_spef
 }
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints take when they are read. Read before the parasitics, they
+# put the top's input budgets on unannotated wires: the hold of
+# m_axis_tready at the frame manager's pin read +5.1 ps, and -9.5 ps with
+# the constraints read again (sign-off: -10.1 ps; seventh pass). They are
+# read again on the extracted wires.
+read_sdc flow/constraints/${level}_func.sdc
 stage_summary ${eco_tag}_before $report_dir/${eco_tag}_summary_before.rpt
 
 set top_layer $max_routing_layer($level)
@@ -351,5 +358,6 @@ write_spef $out_dir/$eco_out.spef
 foreach corner $corners {
   read_spef -corner $corner $out_dir/$eco_out.spef
 }
+read_sdc flow/constraints/${level}_func.sdc
 stage_summary $eco_tag $report_dir/${eco_tag}_summary.rpt
 stage_timing $report_dir/${eco_tag}_timing.rpt
