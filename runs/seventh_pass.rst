@@ -242,10 +242,35 @@ Top, third repair run
 ---------------------
 
 The flow then gained a third run of the top's repair stage (5_3_eco,
-commit 9c1d099). Read in a session of its own from the second run's
-SPEF, the top showed hold +5.7 ps at FF, so the run repaired no hold
-endpoint: the second run's own final report (-9.3 ps) and sign-off
-(-10.1 ps) see a path that the fresh session does not. The cause was not
-found in this pass. The run resized 9 drivers and buffered one net for
-slew and routed to 0 markers. Its build had not been signed off when this
-record was written.
+commit 9c1d099). Its first attempt, read in a session of its own from
+the second run's SPEF, showed hold +5.7 ps at FF and repaired nothing,
+while the second run's own final report (-9.3 ps) and sign-off (-10.1 ps)
+saw the miss. Two causes were found and fixed, and that attempt was
+stopped:
+
+- the tap pads share one name between the cell and its output net, and
+  OpenSTA read those nets' inner SPEF nodes (name:8) as pins of the
+  instance and dropped them (594 STA-1652 warnings in each of the top's
+  repair runs); the repair stage now renames those nets as the final
+  stage does and reads the SPEF through a copy whose name map is renamed
+  alike (commit 6aac714);
+- the port budgets follow the registers' mean clock arrival as the
+  constraints take it when they are read, and the repair stage (and the
+  ECO round) read them before the parasitics. In a session of its own on
+  the second run's database, the endpoint read +5.1 ps with the
+  constraints read first and -9.5 ps with them read again after the SPEF
+  (sign-off: -10.1 ps). Both now read the constraints again after the
+  parasitics (commit 7ca5ad1).
+
+With both fixes the third run saw -9.5 ps at FF on its input, put in 3
+hold cells, resized 9 drivers and buffered one net for slew, and routed
+to 0 markers (512, 4, 3, 0). On its extraction: setup +49.6 ps at SS,
+hold +5.7 ps at FF. The one slew pin at 0.3211 ns stays: its net is
+driven by a partition's output pin, and the slew pass leaves nets driven
+by a macro or a partition to repair_design, which works on placement
+estimates.
+
+The partitions' repair stages and ECO rounds ran before these two fixes;
+the partitions have no net named as an instance, and their make dates
+were brought forward with `make -t`. A clean `make` runs them with the
+fixes, which can move their port budgets by a few picoseconds.
