@@ -1,19 +1,19 @@
 name,figure,value
 kfec,bench_egress_words_per_kcycle,1000
 kfec,bench_ingress_words_per_kcycle,1000
-kfec,cell_area_um2,2114.74
+kfec,cell_area_um2,2115.47
 kfec,core_area_um2,115852
 kfec,die_area_um2,116216
 kfec,excepted_endpoints,592
 kfec,exceptions,17
-kfec,hold_slack_ns,-0.010074
+kfec,hold_slack_ns,0.005707
 kfec,max_delays_ns,10.98
 kfec,period_ns,0.98
 kfec,power_mw,285.051
-kfec,setup_slack_ns,0.08738
+kfec,setup_slack_ns,0.049315
 kfec,synth_cells,7691
 kfec,timed_endpoints,20926
-kfec,wire_length_um,413302
+kfec,wire_length_um,413349
 kfec_eco,bench_egress_words_per_kcycle,1000
 kfec_eco,bench_ingress_words_per_kcycle,1000
 kfec_eco,cell_area_um2,2114.74

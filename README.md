@@ -32,17 +32,17 @@ top from its clock tree stage.
 |---|---|---|---|---|
 | kfec_slice | base, 980 ps | SIGNOFF PASS (27 checks) | seventh pass, commit 045e7d2, `--record` | nothing |
 | kfec_fmgr | base, 980 ps | SIGNOFF PASS (27 checks) | seventh pass, commit 7516c3c, `--record` | nothing |
-| kfec | base, 980 ps | SIGNOFF OPEN (27 passed) | seventh pass, commit f24a8a9, `--record` | hold -10.1 ps at FF at one port endpoint; one data slew pin at 0.3211 ns |
+| kfec | base, 980 ps | SIGNOFF OPEN (28 passed) | seventh pass, third repair run, commit 9fbbf45, `--record` | one data slew pin at 0.3211 ns |
 | kfec_slice | ECO, 943 ps | SIGNOFF FAIL (27 passed; ir) | seventh pass, commit 045e7d2, `--record` | IR drop 0.505% VDD against 0.5% |
 | kfec_fmgr | ECO, 943 ps | SIGNOFF PASS (28 checks) | seventh pass, commit 84f7502, `--record` | nothing |
 | kfec | ECO, 943 ps | SIGNOFF OPEN (27 passed) | seventh pass, commit 5afec39, `--record` | as the base, and the slice's ECO level |
 
 Release 1.0 is not made, and `make signoff` has not been run from a clean
 checkout: the figures come from the stage-by-stage rebuilds named in the
-run record, at the commits in the table. After those runs the flow gained
-a third run of the top's repair stage (commit 9c1d099) for its one hold
-endpoint and its one slew pin; that build had not been signed off at this
-landing, and the top's figures here are those of the build before it.
+run record, at the commits in the table. The top's base figures are
+those of its third repair run (commits 9c1d099 to 7ca5ad1), which met
+the hold endpoint that the second run had left (-10.1 ps at sign-off,
+commit f24a8a9).
 The top's tree, tap, route and first repair stages were built against
 the slice's views of its first repair stage, whose mean register arrival
 (285.50 ps at SS) the slice's final views repeat; a clean `make` builds
@@ -50,8 +50,8 @@ them against the final views.
 
 | Target | Limit | Measured, base (980 ps) | Measured, ECO (943 ps) | Run |
 |---|---|---|---|---|
-| Setup, SS | 0 ps | slice +44.2, frame manager +6.0, top +87.4 | slice +7.2, frame manager +7.1, top +50.4 | signoff slack |
-| Hold, FF | 0 ps | slice +9.1, frame manager +9.1, top -10.1 (one endpoint, m_axis_tready into the frame manager) | slice +9.1, frame manager +9.1, top -10.1 (the same endpoint) | signoff slack |
+| Setup, SS | 0 ps | slice +44.2, frame manager +6.0, top +49.3 | slice +7.2, frame manager +7.1, top +50.4 | signoff slack |
+| Hold, FF | 0 ps | slice +9.1, frame manager +9.1, top +5.7 | slice +9.1, frame manager +9.1, top -10.1 (the same endpoint) | signoff slack |
 | Shift mode setup, SS | 0 ps | slice +286.7, frame manager +288.3, top +1,067.3 | not listed | signoff slack |
 | Clock slew at TT | at most 60 ps | slice 58.1, frame manager 42.6, top 50.2 | as the base (clock tree frozen) | signoff clocks |
 | Port registers against the mean | at most 49 ps | pass at every level | pass at every level | signoff clocks |
@@ -59,9 +59,9 @@ them against the final views.
 | Static IR drop, partitions | 0.5% | slice 0.486% VDD, 0.478% VSS; frame manager 0.347% (worst rail) | slice 0.505% VDD, 0.496% VSS | signoff ir |
 | Static IR drop, top, and sum per rail | 2.5%, 3% | top 1.82% VDD, 1.44% VSS; with the slice 2.31% and 1.92% (IR SUM PASS) | top 1.86% VDD, 1.47% VSS; sum not run | signoff ir, make ir-sum |
 | Routing, DRC and LVS | 0 | slice and frame manager 0, 0, pass; top 0, 0 (258 rules), pass | as the base | signoff routing, drc, lvs |
-| Flat timing, func | 0 ps | setup +6.0 ps at SS; hold +4.7 ps at TT and -23.6 ps at FF (top distribution into the slices' ing_data_q port registers); shift sessions cannot time 15,909 gated registers | not run | make flat-timing |
+| Flat timing, func | 0 ps | setup +6.0 ps at SS; hold +4.8 ps at TT and -23.6 ps at FF (top distribution into the slices' ing_data_q port registers); shift sessions cannot time 15,909 gated registers | not run | make flat-timing |
 | Clock insertion and skew, flat | 595 ps, 100 ps | insertion 723.1 ps at SS (605.8 TT, 546.2 FF), skew 179.5 ps at SS (159.9, 151.3) | not run | make clock-report |
-| Placed cells, whole block | about 116,000 | 150,013 (4 x 27,401 slice, 27,527 frame manager, 12,882 top); 110,454 logic cells of all levels after synthesis | | signoff placement figures |
+| Placed cells, whole block | about 116,000 | 150,017 (4 x 27,401 slice, 27,527 frame manager, 12,886 top); 110,454 logic cells of all levels after synthesis | | signoff placement figures |
 | SLVT share | at most 28% | slice 3.5%, frame manager 4.2%, top 5.5% | unchanged (slice 3.5%, frame manager 4.2%, top 5.5%) | repair stage and ECO round reports |
 | Scan chains | eight a level, flushed | pass on the final netlists of all three levels (504, 765 and 2,902 shift cycles) | not run | make scan-shift-final |
 | Throughput | 1000 words per kcycle | 1000 ingress, 1000 egress | 1000, 1000 | signoff bench |
@@ -78,15 +78,15 @@ estimate (Killinite-FEC integration notes, section Estimates).
 Each miss stands in signoff/pending with its figure and cause; the run
 record has the rest.
 
-- Top, both revisions: hold -10.1 ps at FF in both modes at one
-  endpoint (the input m_axis_tready into the frame manager's pin, through
-  its held port buffer) and one data slew pin at 0.3211 ns against 0.32
-  ns (u_gather/u_middle_stage.data_out[42]_reg/D). The second repair
-  stage met both on its own figures before its route; the route moved
-  them. Everything else at the top passes, DRC and LVS included. A third
-  run of the repair stage, read in a session of its own, saw the hold
-  endpoint at +5.7 ps and left it; why a fresh session and sign-off
-  disagree there by 16 ps was not found.
+- Top: one data slew pin at 0.3211 ns against 0.32 ns
+  (u_gather/u_middle_stage.data_out[42]_reg/D), whose net a partition's
+  output pin drives; the repair stage's slew pass leaves such nets to
+  repair_design, which works on placement estimates. Everything else at
+  the top passes, DRC and LVS included. The hold miss of the second repair
+  run (-10.1 ps at one port endpoint) came from two faults of the repair
+  stage, both fixed: the tap pads' nets, named as their cells, lost their
+  inner SPEF nodes, and the constraints were read before the parasitics,
+  so the port budgets stood on unannotated wires.
 - Slice, ECO revision: static IR drop 0.505% VDD against 0.5% at the SRAM
   clock buffers in the pin strip (the base reads 0.486% at 980 ps, and
   the drop follows the clock rate). The ECO may change neither grid nor
