@@ -410,11 +410,10 @@ Figures
 -------
 
 The slice and the frame manager are signed off in the base revision; the
-top is open on one hold endpoint and one slew pin, and the slice's ECO
-revision on its IR drop (each open item stands in signoff/pending). The
+top is open on one slew pin, and the slice's ECO revision on its IR drop (each open item stands in signoff/pending). The
 figures below are those of the seventh pass (run record: Seventh pass:
 leaves, slew buffers half way, and the rebuilt slice; the top's sign-off
-at commit f24a8a9).
+at commit 9fbbf45).
 
 .. list-table::
    :header-rows: 1
@@ -439,10 +438,10 @@ at commit f24a8a9).
      - +1,067.3 ps
    * - functional setup of the top, SS
      - 0 ps
-     - +87.4 ps
+     - +49.3 ps
    * - hold of the top, FF
      - 0 ps
-     - -10.1 ps at one endpoint (m_axis_tready into the frame manager)
+     - +5.7 ps
    * - flat hold across the partition boundary, FF
      - 0 ps
      - -23.6 ps, top distribution registers to the slices' ing_data_q
