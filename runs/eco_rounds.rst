@@ -69,7 +69,7 @@ ECO revision is in the last column where it was run.
      - +40.2 / +4.2
      - 0 of 21,053 (1,052)
      - 5.5% (711 of 12,882 cells)
-     - TOP_ECO_ROW
+     - SIGNOFF OPEN on the second repair run's base (signoff/kfec_eco.toml, --record, 5afec39, 27 checks passed; open: the hold endpoint and slew pin of the base, and the slice's ECO level); frozen check passes
 
 Round 1 (sixth pass), frame manager
 -----------------------------------

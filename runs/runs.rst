@@ -305,10 +305,10 @@ level has been routed. Area is standard-cell area after placement.
    * - seventh pass
      - 84f7502 to f24a8a9
      - kfec
-     - tree, taps, route, repair stage twice; sign-off (TOP_RUNS_VERDICT, f24a8a9); ECO round (no change) and sign-off (TOP_RUNS_ECO)
-     - +87.4 (sign-off)
+     - tree, taps, route, repair stage three times; sign-off of the second run (SIGNOFF OPEN, f24a8a9: one hold endpoint, one slew pin) and of the third (SIGNOFF OPEN, 9fbbf45: one slew pin); ECO rounds (no change) and sign-off (SIGNOFF OPEN, 5afec39, on the second run's base)
+     - +49.3 (sign-off, third run)
      - 0
-     - -10.1 at FF (sign-off), one endpoint
+     - +5.7 at FF (sign-off, third run)
      - 
      - 0 router markers after the repair stage
      - 

@@ -274,3 +274,21 @@ The partitions' repair stages and ECO rounds ran before these two fixes;
 the partitions have no net named as an instance, and their make dates
 were brought forward with `make -t`. A clean `make` runs them with the
 fixes, which can move their port budgets by a few picoseconds.
+
+Sign-off of the top's third repair run
+--------------------------------------
+
+`signoff run signoff/kfec.toml --out build/signoff/kfec -j 8 --record` at
+commit 9fbbf45: SIGNOFF OPEN, 28 checks passed; open: electrical (the
+one pin at 0.3211 ns). Setup +49.3 ps at SS, hold +5.7 ps at FF in both
+modes, shift setup +1,067.3 ps, clock slew 50.2 ps at TT, IR drop 1.82%
+VDD and 1.44% VSS (make ir-sum: 2.31% and 1.92%, pass), 0 router
+markers, DRC and LVS passing, 12,886 placed cells. The own checks on this
+build (make flat-timing clock-report scan-shift-final four-state):
+func setup +6.0 ps at SS, hold +33.4 ps at SS, +4.8 ps at TT, -23.6 ps
+at FF (tns -260.8 ps); clock report unchanged (723.1 ps, 179.5 ps); scan
+shift and four-state pass.
+
+The top's ECO round at 943 ps on this base changed nothing (setup +31.1
+ps at SS, hold +5.7 ps at FF on its own figures, now with the constraints
+read after the parasitics).
