@@ -69,7 +69,7 @@ ECO revision is in the last column where it was run.
      - +40.2 / +4.2
      - 0 of 21,053 (1,052)
      - 5.5% (711 of 12,882 cells)
-     - SIGNOFF OPEN on the second repair run's base (signoff/kfec_eco.toml, --record, 5afec39, 27 checks passed; open: the hold endpoint and slew pin of the base, and the slice's ECO level); frozen check passes
+     - on the second repair run's base: SIGNOFF OPEN (signoff/kfec_eco.toml, --record, 5afec39, 27 checks passed; open: the base's hold endpoint and slew pin, and the slice's ECO level). Run again on the third repair run's base (no change, setup +31.1 ps, hold +5.7 ps on its own figures): SIGNOFF OPEN (--record, 2f81cd9, 28 checks passed; setup +30.8 ps at SS, hold +5.7 ps at FF; open: the base's slew pin and the slice's ECO level); frozen check passes
 
 Round 1 (sixth pass), frame manager
 -----------------------------------

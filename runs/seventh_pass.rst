@@ -292,3 +292,8 @@ shift and four-state pass.
 The top's ECO round at 943 ps on this base changed nothing (setup +31.1
 ps at SS, hold +5.7 ps at FF on its own figures, now with the constraints
 read after the parasitics).
+`signoff run signoff/kfec_eco.toml --out build/signoff/eco/kfec -j 4
+--record` at commit 2f81cd9 on that round: SIGNOFF OPEN, 28 checks
+passed; open: electrical (the base's slew pin) and levels (the slice's
+ECO revision fails on IR). Setup +30.8 ps at SS, hold +5.7 ps at FF, IR
+1.86% VDD and 1.47% VSS. `make check-frozen-kfec`: pass.

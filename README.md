@@ -35,7 +35,7 @@ top from its clock tree stage.
 | kfec | base, 980 ps | SIGNOFF OPEN (28 passed) | seventh pass, third repair run, commit 9fbbf45, `--record` | one data slew pin at 0.3211 ns |
 | kfec_slice | ECO, 943 ps | SIGNOFF FAIL (27 passed; ir) | seventh pass, commit 045e7d2, `--record` | IR drop 0.505% VDD against 0.5% |
 | kfec_fmgr | ECO, 943 ps | SIGNOFF PASS (28 checks) | seventh pass, commit 84f7502, `--record` | nothing |
-| kfec | ECO, 943 ps | SIGNOFF OPEN (27 passed) | seventh pass, commit 5afec39, `--record` | as the base, and the slice's ECO level |
+| kfec | ECO, 943 ps | SIGNOFF OPEN (28 passed) | seventh pass, on the third repair run's base, commit 2f81cd9, `--record` | the base's slew pin, and the slice's ECO level |
 
 Release 1.0 is not made, and `make signoff` has not been run from a clean
 checkout: the figures come from the stage-by-stage rebuilds named in the
@@ -50,8 +50,8 @@ them against the final views.
 
 | Target | Limit | Measured, base (980 ps) | Measured, ECO (943 ps) | Run |
 |---|---|---|---|---|
-| Setup, SS | 0 ps | slice +44.2, frame manager +6.0, top +49.3 | slice +7.2, frame manager +7.1, top +50.4 | signoff slack |
-| Hold, FF | 0 ps | slice +9.1, frame manager +9.1, top +5.7 | slice +9.1, frame manager +9.1, top -10.1 (the same endpoint) | signoff slack |
+| Setup, SS | 0 ps | slice +44.2, frame manager +6.0, top +49.3 | slice +7.2, frame manager +7.1, top +30.8 | signoff slack |
+| Hold, FF | 0 ps | slice +9.1, frame manager +9.1, top +5.7 | slice +9.1, frame manager +9.1, top +5.7 | signoff slack |
 | Shift mode setup, SS | 0 ps | slice +286.7, frame manager +288.3, top +1,067.3 | not listed | signoff slack |
 | Clock slew at TT | at most 60 ps | slice 58.1, frame manager 42.6, top 50.2 | as the base (clock tree frozen) | signoff clocks |
 | Port registers against the mean | at most 49 ps | pass at every level | pass at every level | signoff clocks |
