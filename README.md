@@ -24,9 +24,14 @@ buffers half way, and the rebuilt slice). It fixed in the flow the three
 causes that the sixth pass had found in the slice (a clock leaf split
 that skipped leaves driving an inverter, slew buffers placed beside the
 driver, port registers' leaves left early), added a second run of the
-repair stage on its own extraction, and rebuilt every level: the slice
-from its clock tree stage, the frame manager from its repair stage, the
-top from its clock tree stage.
+repair stage on its own extraction (a third at the top), fixed two faults
+of that stage found at the top (nets named as their cells lost their
+parasitics; the port budgets were read before the parasitics), and
+rebuilt every level: the slice from its clock tree stage, the frame
+manager from its repair stage, the top from its clock tree stage. The
+partitions' repair stages ran before those two fixes (the partitions
+have no such net; their budgets may move by a few picoseconds in a clean
+build).
 
 | Level | Revision | Sign-off verdict | Run | Open |
 |---|---|---|---|---|
@@ -42,8 +47,7 @@ checkout: the figures come from the stage-by-stage rebuilds named in the
 run record, at the commits in the table. The top's base figures are
 those of its third repair run (commits 9c1d099 to 7ca5ad1), which met
 the hold endpoint that the second run had left (-10.1 ps at sign-off,
-commit f24a8a9).
-The top's tree, tap, route and first repair stages were built against
+commit f24a8a9). The top's tree, tap, route and first repair stages were built against
 the slice's views of its first repair stage, whose mean register arrival
 (285.50 ps at SS) the slice's final views repeat; a clean `make` builds
 them against the final views.
