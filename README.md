@@ -145,8 +145,8 @@ It runs the model's self-test, the macro model test, `signoff run
 signoff/kfec.toml --only lock,design,bench,mutants,coverage`, the flow of
 every level through placement with the stage, floorplan and frozen-structure
 checks and their fault tests, `signoff run --early` on every level, and the
-four-state reset simulation of the RTL with its fault run. It took 10.9
-minutes on this machine on a clean clone of 82d8a80 (seventh pass),
+four-state reset simulation of the RTL with its fault run. It took 7.7
+minutes on this machine on a clean clone of 78f315b (seventh pass),
 with an empty HOME, and passed.
 
 `make -k signoff` builds every level from a clean checkout to GDS and
