@@ -109,7 +109,7 @@ proc eco_slew_nets {target} {
     }
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    if {$driver eq "NULL"} {
       continue
     }
     lappend nets [list $net $slew $pins]
@@ -133,8 +133,12 @@ proc eco_repair_slew {target} {
       utl::warn FLW 105 [format "slew %.1f ps on %s: the net is held (dont_touch), left as it is" $slew [$net getName]]
       continue
     }
+    # A net driven by an SRAM or a partition has no driver to size: its far
+    # loads go behind a buffer. Until the seventh pass such nets were left
+    # to repair_design, which works on estimates, and the top kept one pin
+    # at 0.3211 ns on a partition output's net.
     set met 0
-    if {![$inst isDoNotTouch]} {
+    if {![$inst isDoNotTouch] && ![$original isBlock]} {
       foreach master [eco_stronger $original] {
         replace_cell [$inst getName] [$master getName]
         if {[eco_pins_slew $pins] <= $target} {

@@ -19,15 +19,19 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # The M2 rails carry a clock or port buffer's current only a short way, and
 # rows stop 1 um short of every macro, so the regular pitch can leave a row
 # end 5 um from the nearest strap that reaches its rails. Every row end with
-# no regular pair in its last 2.5 um gets a pair 0.5 um in from the end. A
+# no regular pair in its last 1.5 um gets a pair 0.5 um in from the end. A
 # new pair keeps 0.3 um from a regular one, because pdngen drops a strap
-# without a warning when it stands 0.11 um from another.
+# without a warning when it stands 0.11 um from another. Until the seventh
+# pass the reach was 2.5 um: the channel west of g_set[1]'s second bank then
+# had its nearest pair 2.2 um in, and an SRAM clock buffer 0.7 um from that
+# row end drew its current through one via stack 1.7 um east of it, the
+# slice's worst drop (0.486% at 980 ps, 0.505% at 943 ps against 0.5%).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
 set pair_start [expr {$core_left + $strap_offset - $strap_width / 2}]
-set reach 2.5
+set reach 1.5
 set inset 0.5
 set clearance 0.3
 set row_ends {}
