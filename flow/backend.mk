@@ -57,6 +57,10 @@ build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/port_buffers.tcl $(ST
 	mkdir -p build/$*/logs build/$*/reports
 	LEVEL=$* BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_route.log flow/route.tcl
 
+# The top's hold repairs allow for the partitions' clock derate
+# (flow/partition_hold.tcl).
+build/kfec/5_route.odb build/kfec/5_1_eco.odb build/kfec/5_2_eco.odb build/kfec/5_3_eco.odb: flow/partition_hold.tcl flow/partition_clock.tcl
+
 # timing repair on the extracted routed database, with the changed nets
 # routed again
 build/%/5_1_eco.odb: build/%/5_route.odb flow/eco.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/reroute_markers.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)

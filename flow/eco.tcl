@@ -141,7 +141,14 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 # The partitions keep 10 ps: the slice's sixth pass ended its repair stage
 # at -27.3 ps at FF on a scan link that the repair had met before its
 # wires were routed again.
+if {[llength $blocks($level)] > 0} {
+  source flow/partition_hold.tcl
+  partition_hold_raise
+}
 repair_timing -hold -hold_margin [expr {[llength $blocks($level)] > 0 ? 5 : 10}] -max_buffer_percent 5
+if {[llength $blocks($level)] > 0} {
+  partition_hold_lower
+}
 set_dont_use $dont_use
 # repair_design cannot build trees from the incremental global routes of a
 # database read from file (RSZ-0074), so it works on placement estimates.
@@ -201,6 +208,11 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 # legalizer has not run (pointOffMacro). A cell and its output net take
 # different names: with one name for both, Yosys could not read the final
 # netlist.
+# The shift pass meets the partitions' scan_in hold arcs with the same
+# share of their clock derate (flow/partition_hold.tcl).
+if {[llength $blocks($level)] > 0} {
+  partition_hold_raise
+}
 set hold_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_$primary_suffix]
 set shift_holds 0
 for {set round 0} {$round < 5} {incr round} {
@@ -243,6 +255,9 @@ for {set round 0} {$round < 5} {incr round} {
     $cell setPlacementStatus PLACED
   }
   utl::info FLW 96 "shift-mode hold, round $round: [expr {[llength $groups] / 2}] delay cells on [dict size $short_loads] nets"
+}
+if {[llength $blocks($level)] > 0} {
+  partition_hold_lower
 }
 set_dont_use $dont_use
 read_sdc flow/constraints/${level}_func.sdc

@@ -87,7 +87,14 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 # At the top the margin is 5 ps: with 15, 672 endpoints, most within a few
 # picoseconds of 0, took 791 hold cells. The repair stage repairs hold
 # again on the extracted wires.
+if {[llength $blocks($level)] > 0} {
+  source flow/partition_hold.tcl
+  partition_hold_raise
+}
 repair_timing -hold -hold_margin [expr {[llength $blocks($level)] > 0 ? 5 : 15}] -max_buffer_percent 30
+if {[llength $blocks($level)] > 0} {
+  partition_hold_lower
+}
 set_dont_use $dont_use
 source flow/region_holds.tcl
 

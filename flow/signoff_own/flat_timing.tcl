@@ -36,6 +36,13 @@ link_design kfec
 # parasitics
 # Sign-off's extraction of each level's final layout is used where it
 # exists, else the flow's own; a placed level is estimated and marked.
+# With every level extracted by sign-off, flow/signoff_own/flat_spef.py
+# joins the three SPEFs into one, in which each net across a partition pin
+# is one network. Read level by level (read_spef -path for each instance),
+# OpenSTA keeps only the top's half of such a net: until the seventh pass
+# this script read them so, and 617 drivers had no wire at FF, 2,760 part
+# of it (a hold miss of -23.6 ps into a slice's ing_data_q read +2.2 ps
+# with its 6.8 fF of wire).
 set extracted_levels 0
 foreach level $levels {
   set spef build/signoff/$level/parasitics/[string toupper $corner].spef
@@ -51,22 +58,87 @@ foreach level $levels {
   if {![file exists $spef]} {
     error "no parasitics for $level at $spef"
   }
-  if {$level eq "kfec"} {
-    read_spef $spef
-    continue
-  }
-  set instances [get_cells -filter "ref_name == $level" *]
-  if {[llength $instances] == 0} {
-    error "the top holds no instance of $level"
-  }
-  foreach instance $instances {
-    read_spef -path [get_full_name $instance] $spef
+  set level_spef($level) $spef
+}
+if {$extracted_levels == [llength $levels]} {
+  set joined $out_dir/flat_${mode}_${corner}.spef
+  set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+  puts [exec $python flow/signoff_own/flat_spef.py $joined $level_spef(kfec) \
+    kfec_slice=$level_spef(kfec_slice) kfec_fmgr=$level_spef(kfec_fmgr)]
+  read_spef $joined
+  file delete $joined
+} else {
+  lappend notes "not every level extracted by sign-off: the levels' parasitics are read one by one, and a net across a partition pin keeps only the top's wires"
+  foreach level $levels {
+    if {$level eq "kfec"} {
+      read_spef $level_spef($level)
+      continue
+    }
+    set instances [get_cells -filter "ref_name == $level" *]
+    if {[llength $instances] == 0} {
+      error "the top holds no instance of $level"
+    }
+    foreach instance $instances {
+      read_spef -path [get_full_name $instance] $level_spef($level)
+    }
   }
 }
 
 # constraints of the top
 set ::clock_tree_built [expr {$final_levels == [llength $levels]}]
 read_sdc flow/constraints/kfec_$mode.sdc
+
+# parasitic annotation
+# Every driver whose net has a load must have its whole wire: a driver
+# without one (an open port, a tree's dummy load) has nothing to time.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unwired {}
+set partial {}
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+    set section unannotated
+    continue
+  }
+  if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    set section partial
+    continue
+  }
+  # the pins that a partial driver's network misses, indented twice
+  if {[regexp {^  \S} $line] || [string trim $line] eq ""} {
+    continue
+  }
+  set name [string trim $line]
+  if {$section eq "partial"} {
+    lappend partial $name
+    continue
+  }
+  if {$section ne "unannotated"} {
+    error "report_parasitic_annotation: cannot read the line '$line'"
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] > 0} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]] > 0} {
+    # a top port's net has the port's name
+    set net [get_nets -quiet $name]
+  } else {
+    error "report_parasitic_annotation names $name, which is neither a pin nor a port"
+  }
+  if {[llength $net] == 0} {
+    continue
+  }
+  # inputs on the net, a partition pin counted as one
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] > 0} {
+    lappend unwired $name
+  }
+}
+if {[llength $unwired] > 0 || [llength $partial] > 0} {
+  lappend notes "parasitics missing: [llength $unwired] drivers with loads have no wire ([lrange $unwired 0 4]), [llength $partial] have part of it ([lrange $partial 0 4])"
+}
 
 # slack
 set setup_wns [worst_slack -max]
@@ -120,6 +192,9 @@ if {$corner in {ss ff} && $hold_wns < 0} {
 }
 if {[llength $unclocked] > 0} {
   lappend timing_failures "[llength $unclocked] registers without a clock"
+}
+if {$extracted_levels == [llength $levels] && ([llength $unwired] > 0 || [llength $partial] > 0)} {
+  lappend timing_failures "[expr {[llength $unwired] + [llength $partial]}] drivers without their whole wire"
 }
 
 set figures {}
