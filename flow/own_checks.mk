@@ -69,3 +69,40 @@ clock-report: $(CLOCK_SESSIONS)
 # IR drop of the top and the worst partition added per rail
 ir-sum:
 	$(PYTHON) flow/signoff_own/ir_sum.py
+
+# the same checks on the ECO revision's final netlists (build/eco), its
+# sign-off extractions (build/signoff/eco) and its constraints (eco/constraints)
+ECO_OWN_DIR := $(OWN_DIR)/eco
+ECO_FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-eco-$(mode)-$(corner)))
+ECO_FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(ECO_OWN_DIR)/flat/flat_$(mode)_$(corner).txt))
+ECO_CLOCK_REPORTS := $(addprefix $(ECO_OWN_DIR)/flat/flat_func_,$(addsuffix .txt,$(FLAT_CORNERS)))
+.PHONY: own-signoff-eco flat-timing-eco clock-report-eco ir-sum-eco four-state-eco scan-shift-eco $(ECO_FLAT_SESSIONS)
+
+own-signoff-eco: four-state-eco flat-timing-eco clock-report-eco ir-sum-eco scan-shift-eco
+
+$(ECO_FLAT_SESSIONS): flat-eco-%:
+	mkdir -p $(ECO_OWN_DIR)/flat
+	rm -f $(ECO_OWN_DIR)/flat/flat_$(subst -,_,$*).txt
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) FLAT_BUILD=build/eco FLAT_SIGNOFF=build/signoff/eco \
+	  FLAT_SDC_DIR=eco/constraints FLAT_OUT=$(ECO_OWN_DIR)/flat \
+	  timeout $(OWN_TIMEOUT) $(STA) -no_init -no_splash -exit flow/signoff_own/flat_timing.tcl > $(ECO_OWN_DIR)/flat/session_$*.log 2>&1 \
+	  || { tail -5 $(ECO_OWN_DIR)/flat/session_$*.log; echo "FLAT TIMING FAIL: ECO session $* stopped"; exit 1; }
+
+flat-timing-eco: $(ECO_FLAT_SESSIONS)
+	@grep -h "^note:" $(ECO_FLAT_REPORTS) | sort -u
+	@grep -h "^flat timing\|^setup\|^hold\|^FLAT TIMING" $(ECO_FLAT_REPORTS)
+	@! grep -q "^FLAT TIMING FAIL" $(ECO_FLAT_REPORTS)
+
+clock-report-eco: $(addprefix flat-eco-func-,$(FLAT_CORNERS))
+	@grep -h "^flat timing\|^clk \|^CLOCK" $(ECO_CLOCK_REPORTS)
+	@! grep -q "^CLOCK FAIL" $(ECO_CLOCK_REPORTS)
+
+ir-sum-eco:
+	$(PYTHON) flow/signoff_own/ir_sum.py --reports build/signoff/eco
+
+four-state-eco:
+	$(PYTHON) tests/four_state/run_four_state.py --netlist 6_final --build build/eco --out $(ECO_OWN_DIR)/four_state
+
+scan-shift-eco: $(addprefix scan-shift-eco-,$(LEVELS))
+$(addprefix scan-shift-eco-,$(LEVELS)): scan-shift-eco-%:
+	timeout $(SCAN_SHIFT_TIMEOUT) $(PYTHON) tests/scan_shift/scan_shift.py $* --stage 6_final --build build/eco

@@ -3,7 +3,13 @@ suppress_msg 1212
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set out_dir build/own_checks/flat
+# The ECO revision (flow/own_checks.mk, flat-timing-eco) names its own
+# netlists, sign-off runs, constraints and report folder.
+set build_dir [expr {[info exists ::env(FLAT_BUILD)] ? $::env(FLAT_BUILD) : "build"}]
+set signoff_dir [expr {[info exists ::env(FLAT_SIGNOFF)] ? $::env(FLAT_SIGNOFF) : "build/signoff"}]
+set sdc_dir [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : "flow/constraints"}]
+set out_dir [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/own_checks/flat"}]
+file mkdir $out_dir
 set notes {}
 
 # libraries of the corner, with no partition abstract
@@ -17,8 +23,8 @@ foreach lib [concat $std_libs($corner) $macro_lib] {
 set levels {kfec_slice kfec_fmgr kfec}
 set final_levels 0
 foreach level $levels {
-  if {[file exists build/$level/6_final.v]} {
-    set netlist build/$level/6_final.v
+  if {[file exists $build_dir/$level/6_final.v]} {
+    set netlist $build_dir/$level/6_final.v
     set stage($level) 6_final
     incr final_levels
   } else {
@@ -45,7 +51,7 @@ link_design kfec
 # with its 6.8 fF of wire).
 set extracted_levels 0
 foreach level $levels {
-  set spef build/signoff/$level/parasitics/[string toupper $corner].spef
+  set spef $signoff_dir/$level/parasitics/[string toupper $corner].spef
   if {$stage($level) eq "6_final" && [file exists $spef]} {
     incr extracted_levels
   } elseif {$stage($level) eq "6_final"} {
@@ -86,7 +92,7 @@ if {$extracted_levels == [llength $levels]} {
 
 # constraints of the top
 set ::clock_tree_built [expr {$final_levels == [llength $levels]}]
-read_sdc flow/constraints/kfec_$mode.sdc
+read_sdc $sdc_dir/kfec_$mode.sdc
 
 # parasitic annotation
 # Every driver whose net has a load must have its whole wire: a driver
@@ -273,7 +279,7 @@ if {$mode eq "func"} {
 }
 
 # summary
-set summary [list "flat timing of kfec, mode $mode, corner $corner, final netlists $final_levels of 3, extracted levels $extracted_levels of 3"]
+set summary [list "flat timing of kfec, mode $mode, corner $corner, netlists of $build_dir, constraints of $sdc_dir, final netlists $final_levels of 3, extracted levels $extracted_levels of 3"]
 foreach note $notes {
   lappend summary "note: $note"
 }

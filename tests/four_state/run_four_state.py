@@ -60,8 +60,8 @@ def rtl_sources(work, fault):
     return copies
 
 
-def netlist_sources(stage):
-    netlists = [ROOT / "build" / level / f"{stage}.v" for level in LEVELS]
+def netlist_sources(stage, build="build"):
+    netlists = [ROOT / build / level / f"{stage}.v" for level in LEVELS]
     missing = [str(path.relative_to(ROOT)) for path in netlists if not path.exists()]
     if missing:
         sys.exit(f"FOUR-STATE FAIL: no netlist at {', '.join(missing)}")
@@ -109,6 +109,8 @@ def main():
     choice.add_argument("--netlist", metavar="STAGE", help="simulate build/<level>/STAGE.v in place of the RTL")
     choice.add_argument("--fault", action="store_true", help="remove one reset in a copy of the RTL and expect a failure")
     parser.add_argument("--out", default="build/own_checks/four_state")
+    parser.add_argument("--build", default="build",
+                        help="folder of the levels' netlists with --netlist: build, or build/eco for the ECO revision")
     args = parser.parse_args()
     out = ROOT / args.out
 
@@ -116,7 +118,7 @@ def main():
     if args.netlist:
         work = fresh(out / args.netlist)
         libraries = kit_models() + flavour_models(fresh(work / "cells"))
-        verdict, _ = simulate(work, netlist_sources(args.netlist), libraries)
+        verdict, _ = simulate(work, netlist_sources(args.netlist, args.build), libraries)
     elif args.fault:
         work = fresh(out / "fault" / "clean")
         verdict, clean_unknowns = simulate(work, rtl_sources(work, False), sequential)

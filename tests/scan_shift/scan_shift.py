@@ -59,9 +59,13 @@ def main():
     parser.add_argument("--skip-flop", action="store_true", help="break one chain in the copy of the netlist")
     parser.add_argument("--stage", default="3_place", choices=["3_place", "6_final"],
                         help="netlist stage: the placed netlist or the final one after routing")
+    parser.add_argument("--build", default="build",
+                        help="folder of the levels' netlists: build, or build/eco for the ECO revision, whose scan order is the base's")
     args = parser.parse_args()
 
     suffix = ("" if args.stage == "3_place" else "_" + args.stage) + ("_fault" if args.skip_flop else "")
+    if args.build != "build":
+        suffix += "_" + Path(args.build).name
     work = Path("build") / "scan" / "shift" / (args.level + suffix)
     work.mkdir(parents=True, exist_ok=True)
 
@@ -75,7 +79,7 @@ def main():
     # their function, so the simulated copy names the RVT model instead.
     netlists = []
     for level in [args.level] + sorted(set(PARTITIONS[args.level])):
-        source = Path("build") / level / f"{args.stage}.v"
+        source = Path(args.build) / level / f"{args.stage}.v"
         if not source.exists():
             sys.exit(f"scan_shift: {source} is missing")
         text = re.sub(r"(_ASAP7_75t_)(SL|L)\b", r"\1R", source.read_text())
