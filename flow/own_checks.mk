@@ -7,7 +7,7 @@ OWN_TIMEOUT ?= 2h
 
 .PHONY: own-signoff four-state four-state-rtl four-state-fault flat-timing clock-report ir-sum
 
-own-signoff: four-state flat-timing clock-report ir-sum
+own-signoff: four-state flat-timing flat-timing-fault clock-report ir-sum
 
 # four-state reset simulation, on the RTL, with one reset removed, and on
 # every netlist stage that all three levels have
@@ -106,3 +106,19 @@ four-state-eco:
 scan-shift-eco: $(addprefix scan-shift-eco-,$(LEVELS))
 $(addprefix scan-shift-eco-,$(LEVELS)): scan-shift-eco-%:
 	timeout $(SCAN_SHIFT_TIMEOUT) $(PYTHON) tests/scan_shift/scan_shift.py $* --stage 6_final --build build/eco
+
+# The parasitic check of flat timing, seen to fail: the slice's extraction
+# without the net that its input93 drives (into ing_data_q[14]).
+FLAT_FAULT_DIR := $(OWN_DIR)/flat_fault
+.PHONY: flat-timing-fault
+flat-timing-fault:
+	rm -rf $(FLAT_FAULT_DIR)
+	for level in $(LEVELS); do mkdir -p $(FLAT_FAULT_DIR)/signoff/$$level/parasitics; done
+	ln -s $(abspath build/signoff/kfec/parasitics/FF.spef) $(FLAT_FAULT_DIR)/signoff/kfec/parasitics/FF.spef
+	ln -s $(abspath build/signoff/kfec_fmgr/parasitics/FF.spef) $(FLAT_FAULT_DIR)/signoff/kfec_fmgr/parasitics/FF.spef
+	$(PYTHON) flow/signoff_own/drop_net.py build/signoff/kfec_slice/parasitics/FF.spef \
+	  $(FLAT_FAULT_DIR)/signoff/kfec_slice/parasitics/FF.spef input93:Y
+	MODE=func CORNER=ff FLAT_SIGNOFF=$(FLAT_FAULT_DIR)/signoff FLAT_OUT=$(FLAT_FAULT_DIR) \
+	  timeout $(OWN_TIMEOUT) $(STA) -no_init -no_splash -exit flow/signoff_own/flat_timing.tcl > $(FLAT_FAULT_DIR)/session.log 2>&1
+	grep "^FLAT TIMING FAIL" $(FLAT_FAULT_DIR)/flat_func_ff.txt
+	grep -q "drivers without their whole wire" $(FLAT_FAULT_DIR)/flat_func_ff.txt
