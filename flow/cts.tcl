@@ -142,6 +142,20 @@ foreach {pin net} $macro_clocks {
 adopt_region_cells
 detailed_placement
 
+# The leaf split and the macros' leaf buffers hang new loads on the nets
+# above the leaves after the long clock wires were buffered. In the eighth
+# pass the net of the drain's current_clk above its leaves fed 31 leaf
+# buffers (25 in the seventh pass): 102.8 fF and 63.4 ps to its far leaf at
+# SS on placement estimates, but 266 um of routed wire (60 fF against 34)
+# and 168.6 ps, and the registers' arrivals spread over 200.9 ps at SS
+# after routing. Where the leaves were split, those nets are buffered
+# again to the same wire length.
+if {[info exists cts_leaf_diameter($level)]} {
+  repair_clock_nets -max_wire_length 65
+  adopt_region_cells
+  detailed_placement
+}
+
 # The constraints read again with the tree in place propagate the clock and
 # move the port budgets to the mean register arrival.
 estimate_parasitics -placement
