@@ -676,6 +676,16 @@ IR script, rerun on the third pass's final layouts with only the grid
 replaced, gave 0.33% and 0.38% in the slice and 0.29% and 0.30% in the frame
 manager; the fourth pass's sign-off figures are in the README.
 
+In the seventh pass the slice's ECO revision at 943 ps missed 0.5% (0.505%
+VDD) at an SRAM clock buffer 0.7 um inside the west row end of channel 1
+(x = 68.310 um): its nearest pair stood 2.2 um in, within the 2.5 um rule,
+so the buffer's current reached the grid through one via stack 1.7 um to
+its east. The slice's rule now asks for a pair in the last 1.5 um of each
+row end (flow/pdn_kfec_slice.tcl), which adds three pairs (x = 68.808 and
+82.560 at both ends of channel 1, 201.480 at the east edge of the pin
+strip) to the four above. The frame manager keeps 2.5 um (0.35% at the
+seventh pass's sign-off).
+
 Between the slices and the north and south die edges the top's core M7
 straps were stubs of about 2 um that reach no M8, and the grid generator
 joined them with M8 repair straps, a VDD and a VSS strap 0.06 to 0.12 um
