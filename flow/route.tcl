@@ -105,10 +105,15 @@ source flow/region_holds.tcl
 # clears. At the top the incremental router ran single-threaded for 40
 # minutes on the 1,341 hold cells, so the top is routed again in full,
 # which took 2. The frame manager keeps the incremental route.
+# In the eighth pass the slice's full route ran 23 of its 50 extra
+# iterations against overflow in an hour (the first route of the stage had
+# taken 1.5 minutes, with 0 overflow), on the horizontal edges along the
+# macros' south ends (y 3.4 to 4.0 um); it stops after 10 now and leaves
+# the rest to the detailed router.
 array set full_reroute {kfec 1 kfec_slice 1}
 if {[info exists full_reroute($level)] || [catch {global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt}]} {
   tee -file $report_dir/route_global_repair.rpt \
-    [list global_route -congestion_report_file $report_dir/route_congestion_repair.rpt -allow_congestion -verbose]
+    [list global_route -congestion_report_file $report_dir/route_congestion_repair.rpt -allow_congestion -congestion_iterations 10 -verbose]
 }
 check_placement -verbose
 

@@ -45,18 +45,18 @@ kfec_fmgr,timed_endpoints,30105
 kfec_fmgr,wire_length_um,187554
 kfec_fmgr_eco,bench_egress_words_per_kcycle,1000
 kfec_fmgr_eco,bench_ingress_words_per_kcycle,1000
-kfec_fmgr_eco,cell_area_um2,4415.23
+kfec_fmgr_eco,cell_area_um2,4415.31
 kfec_fmgr_eco,core_area_um2,10435.3
 kfec_fmgr_eco,die_area_um2,10458.8
 kfec_fmgr_eco,excepted_endpoints,0
 kfec_fmgr_eco,exceptions,3
-kfec_fmgr_eco,hold_slack_ns,0.009134
+kfec_fmgr_eco,hold_slack_ns,0.010167
 kfec_fmgr_eco,period_ns,0.943
 kfec_fmgr_eco,power_mw,23.3673
-kfec_fmgr_eco,setup_slack_ns,0.007141
+kfec_fmgr_eco,setup_slack_ns,0.00773
 kfec_fmgr_eco,synth_cells,24965
 kfec_fmgr_eco,timed_endpoints,30105
-kfec_fmgr_eco,wire_length_um,187550
+kfec_fmgr_eco,wire_length_um,187553
 kfec_slice,bench_egress_words_per_kcycle,1000
 kfec_slice,bench_ingress_words_per_kcycle,1000
 kfec_slice,cell_area_um2,3902.35
