@@ -93,6 +93,16 @@ if {$extracted_levels == [llength $levels]} {
 # constraints of the top
 set ::clock_tree_built [expr {$final_levels == [llength $levels]}]
 read_sdc $sdc_dir/kfec_$mode.sdc
+# In shift mode the SDC holds test_mode at 1, and OpenSTA then passes no
+# clock edge through a clock gate whose SE is held at 1: until the eighth
+# pass the shift sessions found 15,909 registers without a clock and
+# failed. test_mode is left free here, as in the flow's shift-mode hold
+# pass (flow/eco.tcl), so that the gates pass the clock; scan_en stays at
+# 1. Sign-off times each level in shift mode with test_mode held.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+  lappend notes "shift mode: test_mode left free, so that OpenSTA passes the clock through the clock gates"
+}
 
 # parasitic annotation
 # Every driver whose net has a load must have its whole wire: a driver
