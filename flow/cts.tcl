@@ -83,8 +83,8 @@ repair_clock_nets -max_wire_length 65
 array set cts_leaf_diameter {kfec_slice 20.0}
 if {[info exists cts_leaf_diameter($level)]} {
   source flow/cts_leaves.tcl
-  lassign [split_clock_leaves $cts_leaf_diameter($level)] split copies
-  utl::info FLW 98 "clock leaves: $split leaves wider than $cts_leaf_diameter($level) um split, $copies leaf buffers added"
+  lassign [split_clock_leaves $cts_leaf_diameter($level)] split copies moved
+  utl::info FLW 98 "clock leaves: $split leaves wider than $cts_leaf_diameter($level) um split, $copies leaf buffers added, $moved leaf buffers moved to their registers"
 }
 adopt_region_cells
 detailed_placement

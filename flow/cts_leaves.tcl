@@ -93,9 +93,28 @@ proc split_clock_leaves {diameter_um} {
   }
   set split 0
   set copies 0
+  set moved 0
   foreach {net sinks} $leaves {
     set parts [split_sinks $sinks $diameter]
     if {[llength $parts] < 2} {
+      # A leaf that needs no split can still stand away from its
+      # registers: in the eighth pass clkbuf_3_4__f_u_drain/s3_clk stood in
+      # the channel west of g_set[0]'s second bank with its eight registers
+      # 40 um east, beyond the SRAMs, and their clock pins reached 69.5 ps
+      # at TT against 60. Such a buffer moves to its registers' centre,
+      # with the tree builder's dummy loads (clkload) on its net.
+      set leaf [[$net getFirstOutput] getInst]
+      lassign [sinks_centre $sinks] x y
+      lassign [$leaf getLocation] leaf_x leaf_y
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $diameter} {
+        foreach inst [concat [list $leaf] [leaf_dummies $net]] {
+          if {[$inst getGroup] ne "NULL"} {
+            [$inst getGroup] removeInst $inst
+          }
+          $inst setLocation $x $y
+        }
+        incr moved
+      }
       continue
     }
     incr split
@@ -125,7 +144,18 @@ proc split_clock_leaves {diameter_um} {
       incr copies
     }
   }
-  return [list $split $copies]
+  return [list $split $copies $moved]
+}
+
+# the tree builder's dummy loads on a net
+proc leaf_dummies {net} {
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+    }
+  }
+  return $dummies
 }
 
 set clock_leaf_count 0

@@ -70,6 +70,14 @@ ECO revision is in the last column where it was run.
      - 0 of 21,053 (1,052)
      - 5.5% (711 of 12,882 cells)
      - on the second repair run's base: SIGNOFF OPEN (signoff/kfec_eco.toml, --record, 5afec39, 27 checks passed; open: the base's hold endpoint and slew pin, and the slice's ECO level). Run again on the third repair run's base (no change, setup +31.1 ps, hold +5.7 ps on its own figures): SIGNOFF OPEN (--record, 2f81cd9, 28 checks passed; setup +30.8 ps at SS, hold +5.7 ps at FF; open: the base's slew pin and the slice's ECO level); frozen check passes
+   * - 1 (eighth pass)
+     - kfec_fmgr, base rebuilt from its repair stage at commit d9dbf04 (SIGNOFF PASS, one more hold cell than the seventh pass's)
+     - the same 23 cells RVT to LVT on the solver's table paths (worst -31.0 ps at u_solver/table_value[35]_reg/D)
+     - -31.0 / -191.9 to +7.7 / 0
+     - +44.8 / +10.2
+     - 23 of 29,752 (1,487)
+     - 4.2% (1,146 of 27,528 cells)
+     - SIGNOFF PASS (signoff/kfec_fmgr_eco.toml, --record, 28 checks; setup +7.7 ps at SS, hold +10.2 ps at FF); frozen check passes
 
 Round 1 (sixth pass), frame manager
 -----------------------------------

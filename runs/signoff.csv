@@ -59,18 +59,18 @@ kfec_fmgr_eco,timed_endpoints,30105
 kfec_fmgr_eco,wire_length_um,187553
 kfec_slice,bench_egress_words_per_kcycle,1000
 kfec_slice,bench_ingress_words_per_kcycle,1000
-kfec_slice,cell_area_um2,3902.35
+kfec_slice,cell_area_um2,3969.89
 kfec_slice,core_area_um2,17695.8
 kfec_slice,die_area_um2,17805
 kfec_slice,excepted_endpoints,0
 kfec_slice,exceptions,3
-kfec_slice,hold_slack_ns,0.009102
+kfec_slice,hold_slack_ns,0.008677
 kfec_slice,period_ns,0.98
-kfec_slice,power_mw,63.863
-kfec_slice,setup_slack_ns,0.044206
+kfec_slice,power_mw,63.9927
+kfec_slice,setup_slack_ns,0.051652
 kfec_slice,synth_cells,21644
 kfec_slice,timed_endpoints,19916
-kfec_slice,wire_length_um,274521
+kfec_slice,wire_length_um,298105
 kfec_slice_eco,bench_egress_words_per_kcycle,1000
 kfec_slice_eco,bench_ingress_words_per_kcycle,1000
 kfec_slice_eco,cell_area_um2,3902.35
