@@ -409,46 +409,54 @@ interfaces).
 Figures
 -------
 
-The slice and the frame manager are signed off in the base revision; the
-top is open on one slew pin, and the slice's ECO revision on its IR drop (each open item stands in signoff/pending). The
-figures below are those of the seventh pass (run record: Seventh pass:
-leaves, slew buffers half way, and the rebuilt slice; the top's sign-off
-at commit 9fbbf45).
+The frame manager is signed off in both revisions. The slice, rebuilt in
+the eighth pass with a strap pair at each row end, fails clock slew at 8
+clock pins (69.5 ps at TT against 60 ps); the top's figures are still
+those of the seventh pass, built against the seventh pass's slice, and it
+is open on one slew pin (each open item stands in signoff/pending). The
+figures below name their pass (run records: Seventh pass: leaves, slew
+buffers half way, and the rebuilt slice, with the top's sign-off at
+commit 9fbbf45; Eighth pass: the slice's row-end straps, flat timing with
+whole wires, and hold at the partitions' pins).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - Seventh pass
+     - Measured
    * - clock insertion across the hierarchy, SS
      - at most 595 ps
-     - 723.1 ps (flat clock report)
+     - 733.7 ps (flat clock report with whole wires; seventh pass's top and slice, eighth pass's frame manager)
    * - clock skew across the hierarchy, SS
      - at most 100 ps
-     - 179.5 ps (flat clock report)
+     - 179.4 ps (same run)
    * - static IR drop of the top
      - 2.5% per rail
-     - 1.82% on VDD, 1.44% on VSS
+     - 1.82% on VDD, 1.44% on VSS (seventh pass)
    * - static IR drop, top and worst partition
      - 3% per rail
-     - 2.31% on VDD, 1.92% on VSS
+     - 2.31% on VDD, 1.92% on VSS (seventh pass)
+   * - static IR drop of the slice
+     - 0.5% per rail
+     - 0.46% on VDD, 0.38% on VSS (eighth pass)
    * - shift-mode setup of the top, SS
      - 0 ps
-     - +1,067.3 ps
+     - +1,067.3 ps (seventh pass)
    * - functional setup of the top, SS
      - 0 ps
-     - +49.3 ps
+     - +49.3 ps (seventh pass)
    * - hold of the top, FF
      - 0 ps
-     - +5.7 ps
+     - +5.7 ps (seventh pass)
    * - flat hold across the partition boundary, FF
      - 0 ps
-     - -23.6 ps, top distribution registers to the slices' ing_data_q
+     - -3.6 ps into u_slice2/ing_data_q[5] and -0.35 ps into the frame manager's gather_data_in[86] (flat timing with whole wires, same run as the clock figures; the seventh pass's -23.6 ps had half the wire of every boundary net)
 
 The ECO revision at 943 ps has GDS and views for every level (make
 eco-views). Its rounds changed 23 cells in the frame manager and none in
 the slice or the top, whose bases met 943 ps (run record: Timing ECO rounds at 943 ps). The
 ECO revision differs from the base only in those 23 cells of the frame
-manager; the slice's ECO revision misses the partition IR limit (0.505%
-on VDD), since its power rises with the clock rate on the same grid.
+manager. The seventh pass's slice missed the partition IR limit in the
+ECO revision (0.505% on VDD), since its power rises with the clock rate
+on the same grid; the eighth pass's grid reads 0.46% at 980 ps.

@@ -78,6 +78,14 @@ ECO revision is in the last column where it was run.
      - 23 of 29,752 (1,487)
      - 4.2% (1,146 of 27,528 cells)
      - SIGNOFF PASS (signoff/kfec_fmgr_eco.toml, --record, 28 checks; setup +7.7 ps at SS, hold +10.2 ps at FF); frozen check passes
+   * - 1 (eighth pass)
+     - kfec_slice, base rebuilt from its floorplan with the row-end straps (SIGNOFF FAIL on clock slew)
+     - none: every endpoint met 943 ps on the base (worst +14.7 ps at SS)
+     - +14.7 / 0, unchanged
+     - +25.4 / +9.6
+     - 0 of 30,790 (1,539)
+     - 3.5% (1,000 of 28,200 cells)
+     - SIGNOFF OPEN (signoff/kfec_slice_eco.toml, --record, 0c87af7, 27 checks passed; setup +14.7 ps at SS, hold +8.7 ps at FF, IR 0.48% VDD and 0.39% VSS; open: the base's 8 clock pins over 60 ps at TT); frozen check passes
 
 Round 1 (sixth pass), frame manager
 -----------------------------------

@@ -89,3 +89,103 @@ that share: 19.4 ps at the slices, 17.2 ps at the frame manager (seventh
 pass's views), and takes it off again. Tried in a session on the seventh
 pass's top: u_slice2/ing_data[14] read +8.1 ps, -1.4 ps with the raised
 uncertainty, +8.1 ps after it was taken off.
+
+Frame manager
+-------------
+
+Rebuilt from its repair stage at commit d9dbf04 (its tree and route
+stages are unchanged by this pass's changes: the new steps of the tree
+stage apply where leaves are split, which is the slice alone, and the
+route stage's full global route, whose extra iterations are now bounded,
+is not run for the frame manager, whose incremental route ends; their
+make dates were brought forward with `make -t`). The repair stage now
+reads the constraints again after the parasitics and renames nets named
+as instances, which the seventh pass's run of this stage predated: it
+put one more hold cell in each of u_coef and u_egress, and the first run
+resized one driver for slew. Setup +6.0 ps at SS, hold +10.2 ps at FF on
+its own extraction; the second run changed nothing.
+
+- `signoff run signoff/kfec_fmgr.toml --out build/signoff/kfec_fmgr -j 4
+  --record` (started at commit d9dbf04, recorded with c886341): SIGNOFF
+  PASS, 27 checks; setup +6.0 ps, hold +10.2 ps at FF.
+- ECO round at 943 ps (`make eco-kfec_fmgr`): the same 23 RVT-to-LVT
+  swaps on the solver's table paths, -31.0 ps to +7.7 ps at SS.
+  `make check-frozen-kfec_fmgr`: FROZEN CHECK PASS. `signoff run
+  signoff/kfec_fmgr_eco.toml --out build/signoff/eco/kfec_fmgr -j 4
+  --record` (commit 827c32e): SIGNOFF PASS, 28 checks; setup +7.7 ps,
+  hold +10.2 ps.
+
+Slice
+-----
+
+Rebuilt from its floorplan: the floorplan stage added the pairs at
+x = 68.808, 82.560 and 201.480 um (its log names the row end of each).
+
+- First rebuild (commit d9dbf04). Tree stage on placement estimates:
+  setup +81.7 ps, hold +10.9 ps at FF, registers 191.5 to 289.6 ps after
+  the pin. Route stage: 0 markers after six passes; on its extraction
+  setup -10.0 ps at SS, hold -91.0 ps at FF (tns -18,051 ps), registers
+  222.5 to 423.4 ps (spread 200.9 ps). The late registers hang on
+  clkbuf_leaf_9_u_drain/current_clk: the net above it,
+  clknet_1_1_0_u_drain/current_clk, fed 31 leaf buffers (25 in the
+  seventh pass) over 266 um of routed M5 and M6 (60.0 fF of wire against
+  34.3 fF), and the far leaf came 168.6 ps after the driver at SS against
+  63.4 ps on placement estimates. The leaf split of the tree stage hangs
+  its copies on that net after the long clock wires had been buffered.
+  The repair stage stopped on RSZ-0060 after 1,484 hold cells. (The
+  route stage's script was edited while this stage ran; the stage wrote
+  its database, DEF, SPEF and reports and then stopped on a fragment of
+  the edited file after its last line.)
+- Tree stage again (commit a7ee943): the nets above split leaves are
+  buffered again to 65 um after the split (14 buffers on 12 nets).
+  Setup +86.4 ps, hold +5.0 ps at FF, registers 206.6 to 305.1 ps on
+  estimates. Its first route stage ran the full global route after the
+  repair for an hour (23 of 50 extra iterations against overflow along
+  the SRAMs' south ends, y 3.4 to 4.0 um) and was stopped; the full route
+  now stops after 10 extra iterations (commit 827c32e).
+- Route stage at commit 827c32e: first global route 0 overflow in 1.5
+  minutes; the stage's hold repair on global routes met 891 endpoints
+  with 15 cells, slowly, since every cell is routed again incrementally;
+  the full route after the repair left 123 overflow after its 10
+  iterations; the detailed route went 11,833, 2,896, 2,402 ... markers
+  and ended with one (u_drain/next_matrix[61] against VDD, M3 spacing)
+  after 20 passes. The stage took 89 minutes. On its extraction: setup
+  +26.4 ps at SS, hold -32.4 ps at FF (tns -251.8 ps), registers 203.1
+  to 323.2 ps (spread 120.1 ps, mean 278.0 ps). A concurrent `make
+  flat-timing clock-report` of mine started a second run of this stage
+  at 22:15 (the own checks depend on the levels' final databases); it
+  was stopped within nine minutes, before it wrote any database, but it
+  truncated the stage's log and rewrote its first global route reports.
+- Repair stage, first run: slew pass 75 nets (19 drivers resized, 56
+  buffers half way), hold repair 122 endpoints with 128 cells, 203 cells
+  changed, 457 nets routed again, 2,583, 286, 177, 42, 0 markers; setup
+  +51.6 ps at SS, hold +3.6 ps at FF. Second run: 3 slew nets, 16 hold
+  cells, 19 cells changed, 170, 11, 6, 2, 2, 0 markers; setup +51.7 ps,
+  hold +9.6 ps at FF, registers 202.5 to 321.9 ps (spread 119.4 ps, mean
+  279.7 ps; seventh pass 239.1 to 391.0 ps, mean 291.4 ps). No net driven
+  by an SRAM was over the slew target.
+- `signoff run signoff/kfec_slice.toml --out build/signoff/kfec_slice -j
+  4 --record` (commit 827c32e): SIGNOFF FAIL, 26 passed; failed: clocks,
+  8 of 3,526 clock pins over 60 ps at TT in both modes, worst 69.5 ps at
+  u_drain/s3_sum[45]_reg/CLK. Setup +51.7 ps, hold +8.7 ps, IR drop
+  0.46% VDD (at max_length4330, x 128.0 um, y 4.9 um) and 0.38% VSS
+  (seventh pass 0.486% and 0.478%), routing, DRC and LVS passing. The
+  eight pins are the registers of one leaf, clkbuf_3_4__f_u_drain/s3_clk,
+  whose buffer stands at x 133.4 um, y 22.3 um, west of g_set[0]'s second
+  bank, while the registers sit 40 um east beyond the SRAMs (x 171 to 180
+  um): the leaf split looks at the spread of a leaf's registers (9 um
+  here), not at its buffer's distance from them. The tree stage now moves
+  such a buffer, with the tree builder's dummy loads, to its registers'
+  centre (commit 0c87af7). That tree stage was run once in a scratch
+  folder on this pass's placement: 16 leaf buffers moved, setup +78.3 ps,
+  hold +8.8 ps at FF, registers 206.6 to 320.8 ps on estimates. The
+  slice has not been routed with it.
+- ECO round at 943 ps (`make eco-kfec_slice`): no endpoint failed (worst
+  +14.7 ps at SS, hold +9.6 ps at FF), no change.
+- `make check-frozen-kfec_slice`: FROZEN CHECK PASS. `signoff run
+  signoff/kfec_slice_eco.toml --out build/signoff/eco/kfec_slice -j 4
+  --record` (commit 0c87af7): SIGNOFF OPEN, 27 checks passed; open:
+  clocks, the base's 8 clock pins (pending row). Setup +14.7 ps at SS,
+  hold +8.7 ps at FF, IR drop 0.48% VDD and 0.39% VSS (seventh pass
+  0.505% and 0.496%): the row-end pairs closed the IR miss of the ECO
+  revision.

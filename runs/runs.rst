@@ -312,6 +312,36 @@ level has been routed. Area is standard-cell area after placement.
      - 
      - 0 router markers after the repair stage
      - 
+   * - eighth pass
+     - d9dbf04 to 827c32e
+     - kfec_fmgr
+     - repair stage (twice); sign-off (SIGNOFF PASS, c886341); ECO round 1 and its sign-off (SIGNOFF PASS, 827c32e)
+     - +6.0 (sign-off); +7.7 at 943 ps (ECO sign-off)
+     - 0
+     - +10.2 at FF (sign-off)
+     - 0
+     - 0 router markers, 0 DRC
+     - 4,415 (sign-off cell area)
+   * - eighth pass, first rebuild
+     - d9dbf04
+     - kfec_slice
+     - floorplan (row-end pairs), placement, tree, route; the repair stage stopped on RSZ-0060 (1,484 hold cells): registers clocked 222.5 to 423.4 ps after routing
+     - -10.0 (route stage extraction)
+     - -15.2
+     - -91.0 at FF (route stage extraction)
+     - 0
+     - 0 router markers
+     -
+   * - eighth pass
+     - a7ee943 to 0c87af7
+     - kfec_slice
+     - tree (nets above split leaves buffered again), route (stopped once after an hour of global route; bounded, 89 minutes), repair stage twice; sign-off (SIGNOFF FAIL on clock slew, 827c32e); ECO round (no change) and sign-off (SIGNOFF OPEN on the base's clock slew, 0c87af7)
+     - +51.7 (sign-off); +14.7 at 943 ps (round)
+     - 0
+     - +8.7 at FF (sign-off)
+     - 123 after the repair's global route, bounded at 10 iterations
+     - 0 router markers after the repair stage, 0 DRC
+     - 3,970 (sign-off cell area)
 
 Records
 -------
@@ -329,5 +359,6 @@ Records
 * Fifth pass: the slice's pin strip and the rebuilt levels
 * Sixth pass: the partitions' views, the clock across the hierarchy, slew on routed wires
 * Seventh pass: leaves, slew buffers half way, and the rebuilt slice
+* Eighth pass: the slice's row-end straps, flat timing with whole wires, and hold at the partitions' pins
 * Timing ECO rounds at 943 ps (the round table)
 * Project status before the fifth pass (the README's earlier account)

@@ -73,15 +73,15 @@ kfec_slice,timed_endpoints,19916
 kfec_slice,wire_length_um,298105
 kfec_slice_eco,bench_egress_words_per_kcycle,1000
 kfec_slice_eco,bench_ingress_words_per_kcycle,1000
-kfec_slice_eco,cell_area_um2,3902.35
+kfec_slice_eco,cell_area_um2,3969.89
 kfec_slice_eco,core_area_um2,17695.8
 kfec_slice_eco,die_area_um2,17805
 kfec_slice_eco,excepted_endpoints,0
 kfec_slice_eco,exceptions,3
-kfec_slice_eco,hold_slack_ns,0.009102
+kfec_slice_eco,hold_slack_ns,0.008677
 kfec_slice_eco,period_ns,0.943
-kfec_slice_eco,power_mw,65.0696
-kfec_slice_eco,setup_slack_ns,0.007206
+kfec_slice_eco,power_mw,65.2042
+kfec_slice_eco,setup_slack_ns,0.014652
 kfec_slice_eco,synth_cells,21644
 kfec_slice_eco,timed_endpoints,19916
-kfec_slice_eco,wire_length_um,274521
+kfec_slice_eco,wire_length_um,298105

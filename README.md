@@ -19,55 +19,53 @@ ImageMagick.
 
 ## Status
 
-This landing is the seventh pass (run record: Seventh pass: leaves, slew
-buffers half way, and the rebuilt slice). It fixed in the flow the three
-causes that the sixth pass had found in the slice (a clock leaf split
-that skipped leaves driving an inverter, slew buffers placed beside the
-driver, port registers' leaves left early), added a second run of the
-repair stage on its own extraction (a third at the top), fixed two faults
-of that stage found at the top (nets named as their cells lost their
-parasitics; the port budgets were read before the parasitics), and
-rebuilt every level: the slice from its clock tree stage, the frame
-manager from its repair stage, the top from its clock tree stage. The
-partitions' repair stages ran before those two fixes (the partitions
-have no such net; their budgets may move by a few picoseconds in a clean
-build).
+This landing is the eighth pass (run record: Eighth pass: the slice's
+row-end straps, flat timing with whole wires, and hold at the partitions'
+pins). It gave the slice's grid a strap pair at every row end that has
+none in its last 1.5 um (for the seventh pass's 0.505% IR miss of the
+ECO revision), let the repair stage's slew pass buffer nets that an SRAM
+or a partition drives (the top's last slew pin), found that the
+project's flat timing had read every net across a partition pin with
+only the top's half of its wire and fixed that check, made the top's hold
+repairs allow for the clock derate that the partitions' views leave out,
+and rebuilt the slice from its floorplan and the frame manager from its
+repair stage. The top was started again from its tree stage against the
+new slice and had not finished when this landing was made; its sign-off
+figures below are the seventh pass's, built against the seventh pass's
+slice.
 
 | Level | Revision | Sign-off verdict | Run | Open |
 |---|---|---|---|---|
-| kfec_slice | base, 980 ps | SIGNOFF PASS (27 checks) | seventh pass, commit 045e7d2, `--record` | nothing |
-| kfec_fmgr | base, 980 ps | SIGNOFF PASS (27 checks) | seventh pass, commit 7516c3c, `--record` | nothing |
-| kfec | base, 980 ps | SIGNOFF OPEN (28 passed) | seventh pass, third repair run, commit 9fbbf45, `--record` | one data slew pin at 0.3211 ns |
-| kfec_slice | ECO, 943 ps | SIGNOFF FAIL (27 passed; ir) | seventh pass, commit 045e7d2, `--record` | IR drop 0.505% VDD against 0.5% |
-| kfec_fmgr | ECO, 943 ps | SIGNOFF PASS (28 checks) | seventh pass, commit 84f7502, `--record` | nothing |
-| kfec | ECO, 943 ps | SIGNOFF OPEN (28 passed) | seventh pass, on the third repair run's base, commit 2f81cd9, `--record` | the base's slew pin, and the slice's ECO level |
+| kfec_slice | base, 980 ps | SIGNOFF FAIL (26 passed; clocks) | eighth pass, commit 827c32e, `--record` | 8 clock pins at up to 69.5 ps at TT |
+| kfec_fmgr | base, 980 ps | SIGNOFF PASS (27 checks) | eighth pass, commit c886341, `--record` | nothing |
+| kfec | base, 980 ps | SIGNOFF OPEN (28 passed) | seventh pass, commit 9fbbf45, `--record`, on the seventh pass's slice | one data slew pin at 0.3211 ns |
+| kfec_slice | ECO, 943 ps | SIGNOFF OPEN (27 passed; clocks) | eighth pass, commit 0c87af7, `--record` | the base's 8 clock pins (the ECO may not change the tree) |
+| kfec_fmgr | ECO, 943 ps | SIGNOFF PASS (28 checks) | eighth pass, commit 827c32e, `--record` | nothing |
+| kfec | ECO, 943 ps | SIGNOFF OPEN (28 passed) | seventh pass, commit 2f81cd9, `--record`, on the seventh pass's partitions | the base's slew pin, and the slice's ECO level |
 
 Release 1.0 is not made, and `make signoff` has not been run from a clean
-checkout: the figures come from the stage-by-stage rebuilds named in the
-run record, at the commits in the table. The top's base figures are
-those of its third repair run (commits 9c1d099 to 7ca5ad1), which met
-the hold endpoint that the second run had left (-10.1 ps at sign-off,
-commit f24a8a9). The top's tree, tap, route and first repair stages were built against
-the slice's views of its first repair stage, whose mean register arrival
-(285.50 ps at SS) the slice's final views repeat; a clean `make` builds
-them against the final views.
+checkout; it now signs off the ECO revision after the base and runs the
+own checks on both. The figures come from the stage-by-stage rebuilds
+named in the run records, at the commits in the table. The seventh
+pass's top and the eighth pass's slice do not belong to one build: a
+clean `make signoff` builds the top against the slice of the committed
+flow.
 
 | Target | Limit | Measured, base (980 ps) | Measured, ECO (943 ps) | Run |
 |---|---|---|---|---|
-| Setup, SS | 0 ps | slice +44.2, frame manager +6.0, top +49.3 | slice +7.2, frame manager +7.1, top +30.8 | signoff slack |
-| Hold, FF | 0 ps | slice +9.1, frame manager +9.1, top +5.7 | slice +9.1, frame manager +9.1, top +5.7 | signoff slack |
-| Shift mode setup, SS | 0 ps | slice +286.7, frame manager +288.3, top +1,067.3 | not listed | signoff slack |
-| Clock slew at TT | at most 60 ps | slice 58.1, frame manager 42.6, top 50.2 | as the base (clock tree frozen) | signoff clocks |
+| Setup, SS | 0 ps | slice +51.7, frame manager +6.0 (eighth pass); top +49.3 (seventh) | slice +14.7, frame manager +7.7 (eighth pass); top +30.8 (seventh) | signoff slack |
+| Hold, FF | 0 ps | slice +8.7, frame manager +10.2 (eighth pass); top +5.7 (seventh) | slice +8.7, frame manager +10.2; top +5.7 | signoff slack |
+| Clock slew at TT | at most 60 ps | slice 69.5 at 8 of 3,526 pins (eighth pass); frame manager 42.6, top 50.2 | as the base (clock tree frozen) | signoff clocks |
 | Port registers against the mean | at most 49 ps | pass at every level | pass at every level | signoff clocks |
-| Data slew | at most 0.32 ns | slice and frame manager pass, top 0.3211 ns at one pin (u_gather/u_middle_stage.data_out[42]_reg/D) | slice and frame manager pass, top the same pin at 0.3211 ns | signoff electrical |
-| Static IR drop, partitions | 0.5% | slice 0.486% VDD, 0.478% VSS; frame manager 0.347% (worst rail) | slice 0.505% VDD, 0.496% VSS | signoff ir |
-| Static IR drop, top, and sum per rail | 2.5%, 3% | top 1.82% VDD, 1.44% VSS; with the slice 2.31% and 1.92% (IR SUM PASS) | top 1.86% VDD, 1.47% VSS; sum not run | signoff ir, make ir-sum |
-| Routing, DRC and LVS | 0 | slice and frame manager 0, 0, pass; top 0, 0 (258 rules), pass | as the base | signoff routing, drc, lvs |
-| Flat timing, func | 0 ps | setup +6.0 ps at SS; hold +4.8 ps at TT and -23.6 ps at FF (top distribution into the slices' ing_data_q port registers); shift sessions cannot time 15,909 gated registers | not run | make flat-timing |
-| Clock insertion and skew, flat | 595 ps, 100 ps | insertion 723.1 ps at SS (605.8 TT, 546.2 FF), skew 179.5 ps at SS (159.9, 151.3) | not run | make clock-report |
-| Placed cells, whole block | about 116,000 | 150,017 (4 x 27,401 slice, 27,527 frame manager, 12,886 top); 110,454 logic cells of all levels after synthesis | | signoff placement figures |
-| SLVT share | at most 28% | slice 3.5%, frame manager 4.2%, top 5.5% | unchanged (slice 3.5%, frame manager 4.2%, top 5.5%) | repair stage and ECO round reports |
-| Scan chains | eight a level, flushed | pass on the final netlists of all three levels (504, 765 and 2,902 shift cycles) | not run | make scan-shift-final |
+| Data slew | at most 0.32 ns | slice and frame manager pass (eighth pass); top 0.3211 ns at one pin (seventh) | slice and frame manager pass; top the same pin | signoff electrical |
+| Static IR drop, partitions | 0.5% | slice 0.46% VDD, 0.38% VSS (eighth pass); frame manager 0.35% | slice 0.48% VDD, 0.39% VSS (eighth pass; seventh: 0.505% VDD) | signoff ir |
+| Static IR drop, top, and sum per rail | 2.5%, 3% | top 1.82% VDD, 1.44% VSS; with the seventh pass's slice 2.31% and 1.92% (IR SUM PASS) | top 1.86% VDD, 1.47% VSS; sum not run | signoff ir, make ir-sum |
+| Routing, DRC and LVS | 0 | slice and frame manager 0, 0, pass (eighth pass); top 0, 0 (258 rules), pass (seventh) | as the base | signoff routing, drc, lvs |
+| Flat timing | 0 ps | seventh pass's top and slice with the eighth pass's frame manager, every wire whole: func setup +6.0 ps at SS, hold +40.2 ps at SS, +19.9 ps at TT, -3.6 ps at FF (2 endpoints into partition pins, tns -3.9 ps); shift setup +869.5 ps at SS, hold -3.6 ps at FF (the same endpoint) | not run | flat_timing.tcl sessions (make flat-timing) |
+| Clock insertion and skew, flat | 595 ps, 100 ps | same build: insertion 733.7 ps at SS (615.5 TT, 555.4 FF), skew 179.4 ps at SS (164.1, 156.4) | not run | the func sessions (make clock-report) |
+| Placed cells, whole block | about 116,000 | 150,017 in the seventh pass (4 x 27,401 slice, 27,527 frame manager, 12,886 top); the eighth pass's slice has 28,200 | | signoff placement figures |
+| SLVT share | at most 28% | slice 3.5%, frame manager 4.2% (eighth pass); top 5.5% | unchanged | repair stage and ECO round reports |
+| Scan chains | eight a level, flushed | pass on the seventh pass's final netlists of all three levels | not run | make scan-shift-final |
 | Throughput | 1000 words per kcycle | 1000 ingress, 1000 egress | 1000, 1000 | signoff bench |
 | Mutants caught (draw, control) | 85%, 70% | slice 93.3%, 95%; frame manager 86.7%, 90%; top 93.3%, 85% | as the base | signoff mutants |
 | Coverage, lines and branches | 90% | slice 100%, 95.2%; frame manager 98.8%, 98.4%; top 99.3%, 97.8% | as the base | signoff coverage |
@@ -80,54 +78,44 @@ estimate (Killinite-FEC integration notes, section Estimates).
 ### Open
 
 Each miss stands in signoff/pending with its figure and cause; the run
-record has the rest.
+records have the rest.
 
-- Top: one data slew pin at 0.3211 ns against 0.32 ns
-  (u_gather/u_middle_stage.data_out[42]_reg/D), whose net a partition's
-  output pin drives; the repair stage's slew pass leaves such nets to
-  repair_design, which works on placement estimates. Everything else at
-  the top passes, DRC and LVS included. The hold miss of the second repair
-  run (-10.1 ps at one port endpoint) came from two faults of the repair
-  stage, both fixed: the tap pads' nets, named as their cells, lost their
-  inner SPEF nodes, and the constraints were read before the parasitics,
-  so the port budgets stood on unannotated wires.
-- Slice, ECO revision: static IR drop 0.505% VDD against 0.5% at the SRAM
-  clock buffers in the pin strip (the base reads 0.486% at 980 ps, and
-  the drop follows the clock rate). The ECO may change neither grid nor
-  clock tree, so the strap pair by those buffers has to come in the base's
-  grid, with a slice rebuild from its floorplan.
-- Clock across the hierarchy (make clock-report): insertion 723.1 ps
-  against 595 ps and skew 179.5 ps against 100 ps at SS. The trunk takes
-  361 to 431 ps to the partitions' pins, the slice's registers sit
-  285.5 ps after its pin with about 150 ps of spread inside, and the top's
-  own registers are delayed to meet them. The plan's budget (trunk 300
-  ps, partition 250 ps with 50 ps inside) needs a shallower trunk on the
-  upper metals and balanced partition trees.
-- Flat hold (make flat-timing): -23.6 ps at FF into the slices'
-  ing_data_q port registers and -13.4 ps into the frame manager's
-  gather_data_in registers, which the partitions' views put inside their
-  margins (fifth pass: -49.0 ps). The shift-mode sessions cannot time the
-  15,909 registers behind clock gates (OpenSTA passes no edge through a
-  clock gate whose SE is held at 1); sign-off times them at each level.
-- The top's tree, taps, route and first repair stage were built against
-  the slice's views of its first repair stage (same mean register
-  arrival); a clean `make` builds them against the final views. The top's
-  first repair stage stopped after writing its database (its script was
-  edited during the run), so its change list was not written and its
-  extraction was made in a session of its own.
-- The top's DRC is judged on the 245 windows that the deck draws; the
-  rest of the die has not been checked by it.
-- The project's own checks (flat timing, clock report, IR sum, scan shift,
-  four-state) were not run on the ECO revision's netlists.
-- `make signoff` from a clean checkout has not been run end to end, and
-  release 1.0 is not made.
+- Slice clock slew: 8 clock pins at up to 69.5 ps at TT against 60 ps,
+  the registers of one leaf whose buffer the tree builder left 40 um from
+  them, beyond the SRAMs. The tree stage now moves such buffers to their
+  registers (16 in a trial of the slice's tree stage); the slice has not
+  been routed with it. The ECO revision shares the tree.
+- Top: not rebuilt to the end against this pass's slice. Its seventh-pass
+  sign-off has one data slew pin at 0.3211 ns on a net that a partition
+  drives; the slew pass now buffers such nets, not yet run at the top.
+- Flat hold at FF: -3.6 ps into u_slice2/ing_data_q[5] and -0.35 ps into
+  the frame manager's gather_data_in[86], on the seventh pass's top,
+  where the top's repair had met 5 ps against the views. The views leave
+  out about 5% of the partitions' own clock path (the SDC's late
+  derate); the top's hold repairs now raise the hold uncertainty at each
+  partition's clock pin by that share, not yet run to the end at the top.
+  Until this pass flat timing read the nets across partition pins with
+  half their wire and reported -23.6 ps there.
+- Clock across the hierarchy: insertion 733.7 ps against 595 ps and skew
+  179.4 ps against 100 ps at SS. The trunk takes about 370 ps to the
+  partitions' pins (eight stages of about 45 ps at SS), the slice clocks
+  its registers 274 to 280 ps after its pin with about 120 ps of spread,
+  and the top's own registers are delayed to meet them. The plan's
+  budget (trunk 300 ps, partition 250 ps with 50 ps inside) needs a
+  shallower trunk and shallower, balanced partition trees.
+- The top's DRC is judged on the 245 windows that the deck draws.
+- The own checks were not run on the ECO revision's netlists (`make
+  own-signoff-eco` exists now; the ECO revision's three levels do not
+  belong to one build in this landing).
+- `make signoff` from a clean checkout has not been run, and release 1.0
+  is not made.
 - Four mutants of the frame manager's draw and two of its control draw
   survive the bench: the specification leaves their behaviour free or no
   input through the top can reach it (run record First route of every
   level).
 
-What was closed and open before this pass is kept in the record Project
-status before the fifth pass and in the records of the earlier passes.
+What was closed and open before this pass is kept in the records of the
+earlier passes and in the record Project status before the fifth pass.
 
 ## Building and testing
 
