@@ -133,9 +133,9 @@ It runs the model's self-test, the macro model test, `signoff run
 signoff/kfec.toml --only lock,design,bench,mutants,coverage`, the flow of
 every level through placement with the stage, floorplan and frozen-structure
 checks and their fault tests, `signoff run --early` on every level, and the
-four-state reset simulation of the RTL with its fault run. It took 7.7
-minutes on this machine on a clean clone of 78f315b (seventh pass),
-with an empty HOME, and passed.
+four-state reset simulation of the RTL with its fault run. It took 12.5
+minutes on this machine on a clean clone of f21df31 (eighth pass), with
+an empty HOME, at low priority beside a route run, and passed.
 
 `make -k signoff` builds every level from a clean checkout to GDS and
 views, runs `signoff run` on each (partitions first), the project's own
