@@ -189,3 +189,66 @@ x = 68.808, 82.560 and 201.480 um (its log names the row end of each).
   hold +8.7 ps at FF, IR drop 0.48% VDD and 0.39% VSS (seventh pass
   0.505% and 0.496%): the row-end pairs closed the IR miss of the ECO
   revision.
+
+Top (not finished)
+------------------
+
+Started again from its tree stage at commit 827c32e against the slice's
+views of this pass, at 23:18; the landing was made while its second
+repair run was in progress, so the top has no final database, views or
+sign-off of this pass.
+
+- Tree stage: trunk and branches 27 buffers, the top's tree behind six
+  like stages; target 644.4 ps at SS (seventh pass 649.9 ps), the slice's
+  registers 273.7 ps after its pin (285.5 ps), every partition within
+  -1.2 and +4.5 ps of the target on placement estimates.
+- Tap stage, on global routes: the partitions stood 26.8 to 45.6 ps
+  before the top's mean at SS; after seven pads -19.5 to -0.8 ps at SS,
+  -7.0 to +5.9 ps at FF.
+- Route stage: the hold repair raised the hold uncertainty at the
+  partitions' clock pins to 19.0 ps (slices, 9.0 ps of their 188.7 ps
+  late clock mean at FF) and 17.2 ps (frame manager), and put 11 hold
+  cells in; 6,399, 809, 553, 122, 105, 102 markers in its five passes. On
+  its extraction: setup +24.3 ps at SS, hold -2.7 ps at FF.
+- Repair stage, first run: the slew pass read 615 nets over 290 ps (241
+  drivers resized, 374 buffers half way), seven of them driven by a
+  slice's output pins (rec_data), which the seventh pass had left alone;
+  hold repair 49 endpoints with 40 cells; 8,413, 195, 116, 0 markers. On
+  its extraction: setup +21.9 ps at SS, hold -0.6 ps at FF at one
+  endpoint, which the second run repairs.
+
+Project's own checks
+--------------------
+
+Run by hand (the sessions of flow/own_checks.mk, one per mode and
+corner, started outside make so that make would not rebuild the levels
+under a running stage) on the seventh pass's top and slice with the
+eighth pass's frame manager, every wire whole:
+
+- func: setup +6.0 ps at SS, +156.5 ps at TT, +230.1 ps at FF; hold
+  +40.2 ps at SS, +19.9 ps at TT, -3.6 ps at FF (tns -3.9 ps, two
+  endpoints: u_slice2/ing_data_q[5] and u_fmgr/gather_data_in[86]);
+- shift, test_mode left free: setup +869.5 ps at SS, hold +40.2 ps at
+  SS, +19.9 ps at TT, -3.6 ps at FF (the same endpoint);
+- clock: insertion 733.7 ps at SS (615.5 ps at TT, 555.4 ps at FF)
+  against 595 ps, skew 179.4 ps at SS (164.1, 156.4) against 100 ps; with
+  half wires the seventh pass had read 723.1 ps and 179.5 ps.
+
+Not run in this pass: the own checks on the eighth pass's slice (its top
+is not built), the layout figures, the IR sum, the scan shift and the
+four-state runs on final netlists, and every own check on the ECO
+revision (`make own-signoff-eco`), whose three levels do not belong to
+one build in this landing.
+
+Open
+----
+
+- The slice's 8 clock pins over 60 ps at TT (fix in the tree stage,
+  commit 0c87af7, run only through that stage).
+- The top: its stages from the second repair run on, and its sign-off,
+  against this pass's slice; its pending rows describe the seventh
+  pass's top (the slew pin may be gone, and a row that no longer fails
+  makes sign-off fail).
+- The clock across the hierarchy (insertion and skew), and the flat hold
+  at FF, as the README lists.
+- A clean `make signoff` and release 1.0.
