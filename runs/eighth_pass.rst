@@ -152,7 +152,7 @@ x = 68.808, 82.560 and 201.480 um (its log names the row end of each).
   after 20 passes. The stage took 89 minutes. On its extraction: setup
   +26.4 ps at SS, hold -32.4 ps at FF (tns -251.8 ps), registers 203.1
   to 323.2 ps (spread 120.1 ps, mean 278.0 ps). A concurrent `make
-  flat-timing clock-report` of mine started a second run of this stage
+  flat-timing clock-report` started a second run of this stage
   at 22:15 (the own checks depend on the levels' final databases); it
   was stopped within nine minutes, before it wrote any database, but it
   truncated the stage's log and rewrote its first global route reports.
