@@ -194,9 +194,9 @@ Top (not finished)
 ------------------
 
 Started again from its tree stage at commit 827c32e against the slice's
-views of this pass, at 23:18; the landing was made while its second
-repair run was in progress, so the top has no final database, views or
-sign-off of this pass.
+views of this pass; the landing was made while its third repair run was
+in progress, so the top has no final database, views or sign-off of
+this pass.
 
 - Tree stage: trunk and branches 27 buffers, the top's tree behind six
   like stages; target 644.4 ps at SS (seventh pass 649.9 ps), the slice's
@@ -216,6 +216,10 @@ sign-off of this pass.
   hold repair 49 endpoints with 40 cells; 8,413, 195, 116, 0 markers. On
   its extraction: setup +21.9 ps at SS, hold -0.6 ps at FF at one
   endpoint, which the second run repairs.
+- Repair stage, second run: the slew pass read 97 nets (82 drivers
+  resized, 15 buffers), hold repair 20 endpoints with 17 cells; 3,251,
+  55, 20, 0 markers. On its extraction: setup +20.9 ps at SS, hold +7.3
+  ps at FF. The third run was in progress at the landing.
 
 Project's own checks
 --------------------

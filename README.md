@@ -30,7 +30,7 @@ only the top's half of its wire and fixed that check, made the top's hold
 repairs allow for the clock derate that the partitions' views leave out,
 and rebuilt the slice from its floorplan and the frame manager from its
 repair stage. The top was started again from its tree stage against the
-new slice and had not finished when this landing was made; its sign-off
+new slice and was in its third repair run when this landing was made; its sign-off
 figures below are the seventh pass's, built against the seventh pass's
 slice.
 
@@ -87,12 +87,11 @@ records have the rest.
   been routed with it. The ECO revision shares the tree.
 - Top: not rebuilt to the end against this pass's slice. Its seventh-pass
   sign-off has one data slew pin at 0.3211 ns on a net that a partition
-  drives. The restarted build reached its second repair run by the
+  drives. The restarted build reached its third repair run by the
   landing: the slew pass now buffered seven nets that a slice drives, the
-  hold repairs allowed for the partitions' clock derate, and the first
-  repair run routed clean with setup +21.9 ps at SS and hold -0.6 ps at
-  FF at one endpoint on the flow's extraction (run record Eighth pass,
-  section Top).
+  hold repairs allowed for the partitions' clock derate, and the second
+  repair run routed clean with setup +20.9 ps at SS and hold +7.3 ps at
+  FF on the flow's extraction (run record Eighth pass, section Top).
 - Flat hold at FF: -3.6 ps into u_slice2/ing_data_q[5] and -0.35 ps into
   the frame manager's gather_data_in[86], on the seventh pass's top,
   where the top's repair had met 5 ps against the views. The views leave
