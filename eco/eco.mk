@@ -110,14 +110,13 @@ check-frozen-fault: build/kfec_slice/3_place.odb eco/check_frozen.tcl eco/frozen
 # sign-off of the ECO revision, after the base's
 # Each partition's run goes under build/signoff/eco, where the top's
 # [[macro]] report entries find it for the check levels.
-signoff: signoff-eco
-
 signoff-eco: $(addprefix signoff-eco-,$(LEVELS)) $(addprefix check-frozen-,$(LEVELS))
 
 signoff-eco-kfec_slice: build/kfec_slice/1_synth.v build/kfec_slice/6_final.odb eco-views-kfec_slice
 signoff-eco-kfec_fmgr: build/kfec_fmgr/1_synth.v build/kfec_fmgr/6_final.odb eco-views-kfec_fmgr
 signoff-eco-kfec: build/kfec/1_synth.v build/kfec/6_final.odb abstract eco-views-kfec eco-views-kfec_slice eco-views-kfec_fmgr
-signoff-eco-kfec: | signoff-eco-kfec_slice signoff-eco-kfec_fmgr
+# The top's run reads its partitions' ECO runs: run them first (make
+# signoff does).
 
 $(addprefix signoff-eco-,$(LEVELS)): signoff-eco-%:
 	mkdir -p build/signoff/eco
