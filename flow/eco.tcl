@@ -175,6 +175,18 @@ foreach corner $corners {
   read_spef -corner $corner $eco_spef
 }
 
+# functional setup slack of the tight endpoints, read before the shift
+# constraints: the shift pass below pads hold in shift mode only, and in
+# the ninth pass one of its delay cells (64 ps at SS) in front of the frame
+# manager's m_axis_tready pin took that pin from about +25 ps to -39.3 ps
+# of functional setup, which the third repair run could only bring to
+# -14.9 ps. A load now gets the longest delay cell that leaves it 10 ps of
+# functional setup, or none.
+set func_setup_slack {}
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 100] {
+  dict set func_setup_slack [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+
 # shift-mode hold
 # The flow times the functional mode, where scan_en is held at 0, so its
 # paths to the SE pins got no hold repair: sign-off found the frame
@@ -213,8 +225,15 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 if {[llength $blocks($level)] > 0} {
   partition_hold_raise
 }
-set hold_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_$primary_suffix]
+# delay cells from the longest, each with its delay at SS on a short wire
+# (about 64, 45 and 25 ps) plus 10 ps
+set shift_hold_masters [list \
+  [[ord::get_db] findMaster HB2xp67_ASAP7_75t_$primary_suffix] 75.0 \
+  [[ord::get_db] findMaster HB1xp67_ASAP7_75t_$primary_suffix] 55.0 \
+  [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_suffix] 35.0]
 set shift_holds 0
+set shift_holds_left {}
+set shift_hold_slack {}
 for {set round 0} {$round < 5} {incr round} {
   set short_loads {}
   foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max [expr {[llength $blocks($level)] > 0 ? 5 : 10}]] {
@@ -223,6 +242,7 @@ for {set round 0} {$round < 5} {incr round} {
       continue
     }
     dict lappend short_loads [[$iterm getNet] getName] $iterm
+    dict set shift_hold_slack [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [get_property $path slack]
   }
   if {[dict size $short_loads] == 0} {
     break
@@ -235,8 +255,40 @@ for {set round 0} {$round < 5} {incr round} {
       lappend groups $net_name [lrange $iterms $first [expr {$first + 3}]]
     }
   }
+  set placed 0
   foreach {net_name iterms} $groups {
     set net [$block findNet $net_name]
+    set setup_slack inf
+    foreach iterm $iterms {
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[dict exists $func_setup_slack $pin_name]} {
+        set setup_slack [expr {min($setup_slack, [dict get $func_setup_slack $pin_name])}]
+      }
+    }
+    set hold_master NULL
+    foreach {master cost} $shift_hold_masters {
+      if {$setup_slack > $cost} {
+        set hold_master $master
+        break
+      }
+    }
+    if {$hold_master eq "NULL"} {
+      foreach iterm $iterms {
+        dict set shift_holds_left [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $setup_slack
+      }
+      continue
+    }
+    if {$setup_slack < 100} {
+      # the cell's delay is taken from the slack read above
+      foreach iterm $iterms {
+        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[dict exists $func_setup_slack $pin_name]} {
+          dict set func_setup_slack $pin_name [expr {[dict get $func_setup_slack $pin_name] - $cost + 10.0}]
+        }
+      }
+      utl::info FLW 121 [format "shift-mode hold on %s: %s, functional setup slack %.1f ps" $net_name [$hold_master getName] $setup_slack]
+    }
+    incr placed
     set cell [odb::dbInst_create $block $hold_master ${eco_name_prefix}shift_hold_$shift_holds]
     set load_net [odb::dbNet_create $block ${eco_name_prefix}shift_hold_net_$shift_holds]
     incr shift_holds
@@ -254,7 +306,13 @@ for {set round 0} {$round < 5} {incr round} {
     $cell setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
     $cell setPlacementStatus PLACED
   }
-  utl::info FLW 96 "shift-mode hold, round $round: [expr {[llength $groups] / 2}] delay cells on [dict size $short_loads] nets"
+  utl::info FLW 96 "shift-mode hold, round $round: $placed delay cells on [dict size $short_loads] nets"
+  if {$placed == 0} {
+    break
+  }
+}
+dict for {pin_name setup_slack} $shift_holds_left {
+  utl::warn FLW 122 [format "shift-mode hold at %s left at %.1f ps: functional setup slack %.1f ps leaves no room for a delay cell" $pin_name [dict get $shift_hold_slack $pin_name] $setup_slack]
 }
 if {[llength $blocks($level)] > 0} {
   partition_hold_lower
