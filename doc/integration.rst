@@ -114,7 +114,7 @@ tree of its own. The trial figures of this structure are in Killinite-FEC
 physical design, section Clock tree.
 
 The targets across the hierarchy are at most 595 ps of clock insertion and
-at most 100 ps of skew. The fifth pass misses both (section Figures
+at most 100 ps of skew. Release 1.0 misses both (section Figures
 below).
 
 Resets
@@ -409,15 +409,11 @@ interfaces).
 Figures
 -------
 
-The frame manager is signed off in both revisions. The slice, rebuilt in
-the eighth pass with a strap pair at each row end, fails clock slew at 8
-clock pins (69.5 ps at TT against 60 ps); the top's figures are still
-those of the seventh pass, built against the seventh pass's slice, and it
-is open on one slew pin (each open item stands in signoff/pending). The
-figures below name their pass (run records: Seventh pass: leaves, slew
-buffers half way, and the rebuilt slice, with the top's sign-off at
-commit 9fbbf45; Eighth pass: the slice's row-end straps, flat timing with
-whole wires, and hold at the partitions' pins).
+The figures below are those of release 1.0 (run record: Ninth pass: the
+closing run from a clean clone). Both partitions are signed off in the
+base revision and the frame manager in both; the slice's ECO revision is
+open on its IR drop (0.502% of VDD against 0.5%); the top's verdicts are
+in the README. Each open item stands in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -427,36 +423,33 @@ whole wires, and hold at the partitions' pins).
      - Measured
    * - clock insertion across the hierarchy, SS
      - at most 595 ps
-     - 733.7 ps (flat clock report with whole wires; seventh pass's top and slice, eighth pass's frame manager)
+     - 692.4 ps (flat clock report, whole wires, release build)
    * - clock skew across the hierarchy, SS
      - at most 100 ps
-     - 179.4 ps (same run)
+     - 176.2 ps (same run)
    * - static IR drop of the top
      - 2.5% per rail
-     - 1.82% on VDD, 1.44% on VSS (seventh pass)
+     - 1.83% on VDD, 1.44% on VSS (sign-off)
    * - static IR drop, top and worst partition
      - 3% per rail
-     - 2.31% on VDD, 1.92% on VSS (seventh pass)
+     - 2.31% on VDD, 1.83% on VSS (make ir-sum, with the slice)
    * - static IR drop of the slice
      - 0.5% per rail
-     - 0.46% on VDD, 0.38% on VSS (eighth pass)
-   * - shift-mode setup of the top, SS
-     - 0 ps
-     - +1,067.3 ps (seventh pass)
+     - 0.484% on VDD, 0.382% on VSS at 980 ps; 0.502% on VDD at 943 ps
    * - functional setup of the top, SS
      - 0 ps
-     - +49.3 ps (seventh pass)
+     - +23.1 ps (sign-off); flat timing -35.5 ps at three endpoints from m_axis_tready into the frame manager
    * - hold of the top, FF
      - 0 ps
-     - +5.7 ps (seventh pass)
-   * - flat hold across the partition boundary, FF
+     - +2.8 ps (sign-off); flat timing +5.4 ps
+   * - shift-mode setup of the top, SS
      - 0 ps
-     - -3.6 ps into u_slice2/ing_data_q[5] and -0.35 ps into the frame manager's gather_data_in[86] (flat timing with whole wires, same run as the clock figures; the seventh pass's -23.6 ps had half the wire of every boundary net)
+     - +1,142.8 ps (sign-off); flat timing +910.7 ps
 
-The ECO revision at 943 ps has GDS and views for every level (make
-eco-views). Its rounds changed 23 cells in the frame manager and none in
-the slice or the top, whose bases met 943 ps (run record: Timing ECO rounds at 943 ps). The
-ECO revision differs from the base only in those 23 cells of the frame
-manager. The seventh pass's slice missed the partition IR limit in the
-ECO revision (0.505% on VDD), since its power rises with the clock rate
-on the same grid; the eighth pass's grid reads 0.46% at 980 ps.
+The ECO revision at 943 ps has GDS and views for the partitions (make
+eco-views); the release top's ECO views were not written in this pass.
+Its rounds changed 19 cells of the frame manager (RVT to LVT on the
+solver's table paths), none in the slice, and one cell of the top (LVT
+to SLVT on m_axis_tready's path into the frame manager) (run record:
+Timing ECO rounds at 943 ps). The slice's IR drop rises with the clock
+rate on the same grid, at its root clock buffer.

@@ -166,3 +166,93 @@ stage and the stream were run by hand from the repair runs' output with
 the commands that make gives for them (`make -n`), the top signed off,
 and its ECO round, stream and sign-off run the same way. The rest of
 this record calls it the release top.
+
+Release top
+-----------
+
+- Second and third repair runs as above (scratch folder, commit
+  7a6427a's repair stage): setup +20.4 ps at SS, hold +1.7 ps at FF on
+  the flow's extraction, 0 router markers; the final stage and stream in
+  the second folder.
+- `signoff run signoff/kfec.toml --out build/signoff/kfec -j 4 --record`
+  (commit fc9ee03's pending rows were not yet in; commit 7a6427a): slack
+  passed but for the pending row of the first build's setup miss
+  ("nothing fails under the pending row kfec:slack:setup/func/SS"). The
+  row went (commit fc9ee03), and this run was stopped and started again
+  with `--out build/signoff/kfec_rerun`, so that the own checks that
+  were reading its extraction kept their files; the folder was renamed
+  to build/signoff/kfec after the run. Its verdict is in the table at the
+  end. The first build's top run, which was still in its mutants check,
+  was stopped with it by the same command.
+- ECO round at 943 ps: +1.9 ps at SS before (m_axis_tready into the frame
+  manager), one cell LVT to SLVT, +7.0 ps at SS and +0.3 ps at FF after
+  on its extraction; 1 of 21,461 instances touched, SLVT 5.2%. `make
+  check-frozen-kfec`: FROZEN CHECK PASS (5 macros in place, 114,300
+  supply shapes unchanged, 8 chains in the same order). The partitions'
+  frozen checks (`make check-frozen-kfec_slice check-frozen-kfec_fmgr` in
+  the first folder): FROZEN CHECK PASS at both.
+
+Project's own checks, base
+--------------------------
+
+Run in the second folder with `make -k -j3 four-state flat-timing
+flat-timing-fault clock-report scan-shift-final` (the folder's sources
+dated back so that make rebuilt nothing; it ran only the checks' own
+commands), then `make ir-sum`:
+
+- four-state: RTL, synthesis and final netlists of all three levels
+  pass (FRAMES_RECOVERED 2, no unknown control output after reset); the
+  fault run with queue_count's reset removed fails at s_axis_tready, as
+  it must.
+- scan shift on the final netlists: slice 8 chains in 504 cycles,
+  frame manager 765, top 2,902, all passing; the fault run with one flop
+  cut out fails one chain of eight, as it must.
+- flat timing, final netlists of all three levels, every net read with
+  its whole wire (extracted levels 3 of 3):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Mode, corner
+       - Setup WNS / TNS (ps)
+       - Hold WNS (ps)
+     * - func SS
+       - -35.5 / -54.7 (3 endpoints)
+       - +43.1
+     * - func TT
+       - +134.5
+       - +20.9
+     * - func FF
+       - +216.5
+       - +5.4
+     * - shift SS
+       - +910.7
+       - +43.1
+     * - shift TT
+       - +2,171.2
+       - +20.9
+     * - shift FF
+       - +2,857.2
+       - +5.4
+
+  The three setup misses all start at m_axis_tready: u_fmgr/u_egress/
+  queue_count[1] (-35.5 ps), queue_count[0] (-15.2 ps) and the output
+  gate's enable (-4.0 ps). Flat timing takes the input budget from the
+  register nearest the mean arrival of all 22,693 registers, clocked at
+  638.2 ps at SS; the top's sign-off takes it from the top's own
+  registers, whose mean the flow's extraction put at 590.6 ps, while the
+  frame manager's pin came at 460.0 ps and its registers about 205 to
+  235 ps after it. The path carries three HB2xp67 cells (164 ps at SS)
+  that the top's hold repair put in front of the frame manager's pin,
+  and about 220 ps of the frame manager's own logic behind it. The flat hold
+  miss of the eighth pass (-3.6 ps at FF) is gone: +5.4 ps.
+- flat-timing-fault: the slice's extraction without the net of its
+  input93 gives "FLAT TIMING FAIL func ff: 4 drivers without their whole
+  wire", as it must.
+- clock report: insertion 692.4 ps at SS at
+  u_fmgr/u_maps/framing[886]_reg/CLK (573.5 ps at TT, 513.4 ps at FF),
+  earliest 516.2 ps at u_ingress/event_status[1]_reg, skew 176.2 ps at
+  SS (155.9, 145.5) over 22,693 sinks: CLOCK FAIL at every corner. The
+  eighth pass read 733.7 ps and 179.4 ps. Layout figures: SLVT 3.7%
+  (slice), 4.2% (frame manager), 5.2% (top); utilization 62.0% and 58.7%
+  at the partitions' final stage; plain channels 10.07 to 10.12 um.

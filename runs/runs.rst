@@ -342,6 +342,46 @@ level has been routed. Area is standard-cell area after placement.
      - 123 after the repair's global route, bounded at 10 iterations
      - 0 router markers after the repair stage, 0 DRC
      - 3,970 (sign-off cell area)
+   * - ninth pass, clean build
+     - f787c06 (clean clone; sign-off runs at 1171603, 90bfccd)
+     - kfec_fmgr
+     - every stage from synthesis; sign-off (SIGNOFF PASS); ECO round 1 (19 swaps) and its sign-off (SIGNOFF PASS)
+     - +10.4 (sign-off); +3.6 at 943 ps (ECO sign-off)
+     - 0
+     - +10.3 at FF (sign-off)
+     - 0
+     - 0 router markers, 0 DRC
+     - 4,415 (sign-off cell area)
+   * - ninth pass, clean build
+     - f787c06 (clean clone; sign-off runs at 1171603 to 8670222)
+     - kfec_slice
+     - every stage from synthesis (16 leaf buffers moved to their registers, route stage 25 minutes); sign-off (SIGNOFF FAIL on its stale clock slew row, then SIGNOFF PASS); ECO round (no change) and its sign-off (SIGNOFF FAIL on IR, then OPEN with its row)
+     - +44.4 (sign-off); +29.6 at 943 ps (ECO sign-off)
+     - 0
+     - +10.3 at FF (sign-off)
+     - 0
+     - 0 router markers, 0 DRC
+     - 3,931 (sign-off cell area)
+   * - ninth pass, clean build
+     - f787c06 (clean clone; sign-off at 8670222)
+     - kfec
+     - every stage from synthesis; the second repair run's shift-mode pass padded m_axis_tready into the frame manager; sign-off (SIGNOFF FAIL: setup -12.1 ps, stale slew row; stopped in its mutants check); ECO round and sign-off (SIGNOFF OPEN on the slice's ECO level, b786d26)
+     - -12.1 (sign-off); +19.0 at 943 ps (ECO sign-off)
+     - -12.1
+     - +1.7 at FF (ECO sign-off)
+     - 0
+     - 0 router markers
+     -
+   * - ninth pass, release top
+     - 7a6427a (second and third repair runs, final stage, stream; sign-off runs at 7a6427a and fc9ee03)
+     - kfec
+     - second and third repair runs with the changed shift-mode pass on the clean build's first repair database, final stage and stream by hand; sign-off; ECO round (1 swap), frozen check and ECO sign-off
+     - +23.1 (sign-off)
+     - 0
+     - +2.8 at FF (sign-off)
+     - 0
+     - 0 router markers
+     -
 
 Records
 -------
@@ -360,5 +400,6 @@ Records
 * Sixth pass: the partitions' views, the clock across the hierarchy, slew on routed wires
 * Seventh pass: leaves, slew buffers half way, and the rebuilt slice
 * Eighth pass: the slice's row-end straps, flat timing with whole wires, and hold at the partitions' pins
+* Ninth pass: the closing run from a clean clone
 * Timing ECO rounds at 943 ps (the round table)
 * Project status before the fifth pass (the README's earlier account)

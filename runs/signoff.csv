@@ -1,19 +1,19 @@
 name,figure,value
 kfec,bench_egress_words_per_kcycle,1000
 kfec,bench_ingress_words_per_kcycle,1000
-kfec,cell_area_um2,2115.47
+kfec,cell_area_um2,2151.98
 kfec,core_area_um2,115852
 kfec,die_area_um2,116216
 kfec,excepted_endpoints,592
 kfec,exceptions,17
-kfec,hold_slack_ns,0.005707
+kfec,hold_slack_ns,0.002832
 kfec,max_delays_ns,10.98
 kfec,period_ns,0.98
-kfec,power_mw,285.051
-kfec,setup_slack_ns,0.049315
+kfec,power_mw,285.619
+kfec,setup_slack_ns,0.023116
 kfec,synth_cells,7691
 kfec,timed_endpoints,20926
-kfec,wire_length_um,413349
+kfec,wire_length_um,423094
 kfec_eco,bench_egress_words_per_kcycle,1000
 kfec_eco,bench_ingress_words_per_kcycle,1000
 kfec_eco,cell_area_um2,2115.47
@@ -31,57 +31,57 @@ kfec_eco,timed_endpoints,20926
 kfec_eco,wire_length_um,413349
 kfec_fmgr,bench_egress_words_per_kcycle,1000
 kfec_fmgr,bench_ingress_words_per_kcycle,1000
-kfec_fmgr,cell_area_um2,4415.31
+kfec_fmgr,cell_area_um2,4415.36
 kfec_fmgr,core_area_um2,10435.3
 kfec_fmgr,die_area_um2,10458.8
 kfec_fmgr,excepted_endpoints,0
 kfec_fmgr,exceptions,3
-kfec_fmgr,hold_slack_ns,0.010167
+kfec_fmgr,hold_slack_ns,0.010313
 kfec_fmgr,period_ns,0.98
-kfec_fmgr,power_mw,22.7983
-kfec_fmgr,setup_slack_ns,0.006039
+kfec_fmgr,power_mw,22.7979
+kfec_fmgr,setup_slack_ns,0.010445
 kfec_fmgr,synth_cells,24965
 kfec_fmgr,timed_endpoints,30105
-kfec_fmgr,wire_length_um,187554
+kfec_fmgr,wire_length_um,187552
 kfec_fmgr_eco,bench_egress_words_per_kcycle,1000
 kfec_fmgr_eco,bench_ingress_words_per_kcycle,1000
-kfec_fmgr_eco,cell_area_um2,4415.31
+kfec_fmgr_eco,cell_area_um2,4415.36
 kfec_fmgr_eco,core_area_um2,10435.3
 kfec_fmgr_eco,die_area_um2,10458.8
 kfec_fmgr_eco,excepted_endpoints,0
 kfec_fmgr_eco,exceptions,3
-kfec_fmgr_eco,hold_slack_ns,0.010167
+kfec_fmgr_eco,hold_slack_ns,0.010313
 kfec_fmgr_eco,period_ns,0.943
-kfec_fmgr_eco,power_mw,23.3673
-kfec_fmgr_eco,setup_slack_ns,0.00773
+kfec_fmgr_eco,power_mw,23.3668
+kfec_fmgr_eco,setup_slack_ns,0.003598
 kfec_fmgr_eco,synth_cells,24965
 kfec_fmgr_eco,timed_endpoints,30105
-kfec_fmgr_eco,wire_length_um,187553
+kfec_fmgr_eco,wire_length_um,187546
 kfec_slice,bench_egress_words_per_kcycle,1000
 kfec_slice,bench_ingress_words_per_kcycle,1000
-kfec_slice,cell_area_um2,3969.89
+kfec_slice,cell_area_um2,3931.26
 kfec_slice,core_area_um2,17695.8
 kfec_slice,die_area_um2,17805
 kfec_slice,excepted_endpoints,0
 kfec_slice,exceptions,3
-kfec_slice,hold_slack_ns,0.008677
+kfec_slice,hold_slack_ns,0.010252
 kfec_slice,period_ns,0.98
-kfec_slice,power_mw,63.9927
-kfec_slice,setup_slack_ns,0.051652
+kfec_slice,power_mw,64.01
+kfec_slice,setup_slack_ns,0.044427
 kfec_slice,synth_cells,21644
 kfec_slice,timed_endpoints,19916
-kfec_slice,wire_length_um,298105
+kfec_slice,wire_length_um,290244
 kfec_slice_eco,bench_egress_words_per_kcycle,1000
 kfec_slice_eco,bench_ingress_words_per_kcycle,1000
-kfec_slice_eco,cell_area_um2,3969.89
+kfec_slice_eco,cell_area_um2,3931.26
 kfec_slice_eco,core_area_um2,17695.8
 kfec_slice_eco,die_area_um2,17805
 kfec_slice_eco,excepted_endpoints,0
 kfec_slice_eco,exceptions,3
-kfec_slice_eco,hold_slack_ns,0.008677
+kfec_slice_eco,hold_slack_ns,0.010252
 kfec_slice_eco,period_ns,0.943
-kfec_slice_eco,power_mw,65.2042
-kfec_slice_eco,setup_slack_ns,0.014652
+kfec_slice_eco,power_mw,65.2222
+kfec_slice_eco,setup_slack_ns,0.029627
 kfec_slice_eco,synth_cells,21644
 kfec_slice_eco,timed_endpoints,19916
-kfec_slice_eco,wire_length_um,298105
+kfec_slice_eco,wire_length_um,290244
