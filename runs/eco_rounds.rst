@@ -86,6 +86,38 @@ ECO revision is in the last column where it was run.
      - 0 of 30,790 (1,539)
      - 3.5% (1,000 of 28,200 cells)
      - SIGNOFF OPEN (signoff/kfec_slice_eco.toml, --record, 0c87af7, 27 checks passed; setup +14.7 ps at SS, hold +8.7 ps at FF, IR 0.48% VDD and 0.39% VSS; open: the base's 8 clock pins over 60 ps at TT); frozen check passes
+   * - 1 (ninth pass)
+     - kfec_fmgr, clean build of f787c06 (SIGNOFF PASS)
+     - 19 cells RVT to LVT on the solver's table paths (11 endpoints failing, worst -26.6 ps at u_solver/table_value[46]_reg/D)
+     - -26.6 / -104.7 to +3.6 / 0
+     - +45.7 / +10.3
+     - 19 of 29,753 (1,487)
+     - 4.2% (1,146 of 27,529 cells)
+     - SIGNOFF PASS (signoff/kfec_fmgr_eco.toml, --record, f787c06, 27 checks; setup +3.6 ps at SS, hold +10.3 ps at FF)
+   * - 1 (ninth pass)
+     - kfec_slice, clean build of f787c06 (SIGNOFF PASS)
+     - none: every endpoint met 943 ps on the base (worst +29.8 ps at SS)
+     - +29.8 / 0, unchanged
+     - +29.2 / +10.3
+     - 0 of 30,226 (1,511)
+     - 3.7% (1,011 of 27,636 cells)
+     - SIGNOFF FAIL, then OPEN with its row (signoff/kfec_slice_eco.toml, --record, 90bfccd and 8670222, 26 checks passed): IR drop 0.502% VDD against 0.5% at the root clock buffer (base 0.484% at 980 ps)
+   * - 1 (ninth pass, first build of the top)
+     - kfec, clean build of f787c06 (SIGNOFF FAIL on setup, -12.1 ps at m_axis_tready into the frame manager)
+     - 1 cell LVT to SLVT and 2 delay cells sized on that path (-33.4 ps before)
+     - -33.4 / -33.4 to +16.2 / 0
+     - +39.5 / +0.3
+     - 3 of 21,464 (1,073)
+     - 5.2% (696 of 13,293 cells)
+     - SIGNOFF OPEN (signoff/kfec_eco.toml, --record, b786d26, 28 checks passed; setup +19.0 ps at SS, hold +1.7 ps at FF, IR 1.86% VDD and 1.47% VSS; open: levels, the slice's ECO revision); superseded by the release top
+   * - 1 (ninth pass, release top)
+     - kfec, second build of the top with the changed shift-mode pass (SIGNOFF PASS)
+     - 1 cell LVT to SLVT on the path from m_axis_tready into the frame manager (+1.9 ps before)
+     - +1.9 / 0 to +7.0 / 0
+     - +39.4 / +0.3
+     - 1 of 21,461 (1,073)
+     - 5.2% (694 of 13,290 cells)
+     - SIGNOFF OPEN (signoff/kfec_eco.toml, --record, fc9ee03, 28 checks passed; setup +9.7 ps at SS, hold +1.5 ps at FF, IR 1.86% VDD and 1.47% VSS, [frozen] 0 changes; open: levels, the slice's ECO revision); frozen check passes
 
 Round 1 (sixth pass), frame manager
 -----------------------------------

@@ -13,113 +13,94 @@ macros, on a 482.112 x 241.056 um outline.
 ![The routed block: two rows of slices about the spine, the frame manager's
 strip at the east edge, partitions drawn as their abstracts](doc/images/kfec_final.png)
 
-The picture is the top's final database of the seventh pass, drawn by
+The picture is the release top's final database (ninth pass), drawn by
 flow/picture.py at 0.12 um a pixel and scaled to 800 pixels with
 ImageMagick.
 
-## Status
+## Status: release 1.0
 
-This landing is the eighth pass (run record: Eighth pass: the slice's
-row-end straps, flat timing with whole wires, and hold at the partitions'
-pins). It gave the slice's grid a strap pair at every row end that has
-none in its last 1.5 um (for the seventh pass's 0.505% IR miss of the
-ECO revision), let the repair stage's slew pass buffer nets that an SRAM
-or a partition drives (the top's last slew pin), found that the
-project's flat timing had read every net across a partition pin with
-only the top's half of its wire and fixed that check, made the top's hold
-repairs allow for the clock derate that the partitions' views leave out,
-and rebuilt the slice from its floorplan and the frame manager from its
-repair stage. The top was started again from its tree stage against the
-new slice and was in its third repair run when this landing was made; its sign-off
-figures below are the seventh pass's, built against the seventh pass's
-slice.
+Release 1.0 is the closing run of the ninth pass (run record: Ninth pass:
+the closing run from a clean clone). `make -k -j3 signoff` built every
+level from a clean clone of commit f787c06; the top was then built again
+from its second repair run with the repair stage's changed shift-mode
+pass (commit 7a6427a), in a second folder on the same partitions, and
+signed off. Every figure below comes from those runs; the sign-off runs
+were made at commits 1171603 to fc9ee03, which changed only the list of
+open items and the make files of the sign-off steps. The repository at
+the release commit builds the same databases; the frame manager's
+repair stage was not run again with the changed pass, whose only cells
+in that level's first run (two HB2xp67 on scan_en_buffered) feed
+scan-enable pins, which have no functional setup path, so the changed
+pass would choose the same cells (by reasoning, not by a run).
 
-| Level | Revision | Sign-off verdict | Run | Open |
+| Level | Revision | Sign-off verdict | Open |
+|---|---|---|---|
+| kfec_slice | base, 980 ps | SIGNOFF PASS (26 checks) | nothing |
+| kfec_fmgr | base, 980 ps | SIGNOFF PASS (26 checks) | nothing |
+| kfec | base, 980 ps | SIGNOFF PASS (28 checks) | nothing |
+| kfec_slice | ECO, 943 ps | SIGNOFF OPEN (26 passed) | IR drop 0.502% of VDD against 0.5% |
+| kfec_fmgr | ECO, 943 ps | SIGNOFF PASS (27 checks) | nothing |
+| kfec | ECO, 943 ps | SIGNOFF OPEN (28 passed) | levels: the slice's ECO revision is open |
+
+`signoff run --release`: @@RELEASE@@
+
+| Target | Limit | Base, 980 ps | ECO, 943 ps | Run |
 |---|---|---|---|---|
-| kfec_slice | base, 980 ps | SIGNOFF FAIL (26 passed; clocks) | eighth pass, commit 827c32e, `--record` | 8 clock pins at up to 69.5 ps at TT |
-| kfec_fmgr | base, 980 ps | SIGNOFF PASS (27 checks) | eighth pass, commit c886341, `--record` | nothing |
-| kfec | base, 980 ps | SIGNOFF OPEN (28 passed) | seventh pass, commit 9fbbf45, `--record`, on the seventh pass's slice | one data slew pin at 0.3211 ns |
-| kfec_slice | ECO, 943 ps | SIGNOFF OPEN (27 passed; clocks) | eighth pass, commit 0c87af7, `--record` | the base's 8 clock pins (the ECO may not change the tree) |
-| kfec_fmgr | ECO, 943 ps | SIGNOFF PASS (28 checks) | eighth pass, commit 827c32e, `--record` | nothing |
-| kfec | ECO, 943 ps | SIGNOFF OPEN (28 passed) | seventh pass, commit 2f81cd9, `--record`, on the seventh pass's partitions | the base's slew pin, and the slice's ECO level |
+| Setup, SS | 0 ps | slice +44.4, frame manager +10.4, top +23.1 | slice +29.6, frame manager +3.6, top +9.7 | signoff slack |
+| Hold, FF | 0 ps | slice +10.3, frame manager +10.3, top +2.8 | slice +10.3, frame manager +10.3, top +1.5 | signoff slack |
+| Clock slew, TT | 60 ps | slice 35.6, frame manager 43.1, top 45.5 | as the base (tree frozen) | signoff clocks |
+| Port registers against the mean | 49 ps (47.15 at 943) | slice 26.9, frame manager 11.4, top pass | the same | signoff clocks |
+| Data slew | 0.32 ns | every level passes | every level passes | signoff electrical |
+| IR drop, partitions | 0.5% | slice 0.484% VDD, 0.382% VSS; frame manager 0.344%, 0.347% | slice 0.502% VDD (miss), 0.397% VSS; frame manager 0.358%, 0.360% | signoff ir |
+| IR drop, top; sum per rail | 2.5%; 3% | top 1.83% VDD, 1.44% VSS; sum with the slice 2.31%, 1.83% (IR SUM PASS) | top 1.86% VDD, 1.47% VSS; sum with the slice 2.37%, 1.87% (IR SUM PASS) | signoff ir, make ir-sum |
+| Routing, DRC, LVS | 0 | 0, 0 (the top on 245 of 1,225 windows, 258 rules), pass at every level | the same; the top on 245 windows | signoff routing, drc, lvs |
+| Flat timing | 0 ps | func: setup -35.5 ps at SS (3 endpoints, tns -54.7 ps, all from m_axis_tready into the frame manager), +134.5 TT, +216.5 FF; hold +43.1 SS, +20.9 TT, +5.4 FF; shift: setup +910.7 SS, hold +5.4 FF | func: setup -48.4 ps at SS (5 endpoints, tns -136.2 ps, all from m_axis_tready into the frame manager), +119.2 TT, +200.3 FF; hold +43.1 SS, +20.9 TT, +5.4 FF; shift: setup +910.7 SS, hold +5.4 FF | make flat-timing |
+| Clock insertion, skew (flat) | 595 ps, 100 ps | insertion 692.4 ps SS (573.5 TT, 513.4 FF); skew 176.2 ps SS (155.9, 145.5) | the same as the base (tree frozen) | make clock-report |
+| Placed cells, whole block | about 116,000 | 151,363 (4 x 27,636 slice, 27,529 frame manager, 13,290 top) | the same, 1 cell swapped at the top, 19 in the frame manager | signoff placement figures |
+| SLVT share | 28% | slice 3.7%, frame manager 4.2%, top 5.2% | unchanged within 0.1 point | layout figures, ECO round reports |
+| Scan chains | 8 a level, flushed | pass at every level on the final netlists (the fault run fails as it must) | pass at every level | make scan-shift-final |
+| Four-state after reset | no unknown control output | pass on RTL, synthesis and final netlists | pass on the final netlists | make four-state |
+| Throughput | 1000 words a kcycle | 1000 in, 1000 out | the same | signoff bench |
+| Mutants caught (draw, control) | 85%, 70% | slice 93.3%, 95%; frame manager 86.7%, 90%; top 93.3%, 85% | the same netlists' RTL | signoff mutants |
+| Coverage, lines and branches | 90% | slice 100%, 95.2%; frame manager 98.8%, 98.4%; top 99.3%, 97.8% | the same | signoff coverage |
 
-Release 1.0 is not made, and `make signoff` has not been run from a clean
-checkout; it now signs off the ECO revision after the base and runs the
-own checks on both. The figures come from the stage-by-stage rebuilds
-named in the run records, at the commits in the table. The seventh
-pass's top and the eighth pass's slice do not belong to one build: a
-clean `make signoff` builds the top against the slice of the committed
-flow.
-
-| Target | Limit | Measured, base (980 ps) | Measured, ECO (943 ps) | Run |
-|---|---|---|---|---|
-| Setup, SS | 0 ps | slice +51.7, frame manager +6.0 (eighth pass); top +49.3 (seventh) | slice +14.7, frame manager +7.7 (eighth pass); top +30.8 (seventh) | signoff slack |
-| Hold, FF | 0 ps | slice +8.7, frame manager +10.2 (eighth pass); top +5.7 (seventh) | slice +8.7, frame manager +10.2; top +5.7 | signoff slack |
-| Clock slew at TT | at most 60 ps | slice 69.5 at 8 of 3,526 pins (eighth pass); frame manager 42.6, top 50.2 | as the base (clock tree frozen) | signoff clocks |
-| Port registers against the mean | at most 49 ps | pass at every level | pass at every level | signoff clocks |
-| Data slew | at most 0.32 ns | slice and frame manager pass (eighth pass); top 0.3211 ns at one pin (seventh) | slice and frame manager pass; top the same pin | signoff electrical |
-| Static IR drop, partitions | 0.5% | slice 0.46% VDD, 0.38% VSS (eighth pass); frame manager 0.35% | slice 0.48% VDD, 0.39% VSS (eighth pass; seventh: 0.505% VDD) | signoff ir |
-| Static IR drop, top, and sum per rail | 2.5%, 3% | top 1.82% VDD, 1.44% VSS; with the seventh pass's slice 2.31% and 1.92% (IR SUM PASS) | top 1.86% VDD, 1.47% VSS; sum not run | signoff ir, make ir-sum |
-| Routing, DRC and LVS | 0 | slice and frame manager 0, 0, pass (eighth pass); top 0, 0 (258 rules), pass (seventh) | as the base | signoff routing, drc, lvs |
-| Flat timing | 0 ps | seventh pass's top and slice with the eighth pass's frame manager, every wire whole: func setup +6.0 ps at SS, hold +40.2 ps at SS, +19.9 ps at TT, -3.6 ps at FF (2 endpoints into partition pins, tns -3.9 ps); shift setup +869.5 ps at SS, hold -3.6 ps at FF (the same endpoint) | not run | flat_timing.tcl sessions (make flat-timing) |
-| Clock insertion and skew, flat | 595 ps, 100 ps | same build: insertion 733.7 ps at SS (615.5 TT, 555.4 FF), skew 179.4 ps at SS (164.1, 156.4) | not run | the func sessions (make clock-report) |
-| Placed cells, whole block | about 116,000 | 150,017 in the seventh pass (4 x 27,401 slice, 27,527 frame manager, 12,886 top); the eighth pass's slice has 28,200 | | signoff placement figures |
-| SLVT share | at most 28% | slice 3.5%, frame manager 4.2% (eighth pass); top 5.5% | unchanged | repair stage and ECO round reports |
-| Scan chains | eight a level, flushed | pass on the seventh pass's final netlists of all three levels | not run | make scan-shift-final |
-| Throughput | 1000 words per kcycle | 1000 ingress, 1000 egress | 1000, 1000 | signoff bench |
-| Mutants caught (draw, control) | 85%, 70% | slice 93.3%, 95%; frame manager 86.7%, 90%; top 93.3%, 85% | as the base | signoff mutants |
-| Coverage, lines and branches | 90% | slice 100%, 95.2%; frame manager 98.8%, 98.4%; top 99.3%, 97.8% | as the base | signoff coverage |
-
-Timing figures are sign-off's, on extracted wires in every mode and
-corner, except the project's own flat timing and clock report. The SRAMs
-have a typical view only, so every figure that rests on them is an
-estimate (Killinite-FEC integration notes, section Estimates).
+Timing figures are sign-off's, on its own extraction in every mode and
+corner, except flat timing and the clock report, which are the
+project's own (flow/signoff_own). The SRAMs have a typical view only, so
+every figure that rests on them is an estimate (Killinite-FEC
+integration notes, section Estimates).
 
 ### Open
 
-Each miss stands in signoff/pending with its figure and cause; the run
-records have the rest.
+Each miss stands in signoff/pending with its figure and cause.
 
-- Slice clock slew: 8 clock pins at up to 69.5 ps at TT against 60 ps,
-  the registers of one leaf whose buffer the tree builder left 40 um from
-  them, beyond the SRAMs. The tree stage now moves such buffers to their
-  registers (16 in a trial of the slice's tree stage); the slice has not
-  been routed with it. The ECO revision shares the tree.
-- Top: not rebuilt to the end against this pass's slice. Its seventh-pass
-  sign-off has one data slew pin at 0.3211 ns on a net that a partition
-  drives. The restarted build reached its third repair run by the
-  landing: the slew pass now buffered seven nets that a slice drives, the
-  hold repairs allowed for the partitions' clock derate, and the second
-  repair run routed clean with setup +20.9 ps at SS and hold +7.3 ps at
-  FF on the flow's extraction (run record Eighth pass, section Top).
-- Flat hold at FF: -3.6 ps into u_slice2/ing_data_q[5] and -0.35 ps into
-  the frame manager's gather_data_in[86], on the seventh pass's top,
-  where the top's repair had met 5 ps against the views. The views leave
-  out about 5% of the partitions' own clock path (the SDC's late
-  derate); the top's hold repairs now raise the hold uncertainty at each
-  partition's clock pin by that share, not yet run to the end at the top.
-  Until this pass flat timing read the nets across partition pins with
-  half their wire and reported -23.6 ps there.
-- Clock across the hierarchy: insertion 733.7 ps against 595 ps and skew
-  179.4 ps against 100 ps at SS. The trunk takes about 370 ps to the
-  partitions' pins (eight stages of about 45 ps at SS), the slice clocks
-  its registers 274 to 280 ps after its pin with about 120 ps of spread,
-  and the top's own registers are delayed to meet them. The plan's
-  budget (trunk 300 ps, partition 250 ps with 50 ps inside) needs a
-  shallower trunk and shallower, balanced partition trees.
-- The top's DRC is judged on the 245 windows that the deck draws.
-- The own checks were not run on the ECO revision's netlists (`make
-  own-signoff-eco` exists now; the ECO revision's three levels do not
-  belong to one build in this landing).
-- `make signoff` from a clean checkout has not been run, and release 1.0
-  is not made.
+- Clock across the hierarchy: insertion 692.4 ps against 595 ps and skew
+  176.2 ps against 100 ps at SS (flat clock report). The trunk takes 345
+  to 460 ps to the partitions' pins in eight to eleven stages of about
+  40 ps, and the slice clocks its registers 208 to 322 ps after its pin
+  (spread 114 ps) behind clock gates and three to four buffer levels.
+  The plan's budget (trunk 300 ps, partition 270 ps with 50 ps inside)
+  needs fewer, longer trunk stages on the upper metals and a shallower,
+  balanced slice tree. The fourth to ninth passes reshaped the tree
+  without meeting it.
+- Flat setup at SS: -35.5 ps at three endpoints (tns -54.7 ps), all on
+  m_axis_tready into the frame manager's egress queue and output gate.
+  Flat timing counts the input budget from the register nearest the mean
+  clock arrival of all 22,693 registers (638.2 ps at SS), the top's
+  sign-off from the top's own registers, whose mean the routed tree left
+  about 50 ps earlier than the partitions'. The path also carries three
+  delay cells (164 ps at SS) that the top's hold repair put in at the
+  frame manager's pin. The imbalance is part of the clock item above.
+- Slice, ECO revision: IR drop 0.502% of VDD against 0.5% at the root
+  clock buffer by the clock pin; the base reads 0.484% there at 980 ps.
+  The ECO may change neither grid nor tree; the fix is a strap pair by
+  the root buffer in the base's grid.
+- Top, ECO revision: open only on its levels check, which reads the slice's ECO revision (the item above).
+- The top's DRC is judged on the windows that the deck draws.
 - Four mutants of the frame manager's draw and two of its control draw
-  survive the bench: the specification leaves their behaviour free or no
-  input through the top can reach it (run record First route of every
+  survive the bench: the specification leaves their behaviour free or
+  no input through the top can reach it (run record First route of every
   level).
-
-What was closed and open before this pass is kept in the records of the
-earlier passes and in the record Project status before the fifth pass.
 
 ## Building and testing
 
@@ -141,11 +122,15 @@ four-state reset simulation of the RTL with its fault run. It took 12.5
 minutes on this machine on a clean clone of f21df31 (eighth pass), with
 an empty HOME, at low priority beside a route run, and passed.
 
-`make -k signoff` builds every level from a clean checkout to GDS and
-views, runs `signoff run` on each (partitions first), the project's own
-checks, and then the ECO revision's round, views and sign-off. It takes
-several hours and runs outside CI. `make handoff` copies the views of
-both revisions into build/handoff.
+`make -k -j3 signoff` builds every level from a clean checkout to GDS
+and views and signs it off in four steps, each a make of its own: the
+partitions' runs beside the top's build and the partitions' ECO rounds;
+the top's run beside its ECO round, the partitions' ECO runs, the frozen
+checks and the scan shift of the final netlists; the base's own checks
+beside the top's ECO run; the ECO revision's own checks. A failed run
+does not stop the next step, and `make signoff` fails at the end if any
+step failed. It takes about five hours here and runs outside CI. `make
+handoff` copies the views of both revisions into build/handoff.
 
 | Target | Result |
 |---|---|
