@@ -256,3 +256,78 @@ commands), then `make ir-sum`:
   eighth pass read 733.7 ps and 179.4 ps. Layout figures: SLVT 3.7%
   (slice), 4.2% (frame manager), 5.2% (top); utilization 62.0% and 58.7%
   at the partitions' final stage; plain channels 10.07 to 10.12 um.
+
+Project's own checks, ECO revision
+----------------------------------
+
+Run in the second folder with `make -k -j2 four-state-eco scan-shift-eco`
+beside the ECO top's sign-off run, then `make -k -j3 flat-timing-eco
+clock-report-eco` on its extraction and `make ir-sum-eco` after it:
+
+- four-state on the ECO revision's final netlists: pass.
+- scan shift on the ECO revision's final netlists: slice, frame manager
+  and top pass (top 8 chains in 2,902 cycles).
+- flat timing: func setup -48.4 ps at SS (tns -136.2 ps; five endpoints
+  in the frame manager's egress, all from m_axis_tready, worst
+  queue_count[1]), +119.2 ps at TT, +200.3 ps at FF; hold +43.1, +20.9
+  and +5.4 ps; shift setup +910.7 ps at SS, hold +5.4 ps at FF.
+- clock report: as the base (insertion 692.4 ps, skew 176.2 ps at SS;
+  the tree is frozen).
+- IR sum: VDD 1.86% + 0.50% (slice) = 2.37%, VSS 1.47% + 0.40% = 1.87%
+  against 3%: IR SUM PASS.
+
+Sign-off verdicts of the release
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, revision
+     - Verdict
+     - Run
+   * - kfec_slice, base
+     - SIGNOFF PASS, 26 checks; setup +44.4 ps, hold +10.3 ps
+     - by hand in the first folder, --record, commit 1171603
+   * - kfec_fmgr, base
+     - SIGNOFF PASS, 26 checks; setup +10.4 ps, hold +10.3 ps
+     - make, first folder, --record, commit f787c06
+   * - kfec, base
+     - SIGNOFF PASS, 28 checks; setup +23.1 ps, hold +2.8 ps at FF, shift setup +1,142.8 ps, IR 1.83% VDD and 1.44% VSS, DRC 0 on 245 windows
+     - by hand in the second folder, --record, commit fc9ee03
+   * - kfec_slice, ECO
+     - SIGNOFF OPEN, 26 passed; open: ir (0.502% VDD)
+     - by hand, --record, commit 8670222
+   * - kfec_fmgr, ECO
+     - SIGNOFF PASS, 27 checks; setup +3.6 ps
+     - make, --record, commit f787c06
+   * - kfec, ECO
+     - SIGNOFF OPEN, 28 passed; open: levels (the slice's ECO revision); setup +9.7 ps, hold +1.5 ps, [frozen] 0 changes
+     - by hand in the second folder, --record, commit fc9ee03
+   * - kfec, ECO, first build
+     - SIGNOFF OPEN, 28 passed; open: levels; setup +19.0 ps, hold +1.7 ps (superseded)
+     - by hand in the first folder, --record, commit b786d26
+
+Clock across the hierarchy
+--------------------------
+
+Per stage at SS on the eighth pass's restarted top (its second repair
+run's extraction, read in a session of one thread): the clk pin's first
+trunk buffer put out the clock at 35.1 ps, the next stages followed at
+72.9 ps (91 um north), 117.5 ps (on the spine at x 83.9 um), 168.8 ps (x
+183.9 um) and about 212 ps at the branch point (x 258.1 um): about 42 ps
+a stage of 100 um, of which the BUFx24's own delay is 25 to 30 ps and
+the wire 10 to 19 ps. The frame manager's pin, at the east end, came at
+418.9 ps, the slices' at 337.2 to 376.3 ps. In the release top the
+frame manager's branch has eleven stages to its pin (two of them pads
+of the route stage). A trunk of fewer, longer stages on the upper
+metals, and a slice tree of fewer levels behind its clock gates, are
+what the plan's budget needs; they were not tried in this pass.
+
+Not run in this pass
+--------------------
+
+- The hand-off views of the release top's ECO revision and its base
+  views (`make views-kfec`, `make eco-views-kfec`) and `make handoff`.
+- The frame manager's and the slice's repair stages with the changed
+  shift-mode pass (see the README for why the frame manager's would not
+  change).
