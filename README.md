@@ -42,14 +42,17 @@ pass would choose the same cells (by reasoning, not by a run).
 | kfec_fmgr | ECO, 943 ps | SIGNOFF PASS (27 checks) | nothing |
 | kfec | ECO, 943 ps | SIGNOFF OPEN (28 passed) | levels: the slice's ECO revision is open |
 
-`signoff run --release`: @@RELEASE@@
+`signoff run --release` on the levels with nothing open: kfec_slice base
+SIGNOFF PASS (27 passed), kfec_fmgr base SIGNOFF PASS (27 passed),
+kfec_fmgr ECO SIGNOFF PASS (28 passed); the top's base run with
+--release had not ended at this commit.
 
 | Target | Limit | Base, 980 ps | ECO, 943 ps | Run |
 |---|---|---|---|---|
 | Setup, SS | 0 ps | slice +44.4, frame manager +10.4, top +23.1 | slice +29.6, frame manager +3.6, top +9.7 | signoff slack |
 | Hold, FF | 0 ps | slice +10.3, frame manager +10.3, top +2.8 | slice +10.3, frame manager +10.3, top +1.5 | signoff slack |
 | Clock slew, TT | 60 ps | slice 35.6, frame manager 43.1, top 45.5 | as the base (tree frozen) | signoff clocks |
-| Port registers against the mean | 49 ps (47.15 at 943) | slice 26.9, frame manager 11.4, top pass | the same | signoff clocks |
+| Port registers against the mean | 49 ps (47.15 at 943) | slice 26.9, frame manager 11.4, top 33.3 | the same | signoff clocks |
 | Data slew | 0.32 ns | every level passes | every level passes | signoff electrical |
 | IR drop, partitions | 0.5% | slice 0.484% VDD, 0.382% VSS; frame manager 0.344%, 0.347% | slice 0.502% VDD (miss), 0.397% VSS; frame manager 0.358%, 0.360% | signoff ir |
 | IR drop, top; sum per rail | 2.5%; 3% | top 1.83% VDD, 1.44% VSS; sum with the slice 2.31%, 1.83% (IR SUM PASS) | top 1.86% VDD, 1.47% VSS; sum with the slice 2.37%, 1.87% (IR SUM PASS) | signoff ir, make ir-sum |
@@ -61,7 +64,7 @@ pass would choose the same cells (by reasoning, not by a run).
 | Scan chains | 8 a level, flushed | pass at every level on the final netlists (the fault run fails as it must) | pass at every level | make scan-shift-final |
 | Four-state after reset | no unknown control output | pass on RTL, synthesis and final netlists | pass on the final netlists | make four-state |
 | Throughput | 1000 words a kcycle | 1000 in, 1000 out | the same | signoff bench |
-| Mutants caught (draw, control) | 85%, 70% | slice 93.3%, 95%; frame manager 86.7%, 90%; top 93.3%, 85% | the same netlists' RTL | signoff mutants |
+| Mutants caught (draw, control) | 85%, 70% | slice 93.3%, 95%; frame manager 86.7%, 90%; top 93.3%, 85% | as the base (same RTL) | signoff mutants |
 | Coverage, lines and branches | 90% | slice 100%, 95.2%; frame manager 98.8%, 98.4%; top 99.3%, 97.8% | the same | signoff coverage |
 
 Timing figures are sign-off's, on its own extraction in every mode and
@@ -95,7 +98,8 @@ Each miss stands in signoff/pending with its figure and cause.
   clock buffer by the clock pin; the base reads 0.484% there at 980 ps.
   The ECO may change neither grid nor tree; the fix is a strap pair by
   the root buffer in the base's grid.
-- Top, ECO revision: open only on its levels check, which reads the slice's ECO revision (the item above).
+- Top, ECO revision: open only on its levels check, which reads the
+  slice's ECO revision (the item above).
 - The top's DRC is judged on the windows that the deck draws.
 - Four mutants of the frame manager's draw and two of its control draw
   survive the bench: the specification leaves their behaviour free or
@@ -118,9 +122,9 @@ It runs the model's self-test, the macro model test, `signoff run
 signoff/kfec.toml --only lock,design,bench,mutants,coverage`, the flow of
 every level through placement with the stage, floorplan and frozen-structure
 checks and their fault tests, `signoff run --early` on every level, and the
-four-state reset simulation of the RTL with its fault run. It took 12.5
-minutes on this machine on a clean clone of f21df31 (eighth pass), with
-an empty HOME, at low priority beside a route run, and passed.
+four-state reset simulation of the RTL with its fault run. It took 13.7
+minutes on this machine on a clean clone of 6dc2a6e (ninth pass), with
+an empty HOME, at low priority beside four sign-off runs, and passed.
 
 `make -k -j3 signoff` builds every level from a clean checkout to GDS
 and views and signs it off in four steps, each a make of its own: the
