@@ -307,6 +307,16 @@ Sign-off verdicts of the release
      - SIGNOFF OPEN, 28 passed; open: levels; setup +19.0 ps, hold +1.7 ps (superseded)
      - by hand in the first folder, --record, commit b786d26
 
+Release bars
+------------
+
+`signoff run signoff/NAME.toml --release --out build/signoff/NAME_release
+-j 3` (four runs side by side, commit fc9ee03's pending rows) on every
+level with nothing open: kfec_slice base SIGNOFF PASS (27 passed),
+kfec_fmgr base SIGNOFF PASS (27 passed), kfec_fmgr ECO SIGNOFF PASS (28
+passed); the top's base with -j 4: SIGNOFF PASS (29 passed), after 84 minutes
+beside the other three.
+
 Clock across the hierarchy
 --------------------------
 

@@ -44,8 +44,8 @@ pass would choose the same cells (by reasoning, not by a run).
 
 `signoff run --release` on the levels with nothing open: kfec_slice base
 SIGNOFF PASS (27 passed), kfec_fmgr base SIGNOFF PASS (27 passed),
-kfec_fmgr ECO SIGNOFF PASS (28 passed); the top's base run with
---release had not ended at this commit.
+kfec_fmgr ECO SIGNOFF PASS (28 passed), kfec base SIGNOFF PASS (29
+passed).
 
 | Target | Limit | Base, 980 ps | ECO, 943 ps | Run |
 |---|---|---|---|---|
