@@ -28,7 +28,7 @@ $(foreach level,$(LEVELS),$(eval route-$(level): build/$(level)/5_route.odb))
 $(foreach level,$(LEVELS),$(eval final-$(level): build/$(level)/6_final.gds))
 
 # clock tree and repair at both corners
-build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/cts_leaves.tcl flow/cts_trunk.tcl flow/constraints/%_func.sdc $(STAGE_SCRIPTS)
+build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/cts_leaves.tcl flow/cts_early.tcl flow/cts_trunk.tcl flow/constraints/%_func.sdc $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
 	LEVEL=$* BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/4_cts.log flow/cts.tcl
 
@@ -63,19 +63,19 @@ build/kfec/5_route.odb build/kfec/5_1_eco.odb build/kfec/5_2_eco.odb build/kfec/
 
 # timing repair on the extracted routed database, with the changed nets
 # routed again
-build/%/5_1_eco.odb: build/%/5_route.odb flow/eco.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/reroute_markers.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)
+build/%/5_1_eco.odb: build/%/5_route.odb flow/eco.tcl flow/tap_trim.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/reroute_markers.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
 	LEVEL=$* BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_1_eco.log flow/eco.tcl
 
 # the repair stage again, on its own extracted result (flow/eco.tcl)
-build/%/5_2_eco.odb: build/%/5_1_eco.odb flow/eco.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/reroute_markers.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)
+build/%/5_2_eco.odb: build/%/5_1_eco.odb flow/eco.tcl flow/tap_trim.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/reroute_markers.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
 	LEVEL=$* ECO_IN=5_1_eco ECO_OUT=5_2_eco BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/5_2_eco.log flow/eco.tcl
 
 # The top runs the repair stage a third time: in the seventh pass its
 # second run left one hold endpoint at -9.3 ps at FF (m_axis_tready into
 # the frame manager's pin) and one pin at 321 ps of slew after its route.
-build/kfec/5_3_eco.odb: build/kfec/5_2_eco.odb flow/eco.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/reroute_markers.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)
+build/kfec/5_3_eco.odb: build/kfec/5_2_eco.odb flow/eco.tcl flow/tap_trim.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/reroute_markers.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS)
 	mkdir -p build/kfec/logs build/kfec/reports
 	LEVEL=kfec ECO_IN=5_2_eco ECO_OUT=5_3_eco BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/kfec/logs/5_3_eco.log flow/eco.tcl
 build/kfec/6_final.odb: build/kfec/5_3_eco.odb

@@ -156,6 +156,10 @@ if {[info exists cts_leaf_diameter($level)]} {
   detailed_placement
 }
 
+# registers on the tree's upper nets go to its leaves (flow/cts_early.tcl)
+source flow/cts_early.tcl
+utl::info FLW 125 "[hang_early_registers] registers moved from the tree's upper nets to its leaves"
+
 # The constraints read again with the tree in place propagate the clock and
 # move the port budgets to the mean register arrival.
 estimate_parasitics -placement

@@ -361,13 +361,14 @@ adopt_region_cells
 detailed_placement
 set arrivals [partition_arrivals]
 
-# The trunk and branches are routed at double width and spacing.
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
-foreach net [$block getNets] {
-  if {[string match clock_trunk_* [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-}
+# The trunk and branches are routed at the default width. Until the ninth
+# pass they carried a rule of double width and spacing on M5 to M7, but
+# the repair stage takes every rule off and routes those nets again (at
+# double width they left 105 'rect only' markers on M5 and M6), so the
+# first repair run timed them at double width and every later step at
+# single width: in the release build the frame manager's pin came 67 ps
+# later and the slices' 30 ps later after the first repair run than the
+# route stage had extracted them.
 
 set report [open $report_dir/cts_trunk.rpt w]
 puts $report [format "trunk and branches %d buffers, branch point at x %.1f um on the spine at y %.1f um, top tree delayed by %d stages" \

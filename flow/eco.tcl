@@ -125,6 +125,14 @@ foreach inst [$block getInsts] {
 source flow/port_buffers.tcl
 global_route -start_incremental
 
+# The top's clock taps are measured again on the extracted wires and
+# trimmed (flow/tap_trim.tcl); the port budgets then follow the registers'
+# new mean.
+if {[llength $blocks($level)] > 0} {
+  source flow/tap_trim.tcl
+  read_sdc flow/constraints/${level}_func.sdc
+}
+
 # slew on the extracted wires: stronger drivers, or a buffer half way to
 # the far loads (flow/eco_slew.tcl). It runs first, while every net still
 # has its own extracted wire, and the hold repair below sees its buffers.
@@ -374,8 +382,21 @@ foreach net [$block getNets] {
     lappend rule_nets $net
   }
 }
-if {[llength $changed] > 0 || [llength $rule_nets] > 0} {
-  foreach net $rule_nets {
+# The tap trim's nets whose loads moved are routed again too.
+set trim_routed {}
+if {[info exists trim_nets]} {
+  dict for {name unused} $trim_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend trim_routed $net
+    }
+  }
+}
+if {[llength $changed] > 0 || [llength $rule_nets] > 0 || [llength $trim_routed] > 0} {
+  foreach net [concat $rule_nets $trim_routed] {
+    if {[dict exists $rerouted [$net getName]]} {
+      continue
+    }
     dict set rerouted [$net getName] 1
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
