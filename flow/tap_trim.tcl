@@ -21,6 +21,11 @@
 
 set trim_tolerance 8.0
 set trim_steps_limit 16
+# The first repair run trims to within a picosecond; the second takes only
+# a step worth half a stage, so that a frame manager whose corners differ
+# by more than the tolerance is not searched again. The third run only
+# reports, since no later run would repair on the extraction of its change.
+set trim_gain [expr {$eco_run == 1 ? 1.0 : 11.0}]
 set trim_pad_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_$vt_suffix(SLVT)]
 
 source flow/partition_clock.tcl
@@ -217,8 +222,7 @@ proc trim_add_pad {name} {
   set pin [[$::block findInst $name] findITerm clk]
   set net [$pin getNet]
   lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  trim_insert $net [list $pin] $x $y
-  return 1
+  return [trim_insert $net [list $pin] $x $y]
 }
 
 proc trim_remove_top_stage {} {
@@ -239,8 +243,7 @@ proc trim_add_top_stage {} {
     set stage [lindex $stages 0]
     set pin [$stage findITerm A]
     lassign [$stage getLocation] x y
-    trim_insert [$pin getNet] [list $pin] $x $y
-    return 1
+    return [trim_insert [$pin getNet] [list $pin] $x $y]
   }
   set net [[$last findITerm Y] getNet]
   set loads {}
@@ -250,8 +253,7 @@ proc trim_add_top_stage {} {
     }
   }
   lassign [$last getLocation] x y
-  trim_insert $net $loads $x $y
-  return 1
+  return [trim_insert $net $loads $x $y]
 }
 
 set trim_partitions {}
@@ -280,6 +282,9 @@ set trim_count 0
 set trim_rpt $report_dir/${eco_tag}_taps.rpt
 file delete $trim_rpt
 set offsets [trim_report "on the extracted wires of $eco_in"]
+if {$eco_run > 2} {
+  set trim_steps_limit 0
+}
 
 proc trim_sum {offsets} {
   set sum 0.0
@@ -318,23 +323,26 @@ for {set step 0} {$step < $trim_steps_limit} {incr step} {
       set candidates [list [list trim_add_pad $name] [list trim_remove_top_stage]]
     }
     foreach candidate $candidates {
-      if {![{*}$candidate]} {
+      set made [{*}$candidate]
+      if {$made eq "0"} {
         continue
       }
       set trial [trim_offsets]
       set trial_worst [trim_worst $trial]
-      if {$trial_worst < $worst - 1.0 || ($trial_worst <= $worst + 0.5 && [trim_sum $trial] < $sum - 2.0)} {
+      if {$trial_worst < $worst - $trim_gain || ($trial_worst <= $worst + 0.5 && [trim_sum $trial] < $sum - 2.0 * $trim_gain)} {
         set offsets $trial
         lappend trim_steps $candidate
         set kept 1
         break
       }
+      # A new cell is taken out again; a stage taken out is put back as a
+      # pad of the same kind beside it.
       switch [lindex $candidate 0] {
         trim_remove_pad {trim_add_pad [lindex $candidate 1]}
-        trim_add_pad {trim_remove_pad [lindex $candidate 1]}
-        trim_add_top_stage {trim_remove_top_stage}
         trim_remove_top_stage {trim_add_top_stage}
+        default {trim_bypass $made}
       }
+      set offsets [trim_offsets]
     }
     if {$kept} {
       break
