@@ -88,6 +88,8 @@ proc early_leaves {net} {
   return $leaves
 }
 
+set early_reach 25.0
+
 proc hang_early_registers {} {
   array unset ::early_above
   set block [ord::get_db_block]
@@ -114,7 +116,15 @@ proc hang_early_registers {} {
           set nearest $leaf
         }
       }
-      utl::info FLW 124 "register [[$iterm getInst] getName] moved from [$net getName] to the leaf [$nearest getName]"
+      # A leaf further than a leaf's own span would bring a long wire of
+      # its own: in the tenth pass's slice trial r1_data[190] went to a
+      # leaf 65 um away, behind two wire buffers, and came 110 ps late.
+      set distance [expr {double($best) / [$block getDbUnitsPerMicron]}]
+      if {$distance > $::early_reach} {
+        utl::info FLW 129 [format "register %s left on %s: its nearest leaf %s stands %.1f um away" [[$iterm getInst] getName] [$net getName] [$nearest getName] $distance]
+        continue
+      }
+      utl::info FLW 124 [format "register %s moved from %s to the leaf %s, %.1f um away" [[$iterm getInst] getName] [$net getName] [$nearest getName] $distance]
       $iterm disconnect
       $iterm connect $nearest
       incr moved

@@ -68,46 +68,6 @@ foreach row_end [lsort -unique $row_ends] {
   }
 }
 
-# straps beside the clock pin
-# The slice's clock root (its BUFx24 root buffer and the delay buffers of
-# its register tree, seven cells) stands in the bottom rows beside the clk
-# pin at the middle of the south edge, between regular pairs 5.4 um apart.
-# In the ninth pass that clump drew its current 2.6 to 2.8 um along 18 nm
-# rails to the nearest pair: 0.484% of VDD at the root buffer at 980 ps and
-# 0.502% at 943 ps (the ECO revision), against 0.5%, where the next row
-# down read 0.03%. A side of the pins' 1 um window with no pair within
-# 1.5 um of it gets one 0.8 um outside it, which shortens that run to about
-# 1 um. The pin placer keeps its pins clear of them as of every pair.
-set clock_middle [expr {[[$block getDieArea] xMax] / double($dbu) / 2}]
-foreach side {-1 1} {
-  set edge [expr {$clock_middle + $side * 0.5}]
-  set covered 0
-  set gap inf
-  set first [expr {int(floor(($edge - 3.0 - $pair_start) / $strap_pitch))}]
-  for {set k $first} {$k <= $first + 2} {incr k} {
-    set left [expr {$pair_start + $k * $strap_pitch}]
-    set right [expr {$left + $pair_width}]
-    if {($side < 0 && $right <= $edge && $right >= $edge - $reach) || ($side > 0 && $left >= $edge && $left <= $edge + $reach)} {
-      set covered 1
-    }
-  }
-  if {$covered} {
-    puts "clock pin: a regular pair within $reach um on side $side"
-    continue
-  }
-  set low [expr {$side < 0 ? $edge - 0.8 - $pair_width : $edge + 0.8}]
-  set low [expr {round($low / 0.024) * 0.024}]
-  for {set k $first} {$k <= $first + 2} {incr k} {
-    set left [expr {$pair_start + $k * $strap_pitch}]
-    set gap [expr {min($gap, max($low - ($left + $pair_width), $left - ($low + $pair_width)))}]
-  }
-  if {$gap < $clearance} {
-    utl::error FLW 123 "the clock pin's strap pair at [format %.3f $low] um stands [format %.3f $gap] um from a regular pair"
-  }
-  puts "clock pin: strap pair at [format %.3f $low] um"
-  add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset [expr {$low + $strap_width / 2 - $core_left}] -number_of_straps 1
-}
-
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
