@@ -7,9 +7,10 @@ and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the hazards of the design itself.
 Each row is a fault shown by such a case, with the fix that the
 specification now carries. DR-1 to DR-18 come from the check of the original
-plan, R2-1 to R2-6 from the check of the changes that followed, and R3-1 to
+plan, R2-1 to R2-6 from the check of the changes that followed, R3-1 to
 R3-6 from the check of the changed clock tree and scan chain order of the
-fourth pass. The
+fourth pass, and R4-1 to R4-6 from the check of the tap trim and the
+other clock changes of the tenth pass. The
 algebra of the code, the single-cycle step of the accumulation loop at both
 periods, the registered port budgets and the SLVT headroom of the ECO were
 recomputed and held. Bench runs are named by the plusarg that selects them,
@@ -304,3 +305,48 @@ sign-off checks as signoff CHECK, and the project's scripts by their role.
        period with the hold check dropped; the exit latch launches on the
        falling edge. No change.
      - signoff slack (shift), scan shift on the final netlists, fourth pass
+   * - R4-1
+     - serious
+     - The tap trim of the repair runs meets the taps by adding a stacked
+       stage in front of the top's own tree. On the ninth pass's release
+       top the top registers then rose from 590.5 to 612.2 ps mean and
+       650.9 to 673.1 ps latest at SS, so flat insertion stays near 670 ps
+       against 595 ps even with the frame manager's pin 70 ps earlier.
+     - Open. Insertion needs a shorter trunk and a shallower slice tree;
+       the trim's cost weighs hold at FF, not insertion.
+     - make clock-report on a full build (not yet run with the trim)
+   * - R4-2
+     - moderate
+     - A rejected step was undone by its opposite, which removed the stage
+       that the new cell stood in front of instead of the new cell.
+     - The new cell itself is taken out again and the taps are measured
+       again after every undo.
+     - taps report of the first repair run, trial on the release top
+   * - R4-3
+     - moderate
+     - The frame manager's corners stand 23 ps apart after the trim, more
+       than its 8 ps tolerance, so every repair run searched again and the
+       third could change the tree with no later run to repair on it.
+     - The second run takes only steps worth half a stage; the third only
+       reports.
+     - taps reports of the three repair runs (not yet run in a full build)
+   * - R4-4
+     - moderate
+     - The trim's figures came from trials on the release top's first
+       repair database; the routed result of the committed script, its
+       repeatability and the margin left on m_axis_tready at 943 ps are
+       unmeasured.
+     - Open until the top is built with it.
+     - signoff runs of kfec and kfec_eco, make flat-timing
+   * - R4-5
+     - minor
+     - A register moved from an upper net of the tree to the nearest leaf
+       could go far: in the slice trial one went to a leaf 65 um away and
+       came 110 ps late.
+     - Only a leaf within 25 um is taken; the distance is logged.
+     - tree stage log (FLW-0124, FLW-0129), signoff clocks
+   * - R4-6
+     - minor
+     - The plan still stated double-width trunk wires.
+     - Physical design and integration notes corrected.
+     - none needed

@@ -108,7 +108,9 @@ pin, and every branch is as long as the longest. A branch whose partition
 is early at SS is lengthened until every partition's registers meet one
 arrival. The top's own registers hang on the branch point behind as many
 like stages as they need, and each partition builds its own tree from its
-clock pin. Trunk and branch nets are routed at double width and spacing.
+clock pin. Trunk and branch nets are routed at the default width, and
+the taps are trimmed once more on the extracted wires of the first two
+repair runs.
 pclk clocks only the APB side of the top (71 flops) and has an ordinary
 tree of its own. The trial figures of this structure are in Killinite-FEC
 physical design, section Clock tree.

@@ -740,12 +740,20 @@ that would need more than 60 um over the longest length gets another
 stage. The top's own tree hangs on the branch point behind as many like
 stages as it needs, and the buffers that the clock net repair had put on
 the wire from the clock pin to its root are taken out. Trunk and branch
-nets are routed at double width and spacing. The tap stage
+nets are routed at the default width, as every repair run routes them
+again. The tap stage
 (flow/taps.tcl) then measures each partition again on global routes at SS
 and FF, and may add at most two like stages at a partition's pin. In the
 third pass the taps were balanced by ten delay pads of BUFx2 to BUFx12f,
 which delay about twice as much at SS as at FF, and the partitions came
 13 to 27 ps early at FF and 41 to 76 ps early at SS on global routes.
+Each of the first two repair runs measures the taps once more on the
+extracted wires of the stage before (flow/tap_trim.tcl) and takes stacked
+stages out of a late partition's branch, adds pads in front of an early
+partition's pin, or adds or removes a stacked stage in front of the top's
+own tree; the third run only reports. The costs are those of the tap
+stage. A register that the tree builder left on an upper net of the tree
+moves to the nearest leaf below it within 25 um (flow/cts_early.tcl).
 
 .. list-table::
    :header-rows: 1

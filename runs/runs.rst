@@ -382,6 +382,16 @@ level has been routed. Area is standard-cell area after placement.
      - 0
      - 0 router markers
      -
+   * - tenth pass, trials
+     - d1d851c to 83ad24d
+     - kfec_slice, kfec
+     - slice rebuilt to its route (strap pair by the clock pin, stopped); top repair run with the tap trim on the release top's first repair database; top stopped in placement (disk full)
+     - +30.8 (top trial repair run, flow extraction)
+     - 0
+     - -78.5 at FF (slice route); +5.4 at FF (top trial)
+     - 0
+     -
+     -
 
 Records
 -------
@@ -401,5 +411,6 @@ Records
 * Seventh pass: leaves, slew buffers half way, and the rebuilt slice
 * Eighth pass: the slice's row-end straps, flat timing with whole wires, and hold at the partitions' pins
 * Ninth pass: the closing run from a clean clone
+* Tenth pass: the clock taps on extracted wires
 * Timing ECO rounds at 943 ps (the round table)
 * Project status before the fifth pass (the README's earlier account)

@@ -19,6 +19,16 @@ ImageMagick.
 
 ## Status: release 1.0
 
+Release 1.0 (tag release-1.0, commit 0d47968) is the signed-off state;
+every verdict and figure below comes from its runs. Since then the top's
+clock steps have changed (run record: Tenth pass): the taps are trimmed
+again on extracted wires in the repair runs, the trunk is routed at the
+default width, and registers on a tree's upper nets move to a near leaf.
+Those changes were tried on the release databases only; no level has
+been built to the end or signed off with them, so the repository at its
+head does not build the release databases exactly. The slice's grid is
+the release's.
+
 Release 1.0 is the closing run of the ninth pass (run record: Ninth pass:
 the closing run from a clean clone). `make -k -j3 signoff` built every
 level from a clean clone of commit f787c06; the top was then built again
@@ -94,10 +104,15 @@ Each miss stands in signoff/pending with its figure and cause.
   about 50 ps earlier than the partitions'. The path also carries three
   delay cells (164 ps at SS) that the top's hold repair put in at the
   frame manager's pin. The imbalance is part of the clock item above.
+  The tenth pass's tap trim, tried on the release top's first repair
+  database, brought the frame manager from +88.3 to -2.6 ps at SS and
+  the following repair run from 295 hold cells to 10; it is not yet
+  built through to sign-off.
 - Slice, ECO revision: IR drop 0.502% of VDD against 0.5% at the root
   clock buffer by the clock pin; the base reads 0.484% there at 980 ps.
-  The ECO may change neither grid nor tree; the fix is a strap pair by
-  the root buffer in the base's grid.
+  The ECO may change neither grid nor tree. A strap pair beside the clock
+  pin was tried in the tenth pass; the rebuilt slice's clock came out
+  slower after its route, and the pair was taken out again.
 - Top, ECO revision: open only on its levels check, which reads the
   slice's ECO revision (the item above).
 - The top's DRC is judged on the windows that the deck draws.
