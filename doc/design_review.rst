@@ -314,7 +314,8 @@ sign-off checks as signoff CHECK, and the project's scripts by their role.
        against 595 ps even with the frame manager's pin 70 ps earlier.
      - Open. Insertion needs a shorter trunk and a shallower slice tree;
        the trim's cost weighs hold at FF, not insertion.
-     - make clock-report on a full build (not yet run with the trim)
+     - make clock-report, eleventh pass: insertion 663.4 ps at SS at a
+       top register, skew 166.3 ps
    * - R4-2
      - moderate
      - A rejected step was undone by its opposite, which removed the stage
@@ -329,15 +330,19 @@ sign-off checks as signoff CHECK, and the project's scripts by their role.
        third could change the tree with no later run to repair on it.
      - The second run takes only steps worth half a stage; the third only
        reports.
-     - taps reports of the three repair runs (not yet run in a full build)
+     - taps reports of the three repair runs, eleventh pass (three steps,
+       none, report only)
    * - R4-4
      - moderate
      - The trim's figures came from trials on the release top's first
        repair database; the routed result of the committed script, its
        repeatability and the margin left on m_axis_tready at 943 ps are
        unmeasured.
-     - Open until the top is built with it.
-     - signoff runs of kfec and kfec_eco, make flat-timing
+     - Measured on one full build of the top: flat setup at SS +10.4 ps
+       at 980 ps and +3.6 ps at 943 ps. Repeatability across builds is
+       still unmeasured.
+     - make flat-timing and flat-timing-eco, signoff runs of kfec and
+       kfec_eco, eleventh pass
    * - R4-5
      - minor
      - A register moved from an upper net of the tree to the nearest leaf

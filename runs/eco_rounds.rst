@@ -118,6 +118,14 @@ ECO revision is in the last column where it was run.
      - 1 of 21,461 (1,073)
      - 5.2% (694 of 13,290 cells)
      - SIGNOFF OPEN (signoff/kfec_eco.toml, --record, fc9ee03, 28 checks passed; setup +9.7 ps at SS, hold +1.5 ps at FF, IR 1.86% VDD and 1.47% VSS, [frozen] 0 changes; open: levels, the slice's ECO revision); frozen check passes
+   * - 1 (eleventh pass)
+     - kfec, the top built with the tap trim on the release partitions (SIGNOFF PASS)
+     - 1 cell LVT to SLVT and 1 cell sized up on the path from s_axis_tdata[38] into u_ingress/pin_data[38]_reg
+     - -14.3 / -14.3 to +7.9 / 0
+     - +47.2 / +8.1
+     - 2 of 21,160 (1,058)
+     - 5.3% (689 of 12,989 cells)
+     - SIGNOFF OPEN (signoff/kfec_eco.toml, --record, flow of 83ad24d, 28 checks passed; setup +9.9 ps at SS, hold +8.6 ps at FF, IR 1.86% VDD and 1.47% VSS, [frozen] 0 changes; open: levels, the slice's ECO revision); frozen check passes (5 macros, 114,300 supply shapes, 8 chains)
 
 Round 1 (sixth pass), frame manager
 -----------------------------------

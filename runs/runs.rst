@@ -392,6 +392,26 @@ level has been routed. Area is standard-cell area after placement.
      - 0
      -
      -
+   * - eleventh pass, top with the tap trim
+     - 83ad24d (sign-off runs at the same flow)
+     - kfec
+     - top from its floorplan on the release partitions: tree, taps, route, three repair runs with the tap trim, final, stream; sign-off; ECO round (2 cells), ECO sign-off; flat timing and clock report
+     - +9.9 (sign-off)
+     - 0
+     - +8.6 at FF (sign-off)
+     - 0
+     - 0 router markers
+     - 2,127 (sign-off)
+   * - eleventh pass, trials
+     - uncommitted scripts on 83ad24d
+     - kfec_slice
+     - ECO round moving cells off the crowded rail (routed, setup -788.8 at SS); slice tree stage with padding on large clock buffers (stopped, DPL-0036)
+     - -788.8 (ECO trial, flow extraction)
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -412,5 +432,6 @@ Records
 * Eighth pass: the slice's row-end straps, flat timing with whole wires, and hold at the partitions' pins
 * Ninth pass: the closing run from a clean clone
 * Tenth pass: the clock taps on extracted wires
+* Eleventh pass: the top built with the tap trim
 * Timing ECO rounds at 943 ps (the round table)
 * Project status before the fifth pass (the README's earlier account)
