@@ -42,6 +42,9 @@ Sign-off of the top (signoff 1.6d, four jobs, --record):
    slew/func/TT            49.527 ps (at most 60), u_ingress/pin_user[4]_reg/CLK
    drop/VDD                1.8289 % (at most 2.5), 12.8 mV at u_slice2 (110.927, 54.161)
 
+The same database with the release bars (signoff run --release, a
+folder of its own): SIGNOFF PASS kfec: 29 passed.
+
 .. list-table::
    :header-rows: 1
 

@@ -46,8 +46,8 @@ databases are rebuilt only by the release commit.
 
 `signoff run --release` on the levels with nothing open: kfec_slice base
 SIGNOFF PASS (27 passed), kfec_fmgr base SIGNOFF PASS (27 passed),
-kfec_fmgr ECO SIGNOFF PASS (28 passed) (release 1.0); the eleventh
-pass's top has not yet been run with --release.
+kfec_fmgr ECO SIGNOFF PASS (28 passed) (release 1.0); kfec base of
+the eleventh pass SIGNOFF PASS (29 passed).
 
 | Target | Limit | Base, 980 ps | ECO, 943 ps | Run |
 |---|---|---|---|---|
