@@ -28,7 +28,7 @@ $(foreach level,$(LEVELS),$(eval route-$(level): build/$(level)/5_route.odb))
 $(foreach level,$(LEVELS),$(eval final-$(level): build/$(level)/6_final.gds))
 
 # clock tree and repair at both corners
-build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/cts_leaves.tcl flow/cts_early.tcl flow/cts_trunk.tcl flow/constraints/%_func.sdc $(STAGE_SCRIPTS)
+build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/cts_leaves.tcl flow/cts_early.tcl flow/cts_spread.tcl flow/cts_trunk.tcl flow/constraints/%_func.sdc $(STAGE_SCRIPTS)
 	mkdir -p build/$*/logs build/$*/reports
 	LEVEL=$* BLOCK_VIEWS=routed timeout $(PNR_TIMEOUT) $(BACKEND_RUN) -log build/$*/logs/4_cts.log flow/cts.tcl
 

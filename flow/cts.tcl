@@ -482,6 +482,26 @@ if {[info exists cts_leaf_balance($level)]} {
   estimate_parasitics -placement
 }
 
+# strong clock buffers spread over the supply rails (flow/cts_spread.tcl)
+# In the slice the root buffer and six more BUFx24 shared one stretch of
+# rail by the clock pin, and the static IR drop there was 0.502% of VDD at
+# 943 ps against the partition's 0.5% (ninth pass). Every BUFx16f or BUFx24
+# of the tree gets a stretch of rail of its own, moved at most twelve rows
+# or two strap pitches; the frame manager (0.35%) and the top (1.83% against
+# 2.5%) have the margin and keep their trees as built.
+array set cts_spread_rows {kfec_slice 12}
+if {[info exists cts_spread_rows($level)]} {
+  source flow/cts_spread.tcl
+  set spread_pattern "^BUFx(16f|24)_ASAP7_75t_$clock_suffix\$"
+  set crowded [crowded_rail_stretches $spread_pattern]
+  lassign [spread_clock_buffers $spread_pattern $cts_spread_rows($level)] spread_moved spread_stuck spread_furthest
+  adopt_region_cells
+  detailed_placement
+  utl::info FLW 132 [format "clock buffers on the rails: %d stretches shared by strong clock buffers, %d buffers moved (furthest %.2f um), %d without a free stretch nearby, %d stretches shared after legalising" \
+    $crowded $spread_moved $spread_furthest $spread_stuck [crowded_rail_stretches $spread_pattern]]
+  estimate_parasitics -placement
+}
+
 # the top's trunk to the partitions' clock pins
 if {[llength $partition_clocks] > 0} {
   source flow/cts_trunk.tcl
