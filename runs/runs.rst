@@ -412,6 +412,16 @@ level has been routed. Area is standard-cell area after placement.
      -
      -
      -
+   * - twelfth pass, closing run (make signoff from a clean clone)
+     - bbf11f7 (9f77ad5 for signoff/pending only)
+     - kfec_slice, kfec_fmgr, kfec
+     - every level from synthesis: tree (the slice's strong clock buffers spread over the rails), route, repair runs, final, stream, views; sign-off of every level and ECO revision; ECO rounds; own checks
+     - slice +56.9, frame manager +10.4, top +38.0 (sign-off)
+     - 0
+     - slice +5.3, frame manager +10.3, top +5.8 at FF (sign-off)
+     - 0
+     - sign-off routing passes at every level
+     - 2,127 (top, sign-off)
 
 Records
 -------
@@ -433,5 +443,6 @@ Records
 * Ninth pass: the closing run from a clean clone
 * Tenth pass: the clock taps on extracted wires
 * Eleventh pass: the top built with the tap trim
+* Twelfth pass: the clock buffers spread over the rails, and the closing run
 * Timing ECO rounds at 943 ps (the round table)
 * Project status before the fifth pass (the README's earlier account)

@@ -1,19 +1,19 @@
 name,figure,value
 kfec,bench_egress_words_per_kcycle,1000
 kfec,bench_ingress_words_per_kcycle,1000
-kfec,cell_area_um2,2126.87
+kfec,cell_area_um2,2126.86
 kfec,core_area_um2,115852
 kfec,die_area_um2,116216
 kfec,excepted_endpoints,592
 kfec,exceptions,17
-kfec,hold_slack_ns,0.00856
+kfec,hold_slack_ns,0.005767
 kfec,max_delays_ns,10.98
 kfec,period_ns,0.98
-kfec,power_mw,285.48
-kfec,setup_slack_ns,0.009944
+kfec,power_mw,285.53
+kfec,setup_slack_ns,0.038046
 kfec,synth_cells,7691
 kfec,timed_endpoints,20926
-kfec,wire_length_um,416999
+kfec,wire_length_um,416909
 kfec_eco,bench_egress_words_per_kcycle,1000
 kfec_eco,bench_ingress_words_per_kcycle,1000
 kfec_eco,cell_area_um2,2126.87
@@ -59,29 +59,29 @@ kfec_fmgr_eco,timed_endpoints,30105
 kfec_fmgr_eco,wire_length_um,187546
 kfec_slice,bench_egress_words_per_kcycle,1000
 kfec_slice,bench_ingress_words_per_kcycle,1000
-kfec_slice,cell_area_um2,3931.26
+kfec_slice,cell_area_um2,3951.6
 kfec_slice,core_area_um2,17695.8
 kfec_slice,die_area_um2,17805
 kfec_slice,excepted_endpoints,0
 kfec_slice,exceptions,3
-kfec_slice,hold_slack_ns,0.010252
+kfec_slice,hold_slack_ns,0.005291
 kfec_slice,period_ns,0.98
-kfec_slice,power_mw,64.01
-kfec_slice,setup_slack_ns,0.044427
+kfec_slice,power_mw,64.0074
+kfec_slice,setup_slack_ns,0.05685
 kfec_slice,synth_cells,21644
 kfec_slice,timed_endpoints,19916
-kfec_slice,wire_length_um,290244
+kfec_slice,wire_length_um,279908
 kfec_slice_eco,bench_egress_words_per_kcycle,1000
 kfec_slice_eco,bench_ingress_words_per_kcycle,1000
-kfec_slice_eco,cell_area_um2,3931.26
+kfec_slice_eco,cell_area_um2,3951.6
 kfec_slice_eco,core_area_um2,17695.8
 kfec_slice_eco,die_area_um2,17805
 kfec_slice_eco,excepted_endpoints,0
 kfec_slice_eco,exceptions,3
-kfec_slice_eco,hold_slack_ns,0.010252
+kfec_slice_eco,hold_slack_ns,0.005291
 kfec_slice_eco,period_ns,0.943
-kfec_slice_eco,power_mw,65.2222
-kfec_slice_eco,setup_slack_ns,0.029627
+kfec_slice_eco,power_mw,65.2195
+kfec_slice_eco,setup_slack_ns,0.01985
 kfec_slice_eco,synth_cells,21644
 kfec_slice_eco,timed_endpoints,19916
-kfec_slice_eco,wire_length_um,290244
+kfec_slice_eco,wire_length_um,279908

@@ -13,95 +13,81 @@ macros, on a 482.112 x 241.056 um outline.
 ![The routed block: two rows of slices about the spine, the frame manager's
 strip at the east edge, partitions drawn as their abstracts](doc/images/kfec_final.png)
 
-The picture is the top's final database of the eleventh pass, drawn by
-flow/picture.py at 0.12 um a pixel and scaled to 800 pixels with
-ImageMagick.
+The picture is the top's final database of the closing run (twelfth
+pass), drawn by flow/picture.py at 0.12 um a pixel and scaled to 800
+pixels with ImageMagick.
 
 ## Status
 
-Two builds stand. Release 1.0 (tag release-1.0, commit 0d47968) is the
-last state in which every level was built by one flow and its verdicts
-were taken together (run record: Ninth pass: the closing run from a clean
-clone). The eleventh pass built the top again with the head's clock steps
-(the taps trimmed on extracted wires in the repair runs, the trunk routed
-at the default width, registers on a tree's upper nets moved to a near
-leaf) on the release's slice and frame manager databases and views, and
-signed off the top and its ECO revision (run record: Eleventh pass: the
-top built with the tap trim). The figures below are those of the
-release partitions (clean build of commit f787c06, signed off at
-1171603 to fc9ee03) and of the eleventh pass's top (flow of commit
-3707e3b, whose flow files are those of 83ad24d). The head's flow would build
-the partitions' trees slightly differently from the release (two slice
-registers move from upper tree nets to leaves), so the partitions'
-databases are rebuilt only by the release commit.
+The figures below come from one `make signoff` run from a clean clone of
+commit bbf11f7, every level built from its RTL with the committed flow
+(run record: Twelfth pass: the clock buffers spread over the rails, and
+the closing run). One later commit (9f77ad5) went into that clone while
+it ran and changed only signoff/pending, which no build stage reads.
+Release 1.0 (tag release-1.0, commit 0d47968) is the earlier state whose
+verdicts were taken together (run record: Ninth pass).
 
-| Level | Revision | Sign-off verdict | Run | Open |
-|---|---|---|---|---|
-| kfec_slice | base, 980 ps | SIGNOFF PASS (26 checks) | release 1.0 | nothing |
-| kfec_fmgr | base, 980 ps | SIGNOFF PASS (26 checks) | release 1.0 | nothing |
-| kfec | base, 980 ps | SIGNOFF PASS (28 checks) | eleventh pass | nothing |
-| kfec_slice | ECO, 943 ps | SIGNOFF OPEN (26 passed) | release 1.0 | IR drop 0.502% of VDD against 0.5% |
-| kfec_fmgr | ECO, 943 ps | SIGNOFF PASS (27 checks) | release 1.0 | nothing |
-| kfec | ECO, 943 ps | SIGNOFF OPEN (28 passed) | eleventh pass | levels: the slice's ECO revision is open |
+| Level | Revision | Sign-off verdict | Open |
+|---|---|---|---|
+| kfec_slice | base, 980 ps | SIGNOFF PASS (27 checks) | nothing |
+| kfec_fmgr | base, 980 ps | SIGNOFF PASS (27 checks) | nothing |
+| kfec | base, 980 ps | SIGNOFF PASS (29 checks) | nothing |
+| kfec_slice | ECO, 943 ps | SIGNOFF PASS (28 checks) | nothing |
+| kfec_fmgr | ECO, 943 ps | SIGNOFF PASS (28 checks) | nothing |
+| kfec | ECO, 943 ps | not yet known: its run had not ended when this was written | - |
 
-`signoff run --release` on the levels with nothing open: kfec_slice base
-SIGNOFF PASS (27 passed), kfec_fmgr base SIGNOFF PASS (27 passed),
-kfec_fmgr ECO SIGNOFF PASS (28 passed) (release 1.0); kfec base of
-the eleventh pass SIGNOFF PASS (29 passed).
+Every level's base is signed off. The block as a whole is not closed: the
+project's own flat timing misses hold by 2.2 ps at one input, and its
+clock report misses insertion and skew (below).
 
 | Target | Limit | Base, 980 ps | ECO, 943 ps | Run |
 |---|---|---|---|---|
-| Setup, SS | 0 ps | slice +44.4, frame manager +10.4, top +9.9 | slice +29.6, frame manager +3.6, top +9.9 | signoff slack |
-| Hold, FF | 0 ps | slice +10.3, frame manager +10.3, top +8.6 | slice +10.3, frame manager +10.3, top +8.6 | signoff slack |
-| Clock slew, TT | 60 ps | slice 35.6, frame manager 43.1, top 49.5 | as the base (tree frozen) | signoff clocks |
-| Port registers against the mean | 49 ps (47.15 at 943) | slice 26.9, frame manager 11.4, top 37.0 | the same | signoff clocks |
-| Data slew | 0.32 ns | every level passes | every level passes | signoff electrical |
-| IR drop, partitions | 0.5% | slice 0.484% VDD, 0.382% VSS; frame manager 0.344%, 0.347% | slice 0.502% VDD (miss), 0.397% VSS; frame manager 0.358%, 0.360% | signoff ir |
-| IR drop, top; sum per rail | 2.5%; 3% | top 1.83% VDD, 1.44% VSS; sum with the slice 2.31%, 1.83% (IR SUM PASS) | top 1.86% VDD, 1.47% VSS; sum with the slice 2.37%, 1.87% (IR SUM PASS) | signoff ir, make ir-sum |
-| Routing, DRC, LVS | 0 | 0, 0 (the top on 245 of 1,225 windows, 258 rules), pass at every level | the same; the top on 245 windows | signoff routing, drc, lvs |
-| Flat timing | 0 ps | func: setup +10.4 ps SS, +167.9 TT, +221.4 FF; hold +35.6 SS, +18.4 TT, +6.8 FF; shift: setup +938.7 SS, hold +8.6 FF | func: setup +3.6 ps SS, +149.4 TT, +202.9 FF; hold +35.6 SS, +18.4 TT, +6.8 FF; shift as the base | make flat-timing, flat-timing-eco |
-| Clock insertion, skew (flat) | 595 ps, 100 ps | insertion 663.4 ps SS (529.2 TT, 467.6 FF); skew 166.3 ps SS (124.9, 111.5) | the same as the base (tree frozen) | make clock-report |
-| Placed cells, whole block | about 116,000 | 151,062 (4 x 27,636 slice, 27,529 frame manager, 12,989 top) | the same, 2 cells changed at the top (1 swapped, 1 resized), 19 in the frame manager | signoff placement figures |
-| SLVT share | 28% | slice 3.7%, frame manager 4.2%, top 5.3% | unchanged within 0.1 point | layout figures, ECO round reports |
-| Scan chains | 8 a level, flushed | pass at every level on the final netlists (the fault run fails as it must) | pass at every level | make scan-shift-final |
-| Four-state after reset | no unknown control output | pass on RTL, synthesis and final netlists | pass on the final netlists | make four-state |
+| Setup, SS | 0 ps | slice +56.9, frame manager +10.4, top +38.0 | slice +19.9, frame manager +3.6 | signoff slack |
+| Hold, FF | 0 ps | slice +5.3, frame manager +10.3, top +5.8 | slice +5.3, frame manager +10.3 | signoff slack |
+| Clock slew, TT | 60 ps | slice 29.4, frame manager 43.1, top 45.1 | as the base (tree frozen) | signoff clocks |
+| Port registers against the mean | 49 ps (47.15 at 943) | slice 25.9, frame manager 11.4, top 32.7 | the same | signoff clocks |
+| Data slew | 0.32 ns | every level passes | the partitions pass | signoff electrical |
+| IR drop, partitions | 0.5% | slice 0.304% VDD, 0.298% VSS; frame manager 0.344%, 0.347% | slice 0.316%, 0.309%; frame manager 0.358%, 0.360% | signoff ir |
+| IR drop, top; sum per rail | 2.5%; 3% | top 1.83% VDD, 1.44% VSS; sum with the frame manager 2.17%, 1.79% (IR SUM PASS) | not yet known | signoff ir, make ir-sum |
+| Routing, DRC, LVS | 0 | pass at every level (the top's DRC on 245 of 1,225 windows) | the partitions pass | signoff routing, drc, lvs |
+| Flat timing | 0 ps | func: setup +10.4 ps SS, +157.3 TT, +215.7 FF; hold +27.5 SS, +13.0 TT, **-2.2 FF** (one input); shift: hold +31.7, +16.9, +4.9 | not yet known | make flat-timing |
+| Clock insertion, skew (flat) | 595 ps, 100 ps | **insertion 707.2 ps SS** (590.9 TT, 531.3 FF); **skew 173.4 ps SS (152.5, 143.0)** | as the base (tree frozen) | make clock-report |
+| Placed cells, whole block | about 116,000 | 152,349 (4 x 27,956 slice, 27,529 frame manager, 12,996 top) | ECO rounds: slice and top no change, frame manager 19 swaps | stage summaries, ECO round reports |
+| SLVT share | 28% | slice 3.6%, frame manager 4.2%, top 5.3% | unchanged within 0.1 point | layout figures, ECO round reports |
+| Scan chains | 8 a level, flushed | pass at every level on the final netlists (the fault run fails as it must) | not yet known | make scan-shift-final |
+| Four-state after reset | no unknown control output | pass on RTL, synthesis and final netlists | not yet known | make four-state |
 | Throughput | 1000 words a kcycle | 1000 in, 1000 out | the same | signoff bench |
 | Mutants caught (draw, control) | 85%, 70% | slice 93.3%, 95%; frame manager 86.7%, 90%; top 93.3%, 85% | as the base (same RTL) | signoff mutants |
 | Coverage, lines and branches | 90% | slice 100%, 95.2%; frame manager 98.8%, 98.4%; top 99.3%, 97.8% | the same | signoff coverage |
 
-The top's figures come from the eleventh pass, the partitions' from
-release 1.0. Timing figures are sign-off's, on its own extraction in every
-mode and corner, except flat timing and the clock report, which are the
-project's own (flow/signoff_own). The SRAMs have a typical view only, so
-every figure that rests on them is an estimate (Killinite-FEC
-integration notes, section Estimates).
+Timing figures are sign-off's, on its own extraction in every mode and
+corner, except flat timing and the clock report, which are the project's
+own (flow/signoff_own). The SRAMs have a typical view only, so every
+figure that rests on them is an estimate (Killinite-FEC integration
+notes, section Estimates).
 
 ### Open
 
 Each miss stands in signoff/pending with its figure and cause.
 
-- Clock across the hierarchy: insertion 663.4 ps against 595 ps and skew
-  166.3 ps against 100 ps at SS (flat clock report, eleventh pass; the
-  release read 692.4 and 176.2 ps). The trunk takes eight to eleven
-  stages of about 40 ps to the partitions' pins, and the slice clocks its
-  registers 208 to 322 ps after its pin behind clock gates and three to
-  four buffer levels. The tap trim now keeps the partitions' branches
-  within 28 ps of the top's registers at SS, but its stage in front of
-  the top's own tree makes a top register the latest sink. The plan's
-  budget (trunk 300 ps, partition 270 ps with 50 ps inside) needs fewer,
-  longer trunk stages on the upper metals and a shallower, balanced slice
-  tree. The fourth to eleventh passes reshaped the tree without meeting
-  it.
-- Slice, ECO revision: IR drop 0.502% of VDD against 0.5% at the root
-  clock buffer by the clock pin; the base reads 0.484% there at 980 ps.
-  The ECO may change neither grid nor tree. Three attempts missed: a
-  strap pair beside the clock pin (tenth pass, slower routed clock),
-  cells moved off the crowded rail in the ECO round and padding on every
-  large clock buffer in a slice rebuild (both eleventh pass). The next
-  attempt spreads only the root's seven buffers in the slice's tree
-  stage.
-- Top, ECO revision: open only on its levels check, which reads the
-  slice's ECO revision (the item above).
+- Clock across the hierarchy: insertion 707.2 ps against 595 ps and skew
+  173.4 ps against 100 ps at SS (flat clock report, closing run; the
+  eleventh pass read 663.4 and 166.3 ps). The slice clocks its registers
+  219.5 to 376.6 ps after its pin (the ninth pass 208.4 to 322.1 ps): the
+  net above its g_set[1] r2_clk branch was routed with 119.5 um of M5
+  against 53.4 um, and that branch is now the latest sink. The trunk still
+  takes eight to eleven stages of about 40 ps to the partitions' pins.
+  The plan's budget (trunk 300 ps, partition 270 ps with 50 ps inside)
+  needs fewer, longer trunk stages on the upper metals and a shallower,
+  balanced slice tree. The fourth to twelfth passes reshaped the tree
+  without meeting it.
+- Flat timing: hold -2.2 ps at FF from s_axis_tuser[1] to
+  u_ingress/pin_user[1]_reg. The flat check counts the input's budget
+  from the mean arrival of all registers, which the slice's later branch
+  moved; the top's sign-off, which counts from its own registers, passes.
+- Top, ECO revision: its sign-off run had not ended when this was
+  written; the ECO round touched no cell (+16.1 ps at 943 ps on the
+  flow's extraction) and its frozen check passes.
 - The top's DRC is judged on the windows that the deck draws.
 - Four mutants of the frame manager's draw and two of its control draw
   survive the bench: the specification leaves their behaviour free or
