@@ -411,11 +411,13 @@ interfaces).
 Figures
 -------
 
-The figures below are those of release 1.0 (run record: Ninth pass: the
-closing run from a clean clone). Both partitions are signed off in the
-base revision and the frame manager in both; the slice's ECO revision is
-open on its IR drop (0.502% of VDD against 0.5%); the top's verdicts are
-in the README. Each open item stands in signoff/pending.
+The figures below are those of the closing run (run record: Twelfth
+pass: the clock buffers spread over the rails, and the closing run; a
+clean build of commit bbf11f7). Every level's base and both partitions'
+ECO revisions are signed off; the verdicts are in the README. The clock
+across the hierarchy and one flat hold path are open, each in
+signoff/pending. Release 1.0's figures are in its run record (Ninth
+pass: the closing run from a clean clone).
 
 .. list-table::
    :header-rows: 1
@@ -425,33 +427,31 @@ in the README. Each open item stands in signoff/pending.
      - Measured
    * - clock insertion across the hierarchy, SS
      - at most 595 ps
-     - 692.4 ps (flat clock report, whole wires, release build)
+     - 707.2 ps (flat clock report, whole wires)
    * - clock skew across the hierarchy, SS
      - at most 100 ps
-     - 176.2 ps (same run)
+     - 173.4 ps (same run)
    * - static IR drop of the top
      - 2.5% per rail
      - 1.83% on VDD, 1.44% on VSS (sign-off)
    * - static IR drop, top and worst partition
      - 3% per rail
-     - 2.31% on VDD, 1.83% on VSS (make ir-sum, with the slice)
+     - 2.17% on VDD, 1.79% on VSS (make ir-sum, with the frame manager)
    * - static IR drop of the slice
      - 0.5% per rail
-     - 0.484% on VDD, 0.382% on VSS at 980 ps; 0.502% on VDD at 943 ps
+     - 0.304% on VDD, 0.298% on VSS at 980 ps; 0.316% and 0.309% at 943 ps
    * - functional setup of the top, SS
      - 0 ps
-     - +23.1 ps (sign-off); flat timing -35.5 ps at three endpoints from m_axis_tready into the frame manager
+     - +38.0 ps (sign-off); flat timing +10.4 ps
    * - hold of the top, FF
      - 0 ps
-     - +2.8 ps (sign-off); flat timing +5.4 ps
+     - +5.8 ps (sign-off); flat timing -2.2 ps at one input (s_axis_tuser[1])
    * - shift-mode setup of the top, SS
      - 0 ps
-     - +1,142.8 ps (sign-off); flat timing +910.7 ps
+     - +1,065.7 ps (sign-off); flat timing +917.0 ps
 
-The ECO revision at 943 ps has GDS and views for the partitions (make
-eco-views); the release top's ECO views were not written in this pass.
-Its rounds changed 19 cells of the frame manager (RVT to LVT on the
-solver's table paths), none in the slice, and one cell of the top (LVT
-to SLVT on m_axis_tready's path into the frame manager) (run record:
-Timing ECO rounds at 943 ps). The slice's IR drop rises with the clock
-rate on the same grid, at its root clock buffer.
+The ECO revision at 943 ps has GDS and views at every level (make
+eco-views, closing run). Its rounds changed 19 cells of the frame
+manager (RVT to LVT on the solver's table paths) and none in the slice
+or the top (run record: Twelfth pass). The slice's IR drop rises with
+the clock rate on the same grid, at its root clock buffer.
