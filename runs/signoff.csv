@@ -16,19 +16,19 @@ kfec,timed_endpoints,20926
 kfec,wire_length_um,416909
 kfec_eco,bench_egress_words_per_kcycle,1000
 kfec_eco,bench_ingress_words_per_kcycle,1000
-kfec_eco,cell_area_um2,2126.87
+kfec_eco,cell_area_um2,2126.86
 kfec_eco,core_area_um2,115852
 kfec_eco,die_area_um2,116216
 kfec_eco,excepted_endpoints,592
 kfec_eco,exceptions,17
-kfec_eco,hold_slack_ns,0.00856
+kfec_eco,hold_slack_ns,0.005767
 kfec_eco,max_delays_ns,10.943
 kfec_eco,period_ns,0.943
-kfec_eco,power_mw,291.155
-kfec_eco,setup_slack_ns,0.009902
+kfec_eco,power_mw,291.206
+kfec_eco,setup_slack_ns,0.017215
 kfec_eco,synth_cells,7691
 kfec_eco,timed_endpoints,20926
-kfec_eco,wire_length_um,416999
+kfec_eco,wire_length_um,416909
 kfec_fmgr,bench_egress_words_per_kcycle,1000
 kfec_fmgr,bench_ingress_words_per_kcycle,1000
 kfec_fmgr,cell_area_um2,4415.36

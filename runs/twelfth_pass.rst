@@ -94,7 +94,7 @@ markers), its two repair runs to 23:33; the frame manager's final
 database at 22:32; the top's tree at 23:40, its route at 00:06, its three
 repair runs to 00:54. Sign-off runs: frame manager 22:32 to 22:47, slice
 23:35 to 23:46, the partitions' ECO revisions to 01:07 and 01:13, the
-top's base 00:55 to 01:55, the top's ECO revision from 02:01.
+top's base 00:55 to 01:55, the top's ECO revision 02:01 to 03:07.
 
 Verdicts, each with --record:
 
@@ -105,6 +105,7 @@ Verdicts, each with --record:
    SIGNOFF PASS kfec_slice_eco: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
    SIGNOFF PASS kfec_fmgr_eco: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
    SIGNOFF PASS kfec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS kfec_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
    FROZEN CHECK PASS kfec
 
 .. list-table::
@@ -125,7 +126,7 @@ Verdicts, each with --record:
    * - Setup at SS, ECO revision at 943 ps
      - +19.9 ps
      - +3.6 ps
-     - see below
+     - +17.2 ps, s_axis_tdata[55] into u_ingress
    * - Clock slew at TT (registers' clock pins)
      - 29.4 ps
      - 43.1 ps
@@ -141,7 +142,7 @@ Verdicts, each with --record:
    * - IR drop VDD / VSS, 943 ps
      - 0.316% / 0.309% (0.502% / 0.397%)
      - 0.358% / 0.360%
-     - see below
+     - 1.863% / 1.471%
    * - Cells (stage summary of the final database)
      - 27,956
      - 27,529
@@ -184,8 +185,9 @@ What the run decided
 
 - The slice's IR drop is closed at both revisions with margin (0.316% of
   VDD at 943 ps); its pending row and the top ECO's levels row are gone.
-- Every level's base signs off from one clean `make signoff` of one
-  commit, the lock included; so do both partitions' ECO revisions.
+- Every level signs off in both revisions from one clean `make signoff`
+  of one commit, the lock included (the top's ECO revision with 30
+  checks, its levels check reading both partitions' ECO revisions).
 - Flat timing fails by 2.2 ps of hold at FF on one input of the top,
   and the clock report fails as before, by more: both rows stand in
   signoff/pending. The cause of both is the clock tree: the slice's

@@ -34,22 +34,22 @@ verdicts were taken together (run record: Ninth pass).
 | kfec | base, 980 ps | SIGNOFF PASS (29 checks) | nothing |
 | kfec_slice | ECO, 943 ps | SIGNOFF PASS (28 checks) | nothing |
 | kfec_fmgr | ECO, 943 ps | SIGNOFF PASS (28 checks) | nothing |
-| kfec | ECO, 943 ps | not yet known: its run had not ended when this was written | - |
+| kfec | ECO, 943 ps | SIGNOFF PASS (30 checks) | nothing |
 
-Every level's base is signed off. The block as a whole is not closed: the
+Every level is signed off in both revisions. The block as a whole is not closed: the
 project's own flat timing misses hold by 2.2 ps at one input, and its
 clock report misses insertion and skew (below).
 
 | Target | Limit | Base, 980 ps | ECO, 943 ps | Run |
 |---|---|---|---|---|
-| Setup, SS | 0 ps | slice +56.9, frame manager +10.4, top +38.0 | slice +19.9, frame manager +3.6 | signoff slack |
-| Hold, FF | 0 ps | slice +5.3, frame manager +10.3, top +5.8 | slice +5.3, frame manager +10.3 | signoff slack |
+| Setup, SS | 0 ps | slice +56.9, frame manager +10.4, top +38.0 | slice +19.9, frame manager +3.6, top +17.2 | signoff slack |
+| Hold, FF | 0 ps | slice +5.3, frame manager +10.3, top +5.8 | slice +5.3, frame manager +10.3, top +5.8 | signoff slack |
 | Clock slew, TT | 60 ps | slice 29.4, frame manager 43.1, top 45.1 | as the base (tree frozen) | signoff clocks |
 | Port registers against the mean | 49 ps (47.15 at 943) | slice 25.9, frame manager 11.4, top 32.7 | the same | signoff clocks |
-| Data slew | 0.32 ns | every level passes | the partitions pass | signoff electrical |
+| Data slew | 0.32 ns | every level passes | every level passes | signoff electrical |
 | IR drop, partitions | 0.5% | slice 0.304% VDD, 0.298% VSS; frame manager 0.344%, 0.347% | slice 0.316%, 0.309%; frame manager 0.358%, 0.360% | signoff ir |
-| IR drop, top; sum per rail | 2.5%; 3% | top 1.83% VDD, 1.44% VSS; sum with the frame manager 2.17%, 1.79% (IR SUM PASS) | not yet known | signoff ir, make ir-sum |
-| Routing, DRC, LVS | 0 | pass at every level (the top's DRC on 245 of 1,225 windows) | the partitions pass | signoff routing, drc, lvs |
+| IR drop, top; sum per rail | 2.5%; 3% | top 1.83% VDD, 1.44% VSS; sum with the frame manager 2.17%, 1.79% (IR SUM PASS) | top 1.86% VDD, 1.47% VSS | signoff ir, make ir-sum |
+| Routing, DRC, LVS | 0 | pass at every level (the top's DRC on 245 of 1,225 windows) | every level passes (the top on 245 windows) | signoff routing, drc, lvs |
 | Flat timing | 0 ps | func: setup +10.4 ps SS, +157.3 TT, +215.7 FF; hold +27.5 SS, +13.0 TT, **-2.2 FF** (one input); shift: hold +31.7, +16.9, +4.9 | not yet known | make flat-timing |
 | Clock insertion, skew (flat) | 595 ps, 100 ps | **insertion 707.2 ps SS** (590.9 TT, 531.3 FF); **skew 173.4 ps SS (152.5, 143.0)** | as the base (tree frozen) | make clock-report |
 | Placed cells, whole block | about 116,000 | 152,349 (4 x 27,956 slice, 27,529 frame manager, 12,996 top) | ECO rounds: slice and top no change, frame manager 19 swaps | stage summaries, ECO round reports |
@@ -85,9 +85,6 @@ Each miss stands in signoff/pending with its figure and cause.
   u_ingress/pin_user[1]_reg. The flat check counts the input's budget
   from the mean arrival of all registers, which the slice's later branch
   moved; the top's sign-off, which counts from its own registers, passes.
-- Top, ECO revision: its sign-off run had not ended when this was
-  written; the ECO round touched no cell (+16.1 ps at 943 ps on the
-  flow's extraction) and its frozen check passes.
 - The top's DRC is judged on the windows that the deck draws.
 - Four mutants of the frame manager's draw and two of its control draw
   survive the bench: the specification leaves their behaviour free or
