@@ -171,6 +171,13 @@ Own checks (make signoff, steps 3 and 4):
    FOUR-STATE PASS (RTL, synthesis and final netlists; the fault run is caught at s_axis_tready)
    LAYOUT FIGURES PASS
 
+   ECO revision (step 4): FLAT TIMING FAIL func ff: hold -2.2 ps (the same path); func setup +3.6 ps at SS;
+   shift passes; CLOCK FAIL as the base (tree frozen); IR SUM PASS (2.22% VDD, 1.83% VSS);
+   SCAN SHIFT PASS at all three levels; FOUR-STATE PASS
+
+`make signoff` ends with "step 3 failed" and "step 4 failed", on the flat
+timing and clock report targets only.
+
 The flat hold miss: the input's budget counts from the mean clock
 arrival of all registers (394.1 ps at FF), while the port register
 u_ingress/pin_user[1]_reg is clocked at 464.3 ps; the path takes 80.0

@@ -48,14 +48,14 @@ clock report misses insertion and skew (below).
 | Port registers against the mean | 49 ps (47.15 at 943) | slice 25.9, frame manager 11.4, top 32.7 | the same | signoff clocks |
 | Data slew | 0.32 ns | every level passes | every level passes | signoff electrical |
 | IR drop, partitions | 0.5% | slice 0.304% VDD, 0.298% VSS; frame manager 0.344%, 0.347% | slice 0.316%, 0.309%; frame manager 0.358%, 0.360% | signoff ir |
-| IR drop, top; sum per rail | 2.5%; 3% | top 1.83% VDD, 1.44% VSS; sum with the frame manager 2.17%, 1.79% (IR SUM PASS) | top 1.86% VDD, 1.47% VSS | signoff ir, make ir-sum |
+| IR drop, top; sum per rail | 2.5%; 3% | top 1.83% VDD, 1.44% VSS; sum with the frame manager 2.17%, 1.79% (IR SUM PASS) | top 1.86% VDD, 1.47% VSS; sum with the frame manager 2.22%, 1.83% (IR SUM PASS) | signoff ir, make ir-sum |
 | Routing, DRC, LVS | 0 | pass at every level (the top's DRC on 245 of 1,225 windows) | every level passes (the top on 245 windows) | signoff routing, drc, lvs |
-| Flat timing | 0 ps | func: setup +10.4 ps SS, +157.3 TT, +215.7 FF; hold +27.5 SS, +13.0 TT, **-2.2 FF** (one input); shift: hold +31.7, +16.9, +4.9 | not yet known | make flat-timing |
+| Flat timing | 0 ps | func: setup +10.4 ps SS, +157.3 TT, +215.7 FF; hold +27.5 SS, +13.0 TT, **-2.2 FF** (one input); shift: hold +31.7, +16.9, +4.9 | func: setup +3.6 ps SS; hold **-2.2 FF** (the same input); shift passes | make flat-timing, flat-timing-eco |
 | Clock insertion, skew (flat) | 595 ps, 100 ps | **insertion 707.2 ps SS** (590.9 TT, 531.3 FF); **skew 173.4 ps SS (152.5, 143.0)** | as the base (tree frozen) | make clock-report |
 | Placed cells, whole block | about 116,000 | 152,349 (4 x 27,956 slice, 27,529 frame manager, 12,996 top) | ECO rounds: slice and top no change, frame manager 19 swaps | stage summaries, ECO round reports |
 | SLVT share | 28% | slice 3.6%, frame manager 4.2%, top 5.3% | unchanged within 0.1 point | layout figures, ECO round reports |
-| Scan chains | 8 a level, flushed | pass at every level on the final netlists (the fault run fails as it must) | not yet known | make scan-shift-final |
-| Four-state after reset | no unknown control output | pass on RTL, synthesis and final netlists | not yet known | make four-state |
+| Scan chains | 8 a level, flushed | pass at every level on the final netlists (the fault run fails as it must) | pass at every level | make scan-shift-final |
+| Four-state after reset | no unknown control output | pass on RTL, synthesis and final netlists | pass on the final netlists | make four-state |
 | Throughput | 1000 words a kcycle | 1000 in, 1000 out | the same | signoff bench |
 | Mutants caught (draw, control) | 85%, 70% | slice 93.3%, 95%; frame manager 86.7%, 90%; top 93.3%, 85% | as the base (same RTL) | signoff mutants |
 | Coverage, lines and branches | 90% | slice 100%, 95.2%; frame manager 98.8%, 98.4%; top 99.3%, 97.8% | the same | signoff coverage |
