@@ -422,6 +422,16 @@ level has been routed. Area is standard-cell area after placement.
      - 0
      - sign-off routing passes at every level
      - 2,127 (top, sign-off)
+   * - thirteenth pass, input hold budget (reverted)
+     - 019ca6d (reverted by f258970), closing run's databases copied in
+     - kfec
+     - route stage to GDS with the clk inputs' hold budget moved 27 ps earlier in the repairs; no sign-off run; flat timing on the flow's extraction
+     - -86.0 (top, third repair run, flow extraction); flat -43.8 at SS
+     -
+     - +5.9 at FF (flow)
+     -
+     -
+     -
 
 Records
 -------
@@ -444,5 +454,6 @@ Records
 * Tenth pass: the clock taps on extracted wires
 * Eleventh pass: the top built with the tap trim
 * Twelfth pass: the clock buffers spread over the rails, and the closing run
+* Thirteenth pass: the top's input hold budget against the flat mean (failed attempt)
 * Timing ECO rounds at 943 ps (the round table)
 * Project status before the fifth pass (the README's earlier account)

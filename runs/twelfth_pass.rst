@@ -183,7 +183,9 @@ arrival of all registers (394.1 ps at FF), while the port register
 u_ingress/pin_user[1]_reg is clocked at 464.3 ps; the path takes 80.0
 ps through a hold cell and two buffers. The eleventh pass read +6.8 ps
 here. The mean moved with the slice's later r2_clk branch (first
-section). The clock report's latest sink is now in that branch
+section). (Corrected in the Thirteenth pass record: a later branch
+moves the flat mean later, which helps this hold; the miss comes from
+the top's registers being clocked later than the block's mean.) The clock report's latest sink is now in that branch
 (u_slice0/g_set[1].u_set/r2_data[1]_reg, 707.2 ps at SS), against
 663.4 ps at a top register in the eleventh pass.
 

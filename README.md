@@ -26,6 +26,9 @@ the closing run). One later commit (9f77ad5) went into that clone while
 it ran and changed only signoff/pending, which no build stage reads.
 Release 1.0 (tag release-1.0, commit 0d47968) is the earlier state whose
 verdicts were taken together (run record: Ninth pass).
+The later commits up to the head add run records and reverted one
+flow change (019ca6d, reverted by f258970; run record: Thirteenth pass),
+so the head's flow is the closing run's.
 
 | Level | Revision | Sign-off verdict | Open |
 |---|---|---|---|
@@ -82,9 +85,16 @@ Each miss stands in signoff/pending with its figure and cause.
   balanced slice tree. The fourth to twelfth passes reshaped the tree
   without meeting it.
 - Flat timing: hold -2.2 ps at FF from s_axis_tuser[1] to
-  u_ingress/pin_user[1]_reg. The flat check counts the input's budget
-  from the mean arrival of all registers, which the slice's later branch
-  moved; the top's sign-off, which counts from its own registers, passes.
+  u_ingress/pin_user[1]_reg. Port budgets count from the mean clock
+  arrival of the registers a session sees: at the top its own registers,
+  which are clocked later than the whole block's mean (about 9 ps at FF,
+  26 ps at SS), so the flat check's budget starts earlier than the top's
+  sign-off's, which passes (+6.7 ps on that path). One attempt, moving
+  the inputs' hold budget 27 ps earlier in the top's repairs, took input
+  setup to -86.0 ps at SS and was reverted (run record: Thirteenth pass).
+  The same record traces the slice's clock spread to a congested pin
+  strip under one clock net and one register on a first-level buffer;
+  neither is fixed.
 - The top's DRC is judged on the windows that the deck draws.
 - Four mutants of the frame manager's draw and two of its control draw
   survive the bench: the specification leaves their behaviour free or
