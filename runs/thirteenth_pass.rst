@@ -91,7 +91,16 @@ can give the shift at FF only (5.5 ps here, plus the 2 ps by which the
 estimate fell short of flat timing's 7.3 ps) and let the SS hold stand,
 which the flat check read at +27.5 ps in the closing run; or move the
 top's port-register leaves earlier so that the top's own mean falls
-toward the block's. Neither was run.
+toward the block's.
+
+The first of these was started at the end of the session, uncommitted,
+in the same scratch clone: 019ca6d with the shift taken at FF alone, the
+top again from its route stage. Its route stage moved the budget 2.2 ps
+(one hold cell) and its first repair run 5.7 ps (two endpoints, three
+hold cells), and that run's summary read setup +36.4 ps at SS and hold
++5.8 ps at FF on the flow's extraction, as in the closing run. The second
+and third repair runs, the final stage, sign-off and flat timing had not
+run when the session's work was landed; nothing of it is in the flow.
 
 The slice's clock spread, traced
 --------------------------------
