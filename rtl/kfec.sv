@@ -145,6 +145,8 @@ module kfec (
   logic [1:0]   event_status;
   logic [1:0]   event_group;
   logic [8:0]   event_index;
+  logic [6:0]   event_n;
+  logic [3:0]   event_p;
   logic         count_received;
   logic         count_erased;
   logic         count_framing;
@@ -161,6 +163,8 @@ module kfec (
     .s_axis_tlast    (s_axis_tlast),
     .s_axis_tready   (s_axis_tready),
     .config_held     (config_held),
+    .cfg_n           (cfg_n),
+    .cfg_p           (cfg_p),
     .tag_arrived     (tag_arrived),
     .tag_valid       (tag_valid),
     .tag_discard     (tag_discard),
@@ -177,6 +181,8 @@ module kfec (
     .event_status    (event_status),
     .event_group     (event_group),
     .event_index     (event_index),
+    .event_n         (event_n),
+    .event_p         (event_p),
     .count_received  (count_received),
     .count_erased    (count_erased),
     .count_framing   (count_framing),
@@ -206,13 +212,17 @@ module kfec (
     .ing_data    (ing_data)
   );
 
-  // frame events to the frame manager
+  // frame events to the frame manager; a start carries the copy of CONFIG
+  // that the clk domain held as beat 0 of its frame was accepted, and the
+  // frame manager takes n and p from it when that frame opens a group
   logic       sb_start;
   logic       sb_request;
   logic       sb_end;
   logic [1:0] sb_status;
   logic [1:0] sb_group;
   logic [8:0] sb_index;
+  logic [6:0] sb_n;
+  logic [3:0] sb_p;
 
   kfec_event_path u_event_path (
     .clk           (clk),
@@ -224,12 +234,16 @@ module kfec (
     .event_status  (event_status),
     .event_group   (event_group),
     .event_index   (event_index),
+    .event_n       (event_n),
+    .event_p       (event_p),
     .sb_start      (sb_start),
     .sb_request    (sb_request),
     .sb_end        (sb_end),
     .sb_status     (sb_status),
     .sb_group      (sb_group),
-    .sb_index      (sb_index)
+    .sb_index      (sb_index),
+    .sb_n          (sb_n),
+    .sb_p          (sb_p)
   );
 
   // coefficient packets to the slices, tags back to the ingress
@@ -482,8 +496,8 @@ module kfec (
     .scan_en           (scan_en),
     .scan_in           (scan_in),
     .scan_out          (),
-    .cfg_n             (cfg_n),
-    .cfg_p             (cfg_p),
+    .cfg_n             (sb_n),
+    .cfg_p             (sb_p),
     .sb_start          (sb_start),
     .sb_request        (sb_request),
     .sb_end            (sb_end),

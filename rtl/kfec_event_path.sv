@@ -10,6 +10,8 @@ module kfec_event_path (
   input  logic [1:0] event_status,
   input  logic [1:0] event_group,
   input  logic [8:0] event_index,
+  input  logic [6:0] event_n,
+  input  logic [3:0] event_p,
 
   // frame events to the frame manager
   output logic       sb_start,
@@ -17,10 +19,12 @@ module kfec_event_path (
   output logic       sb_end,
   output logic [1:0] sb_status,
   output logic [1:0] sb_group,
-  output logic [8:0] sb_index
+  output logic [8:0] sb_index,
+  output logic [6:0] sb_n,
+  output logic [3:0] sb_p
 );
 
-  localparam int FIELD_WIDTH = 13;
+  localparam int FIELD_WIDTH = 24;
 
   logic                   reset_n;
   logic [2:0]             west_events;
@@ -38,7 +42,7 @@ module kfec_event_path (
     .rst_n       (reset_n),
     .test_mode   (test_mode),
     .control_in  ({event_start, event_request, event_end}),
-    .data_in     ({event_status, event_group, event_index}),
+    .data_in     ({event_status, event_group, event_index, event_n, event_p}),
     .control_out (west_events),
     .data_out    (west_fields)
   );
@@ -53,7 +57,7 @@ module kfec_event_path (
     .control_in  (west_events),
     .data_in     (west_fields),
     .control_out ({sb_start, sb_request, sb_end}),
-    .data_out    ({sb_status, sb_group, sb_index})
+    .data_out    ({sb_status, sb_group, sb_index, sb_n, sb_p})
   );
 
 endmodule

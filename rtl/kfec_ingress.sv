@@ -15,6 +15,8 @@ module kfec_ingress
 
   // the clk domain holds a copy of CONFIG
   input  logic         config_held,
+  input  logic [6:0]   cfg_n,
+  input  logic [3:0]   cfg_p,
 
   // coefficient tags, arriving with the packets at the slice ports
   input  logic         tag_arrived,
@@ -37,6 +39,8 @@ module kfec_ingress
   output logic [1:0]   event_status,
   output logic [1:0]   event_group,
   output logic [8:0]   event_index,
+  output logic [6:0]   event_n,
+  output logic [3:0]   event_p,
 
   // counter events
   output logic         count_received,
@@ -45,7 +49,7 @@ module kfec_ingress
   output logic         count_discarded
 );
 
-  localparam int CONTROL_WIDTH = 23;
+  localparam int CONTROL_WIDTH = 34;
   localparam int QUEUE_DEPTH = 3;
 
   logic reset_n;
@@ -70,6 +74,8 @@ module kfec_ingress
   logic [127:0] pin_data;
   logic [14:0]  pin_user;
   logic         pin_last;
+  logic [6:0]   pin_n;
+  logic [3:0]   pin_p;
 
   // tready gated by the synchronized reset
   assign s_axis_tready = ready && gate_rst_n;
@@ -84,10 +90,15 @@ module kfec_ingress
     end
   end
 
+  // each beat carries the copy of CONFIG that the clk domain holds as the
+  // beat is accepted; a group takes the value of beat 0 of its frame of
+  // index 0, which reaches the frame manager with that frame's start event
   always_ff @(posedge clk) begin
     pin_data <= s_axis_tdata;
     pin_user <= s_axis_tuser;
     pin_last <= s_axis_tlast;
+    pin_n <= cfg_n;
+    pin_p <= cfg_p;
   end
 
   // framing by tlast
@@ -187,7 +198,8 @@ module kfec_ingress
     always_ff @(posedge slot_clk) begin
       data <= pin_data;
       control <= {beat_count[5:0], pin_first, push_beat, pin_last,
-                  beat_flagged, push_status, pin_user[14:13], pin_user[8:0]};
+                  beat_flagged, push_status, pin_user[14:13], pin_user[8:0],
+                  pin_n, pin_p};
     end
 
     assign queue_data[k] = data;
@@ -241,10 +253,13 @@ module kfec_ingress
   logic [1:0]   head_status;
   logic [1:0]   head_group;
   logic [8:0]   head_index;
+  logic [6:0]   head_n;
+  logic [3:0]   head_p;
 
   assign head_valid = queue_count != 2'd0;
   assign {head_word, head_first, head_issue, head_end,
-          head_flagged, head_status, head_group, head_index} = queue_control[read_slot];
+          head_flagged, head_status, head_group, head_index,
+          head_n, head_p} = queue_control[read_slot];
 
   always_comb begin
     head_data = 128'd0;
@@ -414,6 +429,8 @@ module kfec_ingress
     event_status <= head_status;
     event_group <= head_valid ? head_group : pin_user[14:13];
     event_index <= head_valid ? head_index : pin_user[8:0];
+    event_n <= head_valid ? head_n : cfg_n;
+    event_p <= head_valid ? head_p : cfg_p;
   end
 
 endmodule
