@@ -133,6 +133,13 @@ a frame, the ingress drops s_axis_tready before beat 0, reads the tag of
 the beat that the source holds on the pins, and sends its request from
 there, so that the wait comes before the beat is accepted.
 
+Each beat accepted at the pins takes the clk domain's copy of CONFIG (n and
+p) with it through the queue ahead of the bank scheduler. A start event
+carries the value of its frame's beat 0 through the event path, and the
+frame manager takes n and p from it when that frame opens a group. The
+value is therefore the one held as that beat was accepted, however long the
+beat then waits for its coefficients or for a free set.
+
 The frame manager holds a packet back while it cannot be used: the first
 frame of a new group waits until the other memory set has been drained.
 This is the only way in which a draining set holds back the ingress.
@@ -216,8 +223,8 @@ hardened partitions, and the top places their five instances and puts its
 own logic in the spine and the channels between them (physical design
 document, section Floorplan). The planned sizes are those of the
 requirements. The synthesized sizes are the standard cells of
-build/<level>/1_synth.v from the synthesis at commit 00497e8, which has the
-RTL with the one change since the freeze (section RTL freeze). Macros and
+build/<level>/1_synth.v from the synthesis at commit 15a8c11, which has
+both RTL changes since the freeze (section RTL freeze). Macros and
 partition instances are not counted as cells.
 
 .. list-table::
@@ -235,8 +242,8 @@ partition instances are not counted as cells.
      - 1
      - none of its own
      - 12,000
-     - 7,691
-     - 3,019
+     - 7,873
+     - 3,096
    * - slice
      - kfec_slice
      - u_slice0 to u_slice3
@@ -256,21 +263,21 @@ partition instances are not counted as cells.
      -
      - 10
      - 53,000
-     - 54,300
-     - 12,138
+     - 54,482
+     - 12,215
    * - whole block
      - kfec
      - four slices, frame manager, top
      - 34
      - 116,000
-     - 119,232
-     - 22,692
+     - 119,414
+     - 22,769
 
 The synthesized sizes replace the planned ones. TERMS is already at its
 largest value (section Drain), so the frame manager, a quarter above its
 estimate, and the top, a third below it, are neither padded nor cut. The
 first placement (physical design document, section First placement) was run
-at commit 9c7f521, before the last two RTL changes, so its synthesized
+at commit 9c7f521, before the last three RTL changes, so its synthesized
 counts of the frame manager and the top differ from these.
 
 The requirements give about 116,000 placed cells for the whole block (four
@@ -524,8 +531,8 @@ coef_first, coef_codeword and coef_value go on to the slices.
 
 Group rules, applied by the frame manager to each tag it receives:
 
-* No group open: index 0 opens a group in the free set, taking cfg_n and
-  cfg_p; any other index is discarded.
+* No group open: index 0 opens a group in the free set, taking the cfg_n
+  and cfg_p that came with its start event; any other index is discarded.
 * Group g open: a tag of group g with an index above the last accepted one
   and below 8n is accepted; other tags of group g are discarded. A tag of
   another group closes group g, and then follows the rule for no group
@@ -545,8 +552,10 @@ reads a macro that the drain still reads.
 at bits [32s+31:32s]. Words come back in the order of the drain commands
 with drn_last.
 
-cfg_n and cfg_p are the clk-domain copy of CONFIG, held by the top and
-changed only when a new copy arrives.
+cfg_n and cfg_p come from the top's event path with the ``sb_`` fields. With
+sb_start they hold the clk-domain copy of CONFIG as it was when beat 0 of
+that frame was accepted at the pins. The frame manager registers them
+beside sb_start and reads them only at a start event that opens a group.
 
 ``sts_`` pulses, one cycle per event, to the counters in the top:
 sts_group_done (a set's drain finished), sts_recovered (last beat of a
@@ -630,10 +639,10 @@ each enter every level through a port buffer.
 Throughput figures
 ------------------
 
-The testbench's sustained workload (n = 64, p = 8, a burst of 64
-consecutive erased frames, continuous ingress, egress always ready, at least
-three groups) prints two figures, both rounded down and both required to
-reach 1000:
+The testbench's sustained workload (a filler frame after the reset, then
+n = 64, p = 8, a burst of 64 consecutive erased frames, continuous ingress,
+egress always ready, at least three groups) prints two figures, both
+rounded down and both required to reach 1000:
 
 .. list-table::
    :header-rows: 1
@@ -641,11 +650,12 @@ reach 1000:
    * - Figure
      - Definition
    * - ingress_words_per_kcycle
-     - 1000 times the accepted ingress beats over the cycles from the first
-       to the last accepted beat
+     - 1000 times the ingress beats accepted from beat 0 of the second frame
+       after reset on, over the cycles from that beat to the last accepted
+       beat, both included
    * - egress_words_per_kcycle
      - 1000 times the egress beats over the cycles in which an egress frame
-       was open, from its first beat to its last
+       was open, from its first beat to its last, both included
 
 Sign-off levels
 ---------------
@@ -680,11 +690,19 @@ manager 53.8%) give is 482.112 x 241.056 um, 2:1, a die area of
 116,216.0 um2.
 
 A later RTL change needs a reason from a report, a review or a failing
-test. One change has been made since the freeze. The frame manager's
+test. Two changes have been made since the freeze. The frame manager's
 sign-off run of the second routed pass reported sb_erased as an unread
-input (structure check): the frame manager takes a frame's erasure from
-sb_status at sb_end and never read the flag that came with sb_start. The
-change removed sb_erased from the frame manager's ports, its bit from the
-event path's two spine stages (13 bits a stage instead of 14) and
-event_erased from the ingress. It changes the frame manager and the top;
-the slice's synthesized netlist is unchanged, byte for byte.
+input (structure check), because the frame manager takes a frame's erasure
+from sb_status at sb_end and never read the flag that came with sb_start.
+The first change (commit 7d07903) removed sb_erased from the frame manager's
+ports, its bit from the event path's two spine stages and event_erased from
+the ingress. It changes the frame manager and the top, and the slice's
+synthesized netlist is unchanged, byte for byte.
+
+The second change (commit 15a8c11) makes a group take n and p when beat 0 of
+its frame of index 0 is accepted (interface document, section
+Configuration), because the frame manager can open the group a whole drain
+after that beat. Every entry of the ingress queue and both spine stages of
+the event path carry n and p (24 data bits a stage), and the frame manager's
+cfg_n and cfg_p are fed from the event path (section Coefficients and tags).
+It changes only the top's RTL.

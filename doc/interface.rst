@@ -189,34 +189,38 @@ Normal operation
 
 A frame is 64 beats, and s_axis_tlast is high on beat 63. s_axis_tuser is
 read on beat 0. Slots arrive in index order, 0 to 8n-1, with n the codeword
-length of the CONFIG register; a lost frame arrives as a slot with the erased
-flag set, whose data is ignored. Beats of erased slots must still be sent. A
-group ends with the frame of index 8n-1, and the next group starts with
-index 0.
+length of the group (section Configuration); a lost frame arrives as a slot
+with the erased flag set, whose data is ignored. Beats of erased slots must
+still be sent. A group ends with the frame of index 8n-1, and the next group
+starts with index 0.
 
 With 64-beat frames, the egress always ready, at most p erased slots in each
 codeword and n of at least 10 (17 when TERMS is below 8), s_axis_tready
-stays high at every beat after the first group has started, so the stream
-runs at one word per cycle. The TERMS value of a build is given in the
-architecture document (section Drain).
+stays high at every beat from the second frame of the first group on, so
+the stream runs at one word per cycle. The TERMS value of a build is given
+in the architecture document (section Drain).
 
 s_axis_tready is low:
 
 * while rst_n is asserted, and after its release until the clk domain holds
-  a copy of the configuration (at most 16 pclk cycles plus 16 clk cycles);
-* for one cycle after a single-cycle gap in s_axis_tvalid. The bank
-  scheduler turns such a gap into two cycles, because the accumulation loop
-  cannot issue a beat exactly two cycles after the one before it; longer
-  gaps and continuous input are not delayed;
+  a copy of the configuration (at most 16 pclk cycles plus 16 clk cycles
+  after the later of the releases of rst_n and presetn);
+* for at most one cycle for each single-cycle gap in s_axis_tvalid, not
+  necessarily next to the gap. The bank scheduler turns such a gap into two
+  cycles, because the accumulation loop cannot issue a beat exactly two
+  cycles after the one before it, and the beat that it holds waits in the
+  buffer ahead of the scheduler. Longer gaps and continuous input are not
+  delayed;
 * at beat 0 of a frame whose coefficients have not reached the column
   slices. This happens at the first frame after a reset, after a framing
   error or a discarded frame, at the start of a group whose memory set is
   still being drained, and whenever the index is not the one that follows
   the previous frame. Where no coefficients are on hand at the end of the
   previous frame, s_axis_tready falls before beat 0 is accepted, and the
-  block reads s_axis_tuser of the offered beat while it waits; where the
+  block reads s_axis_tuser of the offered beat while it waits. Where the
   coefficients on hand turn out to be for another index, it falls after
-  beat 0;
+  beat 0. At the first frame after a reset the wait may come before or
+  after beat 0;
 * while the internal buffer ahead of the scheduler is full.
 
 Framing and discarded frames
@@ -248,16 +252,20 @@ not discarded by its codeword field, closes the open group; slots that did not a
 new group if its index is 0 and is discarded otherwise. A frame whose index
 is above the next expected one leaves the slots between them erased.
 
-The framer must send one filler frame (any sideband) after each reset of the
-block before the frame of index 0. It is discarded by the rule above, so no
-group is lost.
+The framer must send one filler frame, with an index other than 0, after
+each reset of the block before the frame of index 0. It is dropped with the
+beats up to the first tlast after the release. Where the reset met a frame
+in progress, the rest of that frame is dropped instead, and the filler is
+discarded because no group is open. Either way no group is lost.
 
 Configuration
 ~~~~~~~~~~~~~
 
-The values n and p of CONFIG are taken when a group opens and stay with that
-group until it has been drained. A CONFIG write in mid-group applies to the
-next group that opens.
+A group takes n and p from the clk domain's copy of CONFIG when beat 0 of
+its frame of index 0 is accepted, and keeps them until it has been drained.
+A value that STATUS shows as taken before that beat is offered applies to
+the group. A write that completes after the beat is accepted applies to the
+next group, and one in between applies to either.
 
 Egress
 ------
@@ -283,7 +291,8 @@ bytes 1020 to 1023, least significant byte first.
 With m_axis_tready always high, the last beat of a group's recovered frames
 leaves at most 600 + 64 * W cycles after the last beat of the group has been
 accepted (for a group closed by another group's frame, after beat 0 of that
-frame), where W is the sum over the group's drained frames of
+frame), or after the last beat of the previous group's recovered frames
+where that is later, where W is the sum over the group's drained frames of
 ceil(``|E|`` / TERMS) for their codeword. At TERMS = 8 a group with 64 erased
 frames is recovered within 4,096 cycles plus that fixed latency.
 
@@ -318,7 +327,7 @@ All registers are 32 bits wide, in the pclk domain, at word addresses.
    * - 0x008
      - STATUS
      - RO
-     - 0x00000000
+     - 0x00000001
      - [0] update_pending: a CONFIG value has not yet reached the clk domain
    * - 0x010
      - FRAMES_RECEIVED
@@ -375,19 +384,24 @@ clk domain. The counting points are:
 * FRAMING_ERRORS counts at the tlast beat, discarded frames included;
 * FRAMES_DISCARDED counts at beat 0 of a frame discarded by its codeword
   field, and at the start of a frame discarded by the group rules;
+* CODEWORDS_UNCORRECTABLE counts a codeword after its last slot (index
+  8(n-1)+c) has ended or its group has closed, and no later than
+  GROUPS_COMPLETED counts the group;
 * the other counters count at the events named in the table, a few clk
   cycles after them.
 
 Accesses
 ~~~~~~~~
 
-ID, CONFIG and STATUS complete without wait states. A counter read has wait
-states while the request crosses to the clk domain and the value crosses
-back: it completes within 16 pclk cycles of the access phase while clk runs
-and rst_n is high. A counter read issued while rst_n is asserted completes
-after rst_n is released and returns the counter's reset value or a later one.
-A counter read in progress when rst_n is asserted returns the value from
-before the reset or one from after it.
+Every access except a counter read completes without wait states, refused
+ones included, apart from the first cycles after presetn (section Resets). A
+counter read has wait states while the request crosses to the clk domain and
+the value crosses back. It completes within 16 pclk cycles of the access
+phase while clk runs and rst_n is high. A counter read issued while rst_n is
+asserted completes within 16 pclk cycles after rst_n is released and returns
+the counter's reset value or a later one. A counter read in progress when
+rst_n is asserted returns the value from before the reset or one from after
+it.
 
 A write to CONFIG takes the bytes whose strobe is set. Bits that read 0 are
 ignored. The result must have 1 <= p <= 8 and p < n <= 64; otherwise the write completes with apb_pslverr
@@ -396,10 +410,18 @@ read-only register and for any access outside the map. apb_pprot is not
 used.
 
 A CONFIG write starts its transfer to the clk domain at once, or after the
-previous one has been acknowledged. STATUS.update_pending is high from the
-write until the clk domain has taken the value, and likewise for the
-defaults after presetn. When two writes meet on one
-transfer, the clk domain takes the later value; no value is ever mixed.
+previous one has been acknowledged. The clk domain takes a written value
+within 16 pclk and 16 clk cycles of the write while clk runs and rst_n is
+high. A refused write starts no transfer. STATUS.update_pending is high from
+the write until the clk domain has taken the value, and likewise for the
+defaults after presetn. From the assertion of rst_n until the clk domain
+holds its fresh copy, update_pending may read either value. When two writes
+meet on one transfer, the clk domain takes the later value, and no value is
+ever mixed.
+
+clk may stop while both streams are idle and every group has been drained.
+ID, CONFIG and STATUS still answer, and a counter read or a CONFIG transfer
+waits until clk runs again.
 
 Resets
 ------
@@ -423,9 +445,9 @@ the block. Each must be held for its minimum length with its clock running.
      - 4 pclk cycles
      - Returns CONFIG and STATUS to their reset values. The clk domain
        receives the default configuration as if it had been written,
-       within 16 pclk and 16 clk cycles, so the next group that opens
-       after that uses it. Streams and counters are unaffected. An
-       APB transfer in progress is abandoned.
+       within 16 pclk and 16 clk cycles, so every group whose first beat
+       is accepted after that uses it. Streams and counters are
+       unaffected. An APB transfer in progress is abandoned.
    * - both
      - both lengths
      - Everything above; the block starts as after power-up.
