@@ -75,7 +75,8 @@
       "+test=reset_sweep",
       "+test=registers",
       "+test=fullrate",
-      "+test=turnover"
+      "+test=turnover",
+      "+test=config_midgroup"
     ]
   },
   "spec": "doc/architecture.rst",

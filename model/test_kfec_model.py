@@ -202,6 +202,23 @@ class Stream(unittest.TestCase):
         run_group(block, 1, second, {8 * position + 2 for position in range(5)})
         self.assertEqual(block.counters["CODEWORDS_UNCORRECTABLE"], 1)
 
+    def test_configuration_after_index_zero_applies_to_next_group(self):
+        dataset = model.DataSet(12, 9, 8)
+        late = ((lambda block: block.write_config(model.config_word(5, 2)), (5, 2)),
+                (lambda block: block.reset(model.RESET_APB), (64, 8)))
+        for change, following in late:
+            with self.subTest(following=following):
+                block = self.start(9, 8)
+                self.assertEqual(block.frame(slot(2, 0, dataset.frame(0))), "accepted")
+                change(block)
+                for index in range(1, 72):
+                    self.assertEqual(block.frame(slot(2, index, dataset.frame(index))), "accepted")
+                self.assertIsNone(block.group)
+                self.assertEqual(block.counters["GROUPS_COMPLETED"], 1)
+                self.assertEqual(block.counters["FRAMES_DISCARDED"], 0)
+                block.frame(slot(3, 0, dataset.frame(0)))
+                self.assertEqual((block.group.n, block.group.p), following)
+
     def test_strobes_and_invalid_writes(self):
         block = model.Block()
         self.assertFalse(block.write_config(0x0000_0009))

@@ -17,6 +17,7 @@ module kfec_tb;
   localparam logic [7:0] OP_EGRESS = 8'h08;
   localparam logic [7:0] OP_WAIT = 8'h09;
   localparam logic [7:0] OP_MEASURE = 8'h0A;
+  localparam logic [7:0] OP_ARM = 8'h0B;
   localparam logic [7:0] OP_END = 8'h0F;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -140,6 +141,18 @@ module kfec_tb;
   bit print_figures = 1'b0;
   bit strict_figures = 1'b0;
   int stall_run = 0;
+  longint frames_started = 0;
+  longint frames_finished = 0;
+  int frame_beats = 0;
+
+  // action armed on the next frame
+  int armed_actions = 0;
+  bit armed_presetn = 1'b0;
+  int armed_delay = 0;
+  logic [31:0] armed_value = '0;
+  logic [31:0] armed_expected = '0;
+  longint armed_started = 0;
+  longint armed_finished = 0;
 
   // egress
   int ready_mode = 0;
@@ -647,6 +660,9 @@ module kfec_tb;
       end
       if (window_active)
         window_beats++;
+      frame_beats = beat + 1;
+      if (beat == 0)
+        frames_started++;
       if (gap_mode == 3 && beat == 7)
         gap_start = taken_cycle;
       if (gap_mode == 3 && beat == 63) begin
@@ -663,6 +679,7 @@ module kfec_tb;
     end
     s_axis_tvalid = 1'b0;
     s_axis_tlast = 1'b0;
+    frames_finished++;
     if (address >= 0)
       frame_end_cycle[address] = taken_cycle;
     if (trace)
@@ -964,6 +981,38 @@ module kfec_tb;
       wait_config_taken(second_operand);
   endtask
 
+  // the action has to reach the clk domain while its frame still waits in the ingress, otherwise the case does
+  // not test a late configuration
+  task automatic run_armed();
+    bit pulse;
+    int delay;
+    logic [31:0] value;
+    logic [31:0] expected;
+    longint started;
+    longint finished;
+    longint beat_cycle;
+    pulse = armed_presetn;
+    delay = armed_delay;
+    value = armed_value;
+    expected = armed_expected;
+    started = armed_started;
+    finished = armed_finished;
+    wait (frames_started != started);
+    beat_cycle = cycle;
+    repeat (delay) @(posedge clk);
+    if (pulse)
+      pulse_resets(2'b10, 1'b0);
+    else
+      apb_write(ADDRESS_CONFIG, value, 4'hF, 1'b0);
+    wait_config_taken(expected);
+    $display("cycle %0d: %s taken by the clk domain %0d cycles after beat 0, %0d beats of frame %h accepted", cycle,
+             pulse ? "presetn" : $sformatf("CONFIG write of %h", value), cycle - beat_cycle, frame_beats,
+             s_axis_tuser);
+    if (frames_finished != finished)
+      fail($sformatf("%s reached the clk domain after its frame was taken", pulse ? "presetn" : "CONFIG write"));
+    armed_actions--;
+  endtask
+
   // commands
   task automatic wait_egress(input int address);
     longint waited;
@@ -983,6 +1032,7 @@ module kfec_tb;
   task automatic check_counters(input int address);
     logic [31:0] value;
     logic [31:0] expected;
+    wait (armed_actions == 0);
     wait_egress(address);
     for (int counter = 0; counter < 9; counter++) begin
       expected = command_memory[address + 1 + counter / 2][32 * (counter % 2) +: 32];
@@ -1149,7 +1199,23 @@ module kfec_tb;
           end
           address += 1;
         end
+        OP_ARM: begin
+          logic [63:0] operands;
+          operands = command_memory[address + 1];
+          armed_presetn = command[0];
+          armed_delay = int'(command[23:8]);
+          armed_value = operands[31:0];
+          armed_expected = operands[63:32];
+          armed_started = frames_started;
+          armed_finished = frames_finished;
+          armed_actions++;
+          fork
+            run_armed();
+          join_none
+          address += 2;
+        end
         OP_END: begin
+          wait (armed_actions == 0);
           wait_egress(COMMAND_DEPTH);
           if (egress_pointer != record_count)
             fail($sformatf("%0d of %0d expected frames left", record_count - egress_pointer, record_count));

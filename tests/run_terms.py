@@ -15,7 +15,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-RUNS = ["workload", "encode", "uncorrectable"]
+RUNS = ["workload", "encode", "uncorrectable", "config_midgroup"]
 
 
 def main():

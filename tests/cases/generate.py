@@ -30,6 +30,10 @@ NAME.commands.hex, 64-bit words. Bits 63:56 of the first word of a command give 
   09 wait       [31:0] clk cycles
   0A measure    [0] start (1) or stop (0) of an ingress rate window, [1] print the FIGURE lines, [2] fail below
                 one word per cycle
+  0B arm        [23:8] clk cycles after beat 0 of the next frame command is accepted, write CONFIG ([0] = 0) or
+                pulse presetn alone ([0] = 1) while the frame command goes on, then wait until
+                STATUS.update_pending is low and fail if the frame has ended by then; next word [31:0] CONFIG
+                value written, [63:32] CONFIG value read back afterwards
   0F end
 
 Gap modes are 0 for none, 2 for random gaps before every beat, and 3 for one gap of the given length before
@@ -63,6 +67,7 @@ OP_SWEEP = 0x07
 OP_EGRESS = 0x08
 OP_WAIT = 0x09
 OP_MEASURE = 0x0A
+OP_ARM = 0x0B
 OP_END = 0x0F
 
 GAP_NONE = 0
@@ -103,6 +108,7 @@ class Case:
         self.bounded = False
         self.reset_window = None
         self.quiet_frames = 0
+        self.armed = None
 
     def emit(self, opcode, value=0, extra=()):
         address = len(self.words)
@@ -150,6 +156,9 @@ class Case:
         return outcome
 
     def _after_frame(self, had_group):
+        if self.armed:
+            self.armed()
+            self.armed = None
         if self.quiet_frames:
             if self.block.group is not None and not had_group:
                 raise AssertionError(f"{self.name}: a group opens too close to a presetn")
@@ -217,6 +226,18 @@ class Case:
         self.block.write_config(value)
         self.block.reset(model.RESET_CLOCK)
 
+    def arm_config(self, n, p, delay):
+        value = model.config_word(n, p)
+        if not model.config_valid(n, p):
+            raise AssertionError(f"{self.name}: an armed CONFIG write must be valid")
+        self.armed = lambda: self.block.write_config(value)
+        self.emit(OP_ARM, pack((0, 0, 1), (delay, 8, 16)), [pack((value, 0, 32), (value, 32, 32))])
+
+    def arm_reset(self, delay):
+        default = model.config_word(model.DEFAULT_N, model.DEFAULT_P)
+        self.armed = lambda: self.block.reset(model.RESET_APB)
+        self.emit(OP_ARM, pack((1, 0, 1), (delay, 8, 16)), [pack((0, 0, 32), (default, 32, 32))])
+
     def sweep(self, kind, config_write, first, last, step, before, after):
         if self.block.group is not None:
             raise AssertionError(f"{self.name}: sweeps need every group closed")
@@ -257,6 +278,8 @@ class Case:
     def end(self):
         if self.reset_window:
             raise AssertionError(f"{self.name}: ends inside a reset window")
+        if self.armed:
+            raise AssertionError(f"{self.name}: ends with an armed action")
         self.emit(OP_END)
 
     # files
@@ -639,8 +662,44 @@ def turnover():
     return case
 
 
+def late_configuration(case, arm):
+    # group 0 leaves a long drain, so the frame of index 0 of group 2 is accepted and then waits for its set
+    case.config(9, 8)
+    drained = case.define_set(9, 8)
+    erased = {8 * position + codeword for codeword in range(8) for position in range(9) if position != codeword}
+    case.group(0, drained, erased=erased)
+    short = case.define_set(9, 8)
+    case.group(1, short, stop=3)
+    kept = case.define_set(9, 8)
+    arm()
+    case.group(2, kept)
+    case.check()
+
+
+def config_midgroup():
+    case = Case("config_midgroup", 112)
+    case.filler()
+
+    # CONFIG write after beat 0 of the opening frame
+    late_configuration(case, lambda: case.arm_config(5, 2, delay=20))
+    written = case.define_set(5, 2)
+    case.group(3, written, erased={0, 8, 1, 9, 17})
+    case.check()
+
+    # presetn alone after beat 0 of the opening frame
+    case.reset(model.RESET_CLOCK | model.RESET_APB)
+    case.filler()
+    late_configuration(case, lambda: case.arm_reset(delay=40))
+    default = case.define_set(model.DEFAULT_N, model.DEFAULT_P)
+    case.group(3, default, stop=16)
+    case.frame(0, 5, default)
+    case.check()
+    case.end()
+    return case
+
+
 RUNS = (workload, encode, uncorrectable, backpressure, bubbles, framing, resets, reset_sweep, registers, fullrate,
-        turnover)
+        turnover, config_midgroup)
 
 
 def main():
