@@ -397,38 +397,38 @@ there.
    * - u_matrix_broadcast
      - 2,132
      - 1,061
-     - 27.7%
+     - 27.1%
+   * - u_ingress
+     - 1,873
+     - 852
+     - 23.8%
    * - u_counters
      - 1,865
      - 344
-     - 24.2%
-   * - u_ingress
-     - 1,735
-     - 797
-     - 22.6%
+     - 23.7%
    * - u_distribution
      - 555
      - 275
-     - 7.2%
+     - 7.0%
    * - u_gather
      - 523
      - 259
-     - 6.8%
+     - 6.6%
    * - u_regs
      - 381
      - 71
-     - 5.0%
+     - 4.8%
    * - u_coefficient_path
      - 308
      - 151
-     - 4.0%
+     - 3.9%
+   * - u_event_path
+     - 120
+     - 55
+     - 1.5%
    * - u_config_copy
      - 81
      - 20
-     - 1.1%
-   * - u_event_path
-     - 76
-     - 33
      - 1.0%
    * - four kfec_reset_sync
      - 24
@@ -439,8 +439,8 @@ there.
      - 0
      - 0.1%
    * - total
-     - 7,691
-     - 3,019
+     - 7,873
+     - 3,096
      - 100%
 
 The clock gates are counted among the cells: 6 in the frame manager, 14 in

@@ -9,8 +9,10 @@ Each row is a fault shown by such a case, with the fix that the
 specification now carries. DR-1 to DR-18 come from the check of the original
 plan, R2-1 to R2-6 from the check of the changes that followed, R3-1 to
 R3-6 from the check of the changed clock tree and scan chain order of the
-fourth pass, and R4-1 to R4-6 from the check of the tap trim and the
-other clock changes of the tenth pass. The
+fourth pass, R4-1 to R4-6 from the check of the tap trim and the
+other clock changes of the tenth pass, and R5-1 to R5-3 from the check of
+the change that carries CONFIG with each frame (architecture, section RTL
+freeze). The
 algebra of the code, the single-cycle step of the accumulation loop at both
 periods, the registered port budgets and the SLVT headroom of the ECO were
 recomputed and held. Bench runs are named by the plusarg that selects them,
@@ -354,4 +356,26 @@ sign-off checks as signoff CHECK, and the project's scripts by their role.
      - minor
      - The plan still stated double-width trunk wires.
      - Physical design and integration notes corrected.
+     - none needed
+   * - R5-1
+     - minor
+     - The bench had no case in which CONFIG changes while beat 0 of a
+       group's first frame waits in the ingress, so the RTL from before the
+       change passed it.
+     - The ``config_midgroup`` case writes CONFIG, and in a second part
+       pulses presetn alone, while that beat waits for the set that the
+       previous group drains, and checks that the group keeps its n and p.
+     - ``config_midgroup`` at TERMS 8 and 4; it fails on the RTL before the
+       change (FRAMES_RECEIVED 51 against 83)
+   * - R5-2
+     - minor
+     - The top's unit table still gave the sizes of the synthesis before
+       the change, against the level totals above it.
+     - Unit table taken from the same synthesis as the totals.
+     - none needed
+   * - R5-3
+     - minor
+     - The physical design notes still routed ``cfg_`` from the registers,
+       where it now comes from the event path beside ``sb_``.
+     - Bundle table corrected.
      - none needed

@@ -295,15 +295,15 @@ with the constant a^0 = 1, so that byte does not run along the spine.
    * - ``ing_`` data and beat control
      - ingress to east slices
      - 64 + 9
-   * - ``sb_``
+   * - ``sb_``, ``cfg_``
      - ingress to frame manager
-     - 16
+     - 27
    * - ``rec_`` of two slices
      - west slices to gather
      - 66
-   * - ``cfg_``, ``sts_``
-     - registers and frame manager
-     - 17
+   * - ``sts_``
+     - frame manager to counters
+     - 6
    * - scan chains (slice 0 to 1, 1 to 2, 2 to 3)
      - between columns
      - 24
