@@ -26,9 +26,19 @@ the closing run). One later commit (9f77ad5) went into that clone while
 it ran and changed only signoff/pending, which no build stage reads.
 Release 1.0 (tag release-1.0, commit 0d47968) is the earlier state whose
 verdicts were taken together (run record: Ninth pass).
-The later commits up to the head add run records and reverted one
-flow change (019ca6d, reverted by f258970; run record: Thirteenth pass),
-so the head's flow is the closing run's.
+The later commits up to 65a6d50 add run records and reverted one
+flow change (019ca6d, reverted by f258970; run record: Thirteenth pass).
+
+Commit 15a8c11 changed the top's RTL after that run: a group now takes n
+and p from the clk domain's copy of CONFIG as beat 0 of its frame of index
+0 is accepted, and the value travels with the frame to the frame manager
+(Killinite-FEC interface, section Configuration; architecture, section
+RTL freeze). The slice's and the frame manager's RTL and the flow are
+unchanged. The verdicts and figures below are those of the closing run,
+so for the top they are of the RTL before that change. Until a run of
+the head signs off, the top at the head is not signed off. The bench
+with the new case ``config_midgroup``, mutants and coverage pass on the
+head's RTL (run record: Fourteenth pass).
 
 | Level | Revision | Sign-off verdict | Open |
 |---|---|---|---|
