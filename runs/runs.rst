@@ -455,5 +455,6 @@ Records
 * Eleventh pass: the top built with the tap trim
 * Twelfth pass: the clock buffers spread over the rails, and the closing run
 * Thirteenth pass: the top's input hold budget against the flat mean (failed attempt)
+* Fourteenth pass: CONFIG carried with each frame, and a new run of every level
 * Timing ECO rounds at 943 ps (the round table)
 * Project status before the fifth pass (the README's earlier account)
