@@ -44,14 +44,17 @@ head's RTL (run record: Fourteenth pass).
 |---|---|---|---|
 | kfec_slice | base, 980 ps | SIGNOFF PASS (27 checks) | nothing |
 | kfec_fmgr | base, 980 ps | SIGNOFF PASS (27 checks) | nothing |
-| kfec | base, 980 ps | SIGNOFF PASS (29 checks) | nothing |
+| kfec | base, 980 ps | SIGNOFF PASS (29 checks) on the RTL before 15a8c11 | the head's top is not signed off |
 | kfec_slice | ECO, 943 ps | SIGNOFF PASS (28 checks) | nothing |
 | kfec_fmgr | ECO, 943 ps | SIGNOFF PASS (28 checks) | nothing |
-| kfec | ECO, 943 ps | SIGNOFF PASS (30 checks) | nothing |
+| kfec | ECO, 943 ps | SIGNOFF PASS (30 checks) on the RTL before 15a8c11 | the head's top is not signed off |
 
-Every level is signed off in both revisions. The block as a whole is not closed: the
-project's own flat timing misses hold by 2.2 ps at one input, and its
-clock report misses insertion and skew (below).
+The closing run signed off every level in both revisions. At the head
+the slice and the frame manager keep those verdicts, since their inputs
+are unchanged, and the top has none. The block as a whole is not closed:
+besides the top's new run, the project's own flat timing misses hold by
+2.2 ps at one input and its clock report misses insertion and skew
+(closing run, below).
 
 | Target | Limit | Base, 980 ps | ECO, 943 ps | Run |
 |---|---|---|---|---|
@@ -81,7 +84,13 @@ notes, section Estimates).
 
 ### Open
 
-Each miss stands in signoff/pending with its figure and cause.
+- The top at the head is not signed off in either revision. Its RTL
+  changed at 15a8c11 (CONFIG carried with each frame), which needs a new
+  run of the top's flow from synthesis and sign-off of both revisions,
+  with the own checks across the hierarchy. A run of every level was
+  started for it and stopped unfinished (run record: Fourteenth pass).
+
+Each miss below stands in signoff/pending with its figure and cause.
 
 - Clock across the hierarchy: insertion 707.2 ps against 595 ps and skew
   173.4 ps against 100 ps at SS (flat clock report, closing run; the
