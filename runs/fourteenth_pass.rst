@@ -52,10 +52,90 @@ lock check was not applicable there).
 Run
 ---
 
-A new run of every level from a clean clone (build folder under
-/var/cache, HOME empty, seven threads a backend stage) was under way at
-this commit and is recorded here when it ends. The slice and the frame
-manager were started at 65a6d50, whose slice and frame manager inputs
-equal the head's, and the clone was moved to 15a8c11 before the top's
-synthesis, with the three changed RTL files dated before the partitions'
-synthesis so that make did not rebuild the partitions.
+A new run of every level was made from a clean clone (build folder under
+/var/cache on a replaced machine with no earlier build, HOME empty, seven
+threads a backend stage, four a sign-off run) and stopped unfinished at
+landing. The slice and the frame manager were started at 65a6d50 at
+21:20 (the clock of this machine), since their RTL and flow equal the
+head's. The clone was moved to 15a8c11 before the top's synthesis, with
+the three changed RTL files dated before the partitions' synthesis so
+that make did not rebuild the partitions, and to 419fa92 (documents and
+bench only) before any sign-off run. The steps of `make signoff` were run
+as separate makes of the same targets, each as soon as its inputs
+existed, with SIGNOFF_RUN_JOBS="4 --record".
+
+A launcher script with a wrong wait pattern started a second make on the
+same targets at 22:49 while the first still ran. It was stopped within
+seconds, and its duplicate route (slice) and repair (frame manager)
+sessions were killed before they wrote a database. They truncated those
+two stages' log files, whose full text is in the first make's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slice
+     - Frame manager
+     - Top
+   * - synthesis to placement
+     - 21:20 to 21:24
+     - 21:20 to 21:25
+     - 21:30 to 21:40 (7,873 cells, 3,096 flops)
+   * - tree
+     - 21:34
+     - 21:30
+     - waits for the slice's views
+   * - route
+     - 23:14 (closing run 41 min, here 100)
+     - 22:39
+     -
+   * - repair runs
+     - first 00:35; second still routing at landing (47 markers after
+       its first detailed route, then a second pass)
+     - 23:04, 23:09
+     -
+   * - final, GDS, views
+     -
+     - 23:11
+     -
+   * - sign-off, base
+     -
+     - 00:50 to 01:18, SIGNOFF PASS
+     -
+
+.. code-block:: text
+
+   SIGNOFF PASS kfec_fmgr: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The frame manager's rebuild is not bit for bit the closing run's, although
+its inputs are the same: one cell fewer (27,528), wire length 187,554 um
+against 187,552, setup +6.0 ps at SS against +10.4, hold +10.2 ps at FF
+against +10.3 (sign-off). The slice's first repair run read setup
++20.7 ps at SS and hold +1.1 ps at FF on the flow's extraction, with its
+registers clocked from 218.1 to 376.2 ps (closing run 219.5 to 376.6 ps
+on sign-off's extraction). The run was made on a replaced machine under
+a different load, with the thread counts fixed as before, so the earlier
+records' note that runs repeat exactly was not borne out across machines.
+
+The top's early checks on its new placement pass (`signoff run
+signoff/kfec.toml --early build/kfec/3_place.odb -D views=abstract`:
+placement, exceptions, constrained, sdc), as do its stage and floorplan
+checks (8 chains of 386 flops, 3,088 scan flops).
+
+Not run at landing: the slice's final stage and sign-off, the top's tree,
+route, repair runs and final stage, sign-off of the top in either
+revision, the ECO rounds and ECO sign-off runs of every level, and the
+own checks across the hierarchy (flat timing, clock report, IR sum, scan
+shift and four-state on the final netlists). The four-state run on the
+head's RTL and its fault run pass (`make four-state-rtl four-state-fault`).
+
+What the pass decided
+---------------------
+
+- The top's RTL is mended, with a bench case that fails without the mend.
+- The documents state when a group takes CONFIG and the other rules that
+  a verifier had to guess.
+- The top at the head still needs its run: about five and a half hours
+  from a clean clone here, and about seven on this machine at the pace of
+  this pass's slice, which is longer than the part of a session left
+  after the RTL change and its test.
