@@ -1,5 +1,5 @@
 Fourteenth pass: CONFIG carried with each frame, and a new run of every level
-============================================================================
+=============================================================================
 
 A group took n and p from the frame manager's cfg ports when the start
 event of its first frame reached the frame manager. The ingress keeps a
