@@ -84,36 +84,43 @@ two stages' log files, whose full text is in the first make's output.
    * - tree
      - 21:34
      - 21:30
-     - waits for the slice's views
+     - 02:14 to 02:35 (setup +12.7 ps at SS, hold +10.5 ps at FF after
+       its repair, flow's extraction); route running at landing
    * - route
      - 23:14 (closing run 41 min, here 100)
      - 22:39
      -
    * - repair runs
-     - first 00:35; second still routing at landing (47 markers after
-       its first detailed route, then a second pass)
+     - 00:35, 02:11 (the second left 47 markers after its first detailed
+       route and cleared them in a second pass)
      - 23:04, 23:09
      -
    * - final, GDS, views
-     -
+     - 02:14
      - 23:11
      -
    * - sign-off, base
-     -
+     - 02:15 to 02:40, SIGNOFF PASS
      - 00:50 to 01:18, SIGNOFF PASS
      -
 
 .. code-block:: text
 
    SIGNOFF PASS kfec_fmgr: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS kfec_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The slice's sign-off figures equal the closing run's (setup +56.9 ps at
+SS, hold +5.3 ps at FF, IR drop 0.304% of VDD). Both runs were made with
+--record, so runs/signoff.csv now holds the frame manager's figures of
+this run; the slice's rows did not change.
 
 The frame manager's rebuild is not bit for bit the closing run's, although
 its inputs are the same: one cell fewer (27,528), wire length 187,554 um
 against 187,552, setup +6.0 ps at SS against +10.4, hold +10.2 ps at FF
-against +10.3 (sign-off). The slice's first repair run read setup
-+20.7 ps at SS and hold +1.1 ps at FF on the flow's extraction, with its
-registers clocked from 218.1 to 376.2 ps (closing run 219.5 to 376.6 ps
-on sign-off's extraction). The run was made on a replaced machine under
+against +10.3 (sign-off). The slice's final database has the closing
+run's cell count (27,956), and its second repair run read setup +56.8 ps
+at SS and hold +5.3 ps at FF on the flow's extraction (closing run's
+sign-off +56.9 and +5.3), and sign-off read the same figures. The run was made on a replaced machine under
 a different load, with the thread counts fixed as before, so the earlier
 records' note that runs repeat exactly was not borne out across machines.
 
@@ -122,12 +129,15 @@ signoff/kfec.toml --early build/kfec/3_place.odb -D views=abstract`:
 placement, exceptions, constrained, sdc), as do its stage and floorplan
 checks (8 chains of 386 flops, 3,088 scan flops).
 
-Not run at landing: the slice's final stage and sign-off, the top's tree,
-route, repair runs and final stage, sign-off of the top in either
+At landing the top's route and the partitions' ECO rounds were running.
+Not run: the top's repair runs and final stage, sign-off of the top in either
 revision, the ECO rounds and ECO sign-off runs of every level, and the
 own checks across the hierarchy (flat timing, clock report, IR sum, scan
 shift and four-state on the final netlists). The four-state run on the
 head's RTL and its fault run pass (`make four-state-rtl four-state-fault`).
+
+CI (.ci/run with HOME empty) on a clean clone of 8e40bda passed in
+17.1 minutes beside the run.
 
 What the pass decided
 ---------------------

@@ -435,10 +435,10 @@ level has been routed. Area is standard-cell area after placement.
    * - fourteenth pass, CONFIG carried with each frame (stopped at landing)
      - 65a6d50 for the partitions, 15a8c11 for the top, 419fa92 for sign-off
      - kfec_slice, kfec_fmgr, kfec
-     - every level from synthesis; frame manager to sign-off (SIGNOFF PASS); slice in its second repair run; top placed
-     - frame manager +6.0 (sign-off); slice +20.7 (first repair run, flow)
+     - every level from synthesis; slice and frame manager to sign-off (SIGNOFF PASS each); top to its tree, route running at landing
+     - slice +56.9, frame manager +6.0 (sign-off); top +12.7 after its tree (flow)
      - 0
-     - frame manager +10.2 at FF (sign-off); slice +1.1 (flow)
+     - slice +5.3, frame manager +10.2 at FF (sign-off); top +10.5 (flow)
      - 0
      -
      -

@@ -31,18 +31,18 @@ kfec_eco,timed_endpoints,20926
 kfec_eco,wire_length_um,416909
 kfec_fmgr,bench_egress_words_per_kcycle,1000
 kfec_fmgr,bench_ingress_words_per_kcycle,1000
-kfec_fmgr,cell_area_um2,4415.36
+kfec_fmgr,cell_area_um2,4415.31
 kfec_fmgr,core_area_um2,10435.3
 kfec_fmgr,die_area_um2,10458.8
 kfec_fmgr,excepted_endpoints,0
 kfec_fmgr,exceptions,3
-kfec_fmgr,hold_slack_ns,0.010313
+kfec_fmgr,hold_slack_ns,0.010167
 kfec_fmgr,period_ns,0.98
-kfec_fmgr,power_mw,22.7979
-kfec_fmgr,setup_slack_ns,0.010445
+kfec_fmgr,power_mw,22.7983
+kfec_fmgr,setup_slack_ns,0.006039
 kfec_fmgr,synth_cells,24965
 kfec_fmgr,timed_endpoints,30105
-kfec_fmgr,wire_length_um,187552
+kfec_fmgr,wire_length_um,187554
 kfec_fmgr_eco,bench_egress_words_per_kcycle,1000
 kfec_fmgr_eco,bench_ingress_words_per_kcycle,1000
 kfec_fmgr_eco,cell_area_um2,4415.36

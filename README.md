@@ -88,7 +88,11 @@ notes, section Estimates).
   changed at 15a8c11 (CONFIG carried with each frame), which needs a new
   run of the top's flow from synthesis and sign-off of both revisions,
   with the own checks across the hierarchy. A run of every level was
-  started for it and stopped unfinished (run record: Fourteenth pass).
+  started for it and stopped at landing with the top in its route stage.
+  In that run the slice and the frame manager, rebuilt from the head,
+  signed off again (SIGNOFF PASS each; the frame manager's setup +6.0 ps
+  at SS against the closing run's +10.4), and their ECO revisions were
+  not run (run record: Fourteenth pass).
 
 Each miss below stands in signoff/pending with its figure and cause.
 
