@@ -147,5 +147,5 @@ What the pass decided
   a verifier had to guess.
 - The top at the head still needs its run: about five and a half hours
   from a clean clone here, and about seven on this machine at the pace of
-  this pass's slice, which is longer than the part of a session left
-  after the RTL change and its test.
+  this pass's slice, longer than the time left in this pass after the
+  RTL change and its test.
