@@ -90,9 +90,11 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 if {[llength $blocks($level)] > 0} {
   source flow/partition_hold.tcl
   partition_hold_raise
+  port_hold_raise
 }
 repair_timing -hold -hold_margin [expr {[llength $blocks($level)] > 0 ? 5 : 15}] -max_buffer_percent 30
 if {[llength $blocks($level)] > 0} {
+  port_hold_lower
   partition_hold_lower
 }
 set_dont_use $dont_use
