@@ -116,7 +116,7 @@ tree of its own. The trial figures of this structure are in Killinite-FEC
 physical design, section Clock tree.
 
 The targets across the hierarchy are at most 595 ps of clock insertion and
-at most 100 ps of skew. Release 1.0 misses both (section Figures
+at most 100 ps of skew. The block misses both (section Figures
 below).
 
 Resets
@@ -411,13 +411,13 @@ interfaces).
 Figures
 -------
 
-The figures below are those of the closing run (run record: Twelfth
-pass: the clock buffers spread over the rails, and the closing run; a
-clean build of commit bbf11f7). Every level's base and both partitions'
-ECO revisions are signed off; the verdicts are in the README. The clock
-across the hierarchy and one flat hold path are open, each in
-signoff/pending. Release 1.0's figures are in its run record (Ninth
-pass: the closing run from a clean clone).
+The figures below are those of the fifteenth pass (run records:
+Fourteenth pass and Fifteenth pass; the RTL of commit 15a8c11 with the
+flow of commit 003b69e). Every level is signed off in both revisions;
+the verdicts are in the README. The clock across the hierarchy is open,
+in signoff/pending. Release 1.0's figures are in its run record (Ninth
+pass: the closing run from a clean clone), and those of the last run
+before the RTL change in the run record Twelfth pass.
 
 .. list-table::
    :header-rows: 1
@@ -427,10 +427,10 @@ pass: the closing run from a clean clone).
      - Measured
    * - clock insertion across the hierarchy, SS
      - at most 595 ps
-     - 707.2 ps (flat clock report, whole wires)
+     - 698.1 ps (flat clock report, whole wires)
    * - clock skew across the hierarchy, SS
      - at most 100 ps
-     - 173.4 ps (same run)
+     - 166.3 ps (same run)
    * - static IR drop of the top
      - 2.5% per rail
      - 1.83% on VDD, 1.44% on VSS (sign-off)
@@ -442,16 +442,16 @@ pass: the closing run from a clean clone).
      - 0.304% on VDD, 0.298% on VSS at 980 ps; 0.316% and 0.309% at 943 ps
    * - functional setup of the top, SS
      - 0 ps
-     - +38.0 ps (sign-off); flat timing +10.4 ps
+     - +45.1 ps (sign-off); flat timing +6.0 ps
    * - hold of the top, FF
      - 0 ps
-     - +5.8 ps (sign-off); flat timing -2.2 ps at one input (s_axis_tuser[1])
+     - +6.6 ps (sign-off); flat timing +5.3 ps
    * - shift-mode setup of the top, SS
      - 0 ps
-     - +1,065.7 ps (sign-off); flat timing +917.0 ps
+     - +724.2 ps (sign-off); flat timing +563.9 ps
 
 The ECO revision at 943 ps has GDS and views at every level (make
-eco-views, closing run). Its rounds changed 19 cells of the frame
+eco-views, fifteenth pass). Its rounds changed 23 cells of the frame
 manager (RVT to LVT on the solver's table paths) and none in the slice
-or the top (run record: Twelfth pass). The slice's IR drop rises with
+or the top (run record: Fifteenth pass). The slice's IR drop rises with
 the clock rate on the same grid, at its root clock buffer.

@@ -442,6 +442,16 @@ level has been routed. Area is standard-cell area after placement.
      - 0
      -
      -
+   * - fifteenth pass, the top at 15a8c11 and every level signed off again
+     - RTL of 15a8c11, flow of 003b69e (partitions from the fourteenth pass)
+     - kfec_slice, kfec_fmgr, kfec
+     - top from its route stage to GDS; ECO revision of every level; sign-off of every level in both revisions; own checks
+     - slice +56.9, frame manager +6.0, top +45.1 (sign-off); ECO +19.9, +7.7, +26.6
+     - 0
+     - slice +5.3, frame manager +10.2, top +6.6 at FF (sign-off); flat +5.3
+     - 0
+     - 0
+     -
 
 Records
 -------
@@ -466,5 +476,6 @@ Records
 * Twelfth pass: the clock buffers spread over the rails, and the closing run
 * Thirteenth pass: the top's input hold budget against the flat mean (failed attempt)
 * Fourteenth pass: CONFIG carried with each frame, and a new run of every level
+* Fifteenth pass: the top rebuilt at the RTL of 15a8c11, and every level signed off again
 * Timing ECO rounds at 943 ps (the round table)
 * Project status before the fifth pass (the README's earlier account)
