@@ -94,9 +94,9 @@ its figures and cause.
 - The top's repair runs move the clk inputs' hold budget by an estimate
   of how much earlier the whole block's registers are clocked than the
   top's at FF, taken from the partitions' views (flow/partition_hold.tcl,
-  commit 003b69e). On the twelfth pass's top that estimate was 5.5 ps
-  where flat timing measured 8.9 ps, and in the fifteenth pass the step
-  moved nothing. Flat timing (make flat-timing) stays the check of
+  commit 003b69e). On the twelfth pass's top that estimate was 5.5 ps,
+  2 to 3 ps short of what flat timing measured (run record: Thirteenth
+  pass), and in the fifteenth pass the step moved nothing. Flat timing (make flat-timing) stays the check of
   input hold across the hierarchy.
 - The top's DRC is judged on the windows that the deck draws.
 - Four mutants of the frame manager's draw and two of its control draw
