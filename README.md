@@ -22,10 +22,10 @@ ImageMagick.
 The figures below come from the run of every level recorded in the run
 records Fourteenth pass (the slice and the frame manager, and the top up
 to its tree) and Fifteenth pass (the top from its route stage, the ECO
-revision of every level, every sign-off run and the own checks). The
-design in it is the RTL of commit 15a8c11, which the head keeps, built
-with the flow of commit 003b69e; the head's later commits change only
-documents and run records. The run was made from clean clones in two
+revision of every level, every sign-off run and the own checks). The run
+built the RTL of commit 15a8c11, which the head keeps, with the flow of
+commit 003b69e; the head's later commits change only documents, run
+records and signoff/pending, which no build stage reads. The run was made from clean clones in two
 steps and not as one `make signoff`, which the run record describes.
 Release 1.0 (tag release-1.0, commit 0d47968) is an earlier state whose
 verdicts were taken together (run record: Ninth pass), and the closing
